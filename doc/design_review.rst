@@ -1,0 +1,158 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work, independently of its authors, by working concrete
+cases through it. Each finding below came with a failing case, and the
+specification was changed as the fix column says. Findings R15 to R17 came from a second
+review of the same kind. Tests are the testbench's (``+test=NAME``), and runs are recorded
+in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 32 19
+
+   * - 
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - After inserts at offsets 10 to 90 to one series, a probe at 25 read block 1 and
+       returned ``BEFORE_HISTORY``, although the entry at 20 was among the eight held.
+     - serious
+     - The head array keeps each series' older-block boundary in flops, and the block
+       choice is three-way (newer block before the head, older block, wrapped positions).
+       The directory stays at five macros a copy.
+     - ``+test=wrap``, the lane pipeline model (``make model``)
+   * - R2
+     - After an insert of key K and then a base move or a core reset, a probe of K still
+       matched K in the probe-copy directory and returned ``HIT`` with an offset from the
+       old base.
+     - serious
+     - Probes take valid, head and fill from the head-array flops, which a flush or reset
+       clears.
+     - ``+test=core_reset``, ``+test=base_change``
+   * - R3
+     - With ``T`` equal to a block boundary, a change of the exclusive bit between the block
+       choice and the entry compares gave ``BEFORE_HISTORY``, which neither mode would
+       return.
+     - serious
+     - Every register write stops and drains the engine before it takes effect.
+     - ``+test=registers`` and ``+test=equal_ts`` on the exclusive compare revision
+   * - R4
+     - With ``rst_n`` falling just after an edge, the registered ready stayed high at the
+       next edge, so the sender counted a transfer that the reset then threw away.
+     - serious
+     - Each ready and result valid is ANDed with the asynchronously asserted reset state.
+     - ``+test=core_reset``
+   * - R5
+     - With packets of several flits, a ring reset in mid-packet left the next node taking
+       a later packet's header as data, and nothing could restore the framing.
+     - serious
+     - Each packet is one 64-bit flit. A node in ring reset passes nothing on and ignores
+       what arrives.
+     - ``+test=ring_reset``, the ring model (``make model``)
+   * - R6
+     - A core reset just after a write was acknowledged could clear ``ack`` before the slow
+       ring side saw it, so the write was carried out again after the reset.
+     - serious
+     - Four-phase handshake. The ring side sees the core's reset state and answers RESET,
+       and after its reset the core side waits to see ``req`` low before it takes a
+       request.
+     - ``+test=core_reset``, ``+test=both_resets``
+   * - R7
+     - After an insert at base + 1,000 and a base move to base + 500, a probe at new base +
+       700 returned ``NO_SERIES`` instead of ``HIT``.
+     - serious
+     - No hardware fix. Held offsets are relative to the old base and entries before the new
+       base cannot be expressed in 32 bits, so a base move flushes all lanes and starts a
+       new window. The specification says so, and the host moves the base between join
+       windows.
+     - ``+test=base_change``
+   * - R8
+     - At three ways, one order bit per set could not tell the two older ways apart after
+       inserts to A, B, C and A again.
+     - minor
+     - The set state keeps the full order, ``W * (W - 1) / 2`` bits a set.
+     - ``+test=replacement`` at every way count that is built
+   * - R9
+     - After inserts at 100 and then 50 to one series, a probe at 60 missed, which broke the
+       promise made for decreasing timestamps.
+     - minor
+     - The promise is weakened to a held entry at or before ``T``, or a miss. The algorithm
+       and the reference model stay exact.
+     - ``+test=decreasing``
+   * - R10
+     - Writing only the high half of the window base moved the base at once, dropped
+       inserts, and flushed a second time at the low-half write.
+     - minor
+     - The high half is staged and the low-half write loads the whole base once.
+     - ``+test=base_change`` (across a ``2^32`` boundary), ``+test=window``
+   * - R11
+     - The directory was sized for 115 bits a way, while key and newer boundary need 96.
+     - minor
+     - ``ceil(96 * W / 46)`` macros a copy.
+     - runs/ lane macro count at first synthesis
+   * - R12
+     - At three ways a lane needs 22 macros and three key compares in the insert loop,
+       which neither the floorplan nor the loop's timing allowed for.
+     - minor
+     - The way count moves only to the value whose measured count is nearest 20,000 placed
+       cells a lane, and such a move is reviewed again for macros, loop timing and
+       floorplan.
+     - runs/ lane cell count at first synthesis, runs/ lane cell count at trial placement
+   * - R13
+     - About 900 to 1,600 macro input pins with a few hold buffers each take 6 to 10 points
+       of a lane's free area, which no budget held.
+     - minor
+     - The run-memory write masks are tied, macro clock pins join the register tree after
+       clock tree synthesis, and the remaining buffers count in the lane's cells and area.
+     - runs/ hold-buffer count of the first routed lane
+   * - R14
+     - 54% of a 124 x 54 um lane reads 68.7% in sign-off's ``utilisation_pct``, which counts
+       the macros.
+     - minor
+     - Starting utilization is defined as scan-inserted cell area over the core less the
+       macro footprints, and the project's own script measures it.
+     - runs/ utilization at every floorplan
+   * - R15
+     - Inserts of one series at 100 on port 0 and 200 on port 1, accepted on the same edge,
+       can be granted 200 first. A probe at 150 then returns ``BEFORE_HISTORY`` instead of
+       the entry at 100.
+     - serious
+     - The order rule applies to grant order, and the specification states it so. A series
+       whose order matters uses one insert port, which keeps its order and still takes one
+       insert a cycle.
+     - ``+test=back_to_back`` (the documented two-port outcome)
+   * - R16
+     - A finished ring response and a flit passing through the node both needed the same
+       output slot.
+     - serious
+     - One outstanding request per engine. Passing flits and immediate answers take the
+       arriving slot, and a finished response waits for an empty one.
+     - ``+test=ring``
+   * - R17
+     - Nothing said which tolerance a probe in flight used when TOLERANCE was written, so no
+       test could check its status.
+     - minor
+     - Tolerance writes stop and drain like every write, and probes accepted before the
+       write use the old value.
+     - ``+test=tolerance``
+
+Checked and found to hold
+=========================
+
+The review also worked through several parts of the plan that turned out to be sound. Walking the
+pipeline table edge by edge against the visibility rule showed that each read of a
+structure either sees an insert's write or takes it from forwarding, given the macros'
+one-cycle synchronous read. A way that is replaced while probes of its old key are in
+flight gives each of those probes a consistent answer, old or ``NO_SERIES``, by its grant
+cycle. Per-port order survives the result crossbar, since latency from the grant is
+constant, and a port's skid buffer refills without losing order after it loses arbitration.
+The latency is 10 cycles against the 13 allowed. For the floorplan, about 510 bus wires
+cross the distributor's middle against roughly 1,100 M3 and M5 tracks, 1,232 west pins fit
+on about 226 um of edge at half the available places, the outline is 3:2, and the IR-drop
+shares of 2% and 1% add up to the 3% limit. The insert loop was estimated at 800 to 1,060 ps
+of the 1,111 ps cycle at the slow corner, which is within budget but leaves it as the first
+timing risk.
