@@ -1,0 +1,109 @@
+# As-of join probe engine: synthesis, layout and checks for each level
+#
+#   make synth LEVEL=asof_lane          netlist build/LEVEL/1_synth.v and its log
+#   make equivalence LEVEL=asof_lane [NETLIST=file]   equivalence of a netlist with the RTL
+#   make synth-all                      all three levels
+#   make layout LEVEL=asof_lane         the layout stages of flow/ up to LAYOUT_FINAL
+#
+# A stage runs again only when the content of its inputs changes: each stage keeps an MD5 stamp of its inputs
+# and settings under build/, because a fresh checkout gives every file a new date.
+
+LEVELS := asof_lane asof_dist asof_engine
+LEVEL ?= asof_lane
+BUILD := build
+
+.DEFAULT_GOAL := synth
+.PHONY: synth synth-all layout equivalence FORCE
+
+include tools/tools.mk
+-include model/model.mk
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+
+# Design sources per level
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+RTL_FILES_asof_lane ?= $(RTL_FILES)
+RTL_FILES_asof_dist ?= $(RTL_FILES)
+RTL_FILES_asof_engine ?= $(RTL_FILES)
+CLOCKS_asof_lane := clk
+CLOCKS_asof_dist := clk
+CLOCKS_asof_engine := clk ring_clk
+
+# The top takes the partitions as hardened blocks
+BLACKBOXES_asof_engine := asof_lane asof_dist
+BLOCK_LIBS_asof_engine ?=
+
+# The exclusive-compare tie stays a cell of its own, so that the ECO can move its net
+KEEP_MODULES_asof_lane := asof_tie_low
+KEEP_INSTANCES_asof_lane := u_exclusive_tie
+
+# Constraints: synthesis times the functional mode
+$(foreach level,$(LEVELS),$(eval SYNTH_SDC_$(level) := constraints/$(level)_func.sdc))
+sdc_files = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1)_common.sdc
+
+# Content stamps
+# $(call stamp,FILE,INPUTS,SETTINGS): FILE holds the MD5 sums of INPUTS and SETTINGS and is rewritten only when
+# they change, so that targets depending on it run again only then.
+define stamp
+$(shell mkdir -p $(dir $(1)))
+$(file >$(1).settings,$(3))
+@md5sum $(2) $(1).settings > $(1).new
+@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Synthesis
+$(BUILD)/%/1_synth.md5: FORCE
+	$(call stamp,$@,$(RTL_FILES_$*) $(call sdc_files,$*) $(SYNTH_TOOL_FILES) $(BLOCK_LIBS_$*),$(call synth_command,$*))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.md5
+	@echo "synthesis of $*"
+	@$(call synth_command,$*) > $(BUILD)/$*/1_synth.log 2>&1 || { tail -n 30 $(BUILD)/$*/1_synth.log; exit 1; }
+	@test -s $@ && touch $@
+	@$(call synth_summary,$*)
+
+synth: $(BUILD)/$(LEVEL)/1_synth.v
+
+synth-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
+
+# Layout stages
+# Each entry is SCRIPT:INPUT:OUTPUT, where flow/SCRIPT.tcl turns build/LEVEL/INPUT into build/LEVEL/OUTPUT.
+LAYOUT_STAGES ?= floorplan:1_synth.v:2_floorplan.odb pdn:2_floorplan.odb:3_pdn.odb place:3_pdn.odb:4_place.odb \
+  scan_stitch:4_place.odb:4_stitch.odb detail:4_stitch.odb:5_detail.odb
+LAYOUT_FINAL ?= $(lastword $(subst :, ,$(lastword $(LAYOUT_STAGES))))
+layout_inputs = flow/setup.tcl flow/$(1).cfg.tcl $(call sdc_files,$(1)) tools/tools.mk
+
+define layout_stage
+$$(BUILD)/%/$(3).md5: $$(BUILD)/%/$(2) FORCE
+	$$(call stamp,$$@,flow/$(1).tcl $$(BUILD)/$$*/$(2) $$(call layout_inputs,$$*),$$(call flow_environment,$$*))
+
+$$(BUILD)/%/$(3): $$(BUILD)/%/$(3).md5
+	@echo "$(1) of $$*"
+	@$$(call flow_stage,$$*,$(1)) > /dev/null 2>&1 || { tail -n 30 $$(BUILD)/$$*/$(1).log; exit 1; }
+	@test -s $$@ && touch $$@
+
+.PRECIOUS: $$(BUILD)/%/$(3).md5 $$(BUILD)/%/$(3)
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+layout: $(BUILD)/$(LEVEL)/$(LAYOUT_FINAL)
+
+# Equivalence of a netlist with the RTL
+NETLIST ?= $(BUILD)/$(LEVEL)/1_synth.v
+EQUIVALENCE_DIR := $(BUILD)/$(LEVEL)/equivalence
+
+equivalence: $(NETLIST)
+	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	@$(call equivalence_reference,$(LEVEL),$(EQUIVALENCE_DIR)) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
+	  || { tail -n 20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	@$(call equivalence_netlist,$(LEVEL),$(EQUIVALENCE_DIR),$(NETLIST))
+	@if [ -d $(BUILD)/$(LEVEL)/stages ]; then cp -r $(BUILD)/$(LEVEL)/stages $(EQUIVALENCE_DIR)/in/stages; fi
+	@$(call equivalence_job,$(LEVEL),$(EQUIVALENCE_DIR))
+	@echo "equivalence of $(NETLIST) with the RTL of $(LEVEL)"
+	@($(call equivalence_check,$(LEVEL),$(EQUIVALENCE_DIR))) > $(abspath $(EQUIVALENCE_DIR))/check.log 2>&1; \
+	  status=$$?; tail -n 2 $(EQUIVALENCE_DIR)/check.log; exit $$status
+
+.PRECIOUS: $(BUILD)/%/1_synth.md5
+
+FORCE:

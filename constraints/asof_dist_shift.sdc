@@ -1,0 +1,9 @@
+# Distributor, scan shift mode: the tester owns 30% of the period at every port
+set period 10000
+set scan_enable 1
+set port_input 3000
+set port_output 3000
+set to_partition 3000
+set from_top 3000
+set to_top 3000
+source [file join [file dirname [info script]] asof_dist_common.sdc]
