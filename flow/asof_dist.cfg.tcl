@@ -1,0 +1,64 @@
+# Distributor partition
+
+set partition_levels {}
+set top_routing_layer M6
+
+# floorplan
+# The full height of the lane stack: four lanes of 54 um and three channels of 6.48 um.
+# A lane pitch of 60.48 um (7 x 8.64) keeps the M4 and M6 pin tracks and the rows in step.
+set lane_height 54.0
+set lane_channel 6.48
+set die_height [expr {4 * $lane_height + 3 * $lane_channel}]
+set core_margin 0.54
+set starting_utilization 0.52
+set macro_columns {}
+set macro_halo {0.54 0.54}
+
+# Pins: edge, share of the edge (from its west or south end), ports.
+# Probe ports take the northern half of the west edge and insert ports the
+# southern half, port 0 first.
+set pin_regions {}
+foreach port {0 1 2 3} {
+  set north [expr {1.0 - $port / 8.0}]
+  lappend pin_regions [list left [expr {$north - 1 / 8.0}] $north [list probe${port}_*]]
+  lappend pin_regions [list left [expr {$north - 5 / 8.0}] [expr {$north - 0.5}] [list insert${port}_*]]
+}
+
+# Each lane's outputs face that lane, lane 0 at the north, inserts above
+# probes as on the lane's west edge
+foreach lane {0 1 2 3} {
+  set lane_low [expr {(3 - $lane) * ($lane_height + $lane_channel)}]
+  set lane_middle [expr {$lane_low + $lane_height / 2}]
+  set lane_high [expr {$lane_low + $lane_height}]
+  lappend pin_regions [list right [expr {$lane_middle / $die_height}] [expr {$lane_high / $die_height}] [list lane${lane}_insert_*]]
+  lappend pin_regions [list right [expr {$lane_low / $die_height}] [expr {$lane_middle / $die_height}] [list lane${lane}_probe_*]]
+}
+lappend pin_regions {top 0.0 1.0 {cfg_* event_* clk rst_n scan_*}}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+
+# power grid
+set pdn_pin_layer M6
+set pdn_straps {
+  {M5 0.12  0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set pdn_connects {
+  {{M1 M2} {}}
+  {{M2 M5} {}}
+  {{M5 M6} {}}
+}
+set pdn_macro_grids {}
+set pdn_macro_halo {0.54 0.54 0.54 0.54}
+
+# placement
+set place_density 0.60
+set setup_margin 0
+
+# scan: chain, clock, partition pin that the chain continues from
+set scan_chains {
+  {0 clk {}}
+  {1 clk {}}
+}
+set scan_band_height 5.4
+set sync_first_stage_pattern {}

@@ -1,0 +1,254 @@
+# Floorplan: die from the measured area, macros, pins, taps and scan flops
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_physical
+read_libraries SS
+read_verilog $build_dir/1_synth.v
+link_design $level
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measured area, with each flop counted as its scan twin
+proc scan_twin {master_name} {
+  if {[regsub {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$} $master_name {SDFH\1} twin]} {
+    return $twin
+  }
+  return {}
+}
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne {}} {
+    set master [$db findMaster $twin]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Die size
+set site_width 0.054
+set row_height 0.27
+if {[llength $partition_levels] == 0} {
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  set core_width [expr {($cell_area / $starting_utilization + $macro_area) / $core_height}]
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2 * $core_margin}]
+} else {
+  proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+  }
+  lassign [master_size asof_dist] dist_width dist_height
+  lassign [master_size asof_lane] lane_width lane_height
+  set lane_pitch [expr {$lane_height + $partition_channel}]
+  set stack_height [expr {$lanes * $lane_height + ($lanes - 1) * $partition_channel}]
+  set die_width [expr {2 * $core_margin + $dist_width + $lane_width + 2 * $partition_channel + $east_column}]
+  set die_height [expr {2 * $core_margin + $stack_height + $partition_channel + $north_strip}]
+}
+set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set free_area [expr {$core_width * $core_height - $macro_area}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "floorplan: cell area %.1f um2 (scan flops), macros %.1f um2, starting utilization %.1f%%" \
+  $cell_area $macro_area [expr {100.0 * $cell_area / $free_area}]]
+
+# Macros
+# A macro's origin sits on a row boundary, and is moved by whole rows until
+# its first signal pin lies on an M4 track, so that pins are reached straight.
+proc on_m4_track {master orientation y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$orientation eq "MX"} {
+      set pin_y [expr {double([$master getHeight]) / $dbu - $pin_y}]
+    }
+    set offset [expr {round(($y + $pin_y - 0.012) * 1000) % 48}]
+    return [expr {$offset == 0}]
+  }
+  return 1
+}
+
+# Row nearest to the edge at which the pins lie on track, in either orientation
+proc macro_row {master side} {
+  global core_ly core_uy row_height
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  if {$side eq "north"} {
+    set start [expr {int(floor(($core_uy - $core_ly - $height) / $row_height))}]
+    set step -1
+    set orientations {R0 MX}
+  } else {
+    set start 0
+    set step 1
+    set orientations {MX R0}
+  }
+  set best {}
+  foreach orientation $orientations {
+    set rows $start
+    while {![on_m4_track $master $orientation [expr {$core_ly + $rows * $row_height}]]} {
+      incr rows $step
+    }
+    if {$best eq {} || abs($rows - $start) < abs([lindex $best 0] - $start)} {
+      set best [list $rows $orientation]
+    }
+  }
+  lassign $best rows orientation
+  return [list [expr {$core_ly + $rows * $row_height}] $orientation]
+}
+
+if {[llength $macro_columns] > 0} {
+  # Instances of each group by query on master and hierarchy
+  set members {}
+  set column_width 0.0
+  foreach column $macro_columns {
+    set width 0.0
+    foreach group $column {
+      lassign [dict get $macro_groups $group] master_name pattern
+      if {![dict exists $members $group]} {
+        set names {}
+        foreach inst [$block getInsts] {
+          if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+            lappend names [$inst getName]
+          }
+        }
+        dict set members $group [lsort -dictionary $names]
+      }
+      set master [$db findMaster $master_name]
+      set width [expr {max($width, double([$master getWidth]) / $dbu)}]
+    }
+    set column_width [expr {$column_width + $width}]
+  }
+  set channel [expr {($core_width - $macro_west_zone - $macro_east_zone - $column_width) / ([llength $macro_columns] - 1)}]
+  puts [format "floorplan: macro channels %.2f um" $channel]
+  if {$channel < $macro_channel_min} {
+    error "macro channels of [format %.2f $channel] um are under $macro_channel_min um"
+  }
+
+  # Columns from the west, one macro at the north edge and one at the south
+  set x [expr {$core_lx + $macro_west_zone}]
+  foreach column $macro_columns {
+    set x [expr {$core_lx + round(($x - $core_lx) / $site_width) * $site_width}]
+    set width 0.0
+    foreach group $column side {north south} {
+      set names [dict get $members $group]
+      if {[llength $names] == 0} {
+        error "no instance left in macro group $group"
+      }
+      set name [lindex $names 0]
+      dict set members $group [lrange $names 1 end]
+      set master [[$block findInst $name] getMaster]
+      lassign [macro_row $master $side] y orientation
+      place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+      set width [expr {max($width, double([$master getWidth]) / $dbu)}]
+    }
+    set x [expr {$x + $width + $channel}]
+  }
+  dict for {group names} $members {
+    if {[llength $names] > 0} {
+      error "macro group $group has [llength $names] instances without a place"
+    }
+  }
+} elseif {[llength $partition_levels] > 0} {
+  # Distributor column on the west, lanes stacked from the north
+  set stack_y [expr {$core_ly}]
+  set dist_x $core_lx
+  set lane_x [expr {$dist_x + $dist_width + $partition_channel}]
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq "asof_dist"} {
+      place_macro -macro_name [$inst getName] -location [list $dist_x $stack_y] -orientation R0 -exact
+    } elseif {$master_name eq "asof_lane"} {
+      regexp {([0-9]+)[^0-9]*$} [$inst getName] -> lane
+      set y [expr {$stack_y + ($lanes - 1 - $lane) * $lane_pitch}]
+      place_macro -macro_name [$inst getName] -location [list $lane_x $y] -orientation R0 -exact
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Taps, and rows cut around the macros
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+
+# Pins by edge
+set edge_names {left left right right top top bottom bottom}
+foreach region $pin_regions {
+  lassign $region edge low high patterns unit
+  if {$unit eq "um"} {
+    set span [list $low $high]
+  } elseif {$edge in {left right}} {
+    set span [list [expr {$low * $die_height}] [expr {$high * $die_height}]]
+  } else {
+    set span [list [expr {$low * $die_width}] [expr {$high * $die_width}]]
+  }
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge {*}$span]
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+
+# Scan flops: each plain flop becomes its scan twin, enable on scan_en
+set scan_enable_port [$block findBTerm scan_en]
+set scan_enable [$scan_enable_port getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  $scan_enable_port connect $scan_enable
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set twin [scan_twin [[$inst getMaster] getName]]
+  if {$twin eq {}} continue
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  $inst rename ${name}_plain
+  set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+  odb::dbInst_destroy $inst
+  dict for {pin net} $nets {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "floorplan: $swapped flops swapped to scan flops"
+
+save_checkpoint 2_floorplan

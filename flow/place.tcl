@@ -1,0 +1,8 @@
+# Global placement
+
+source [file join [file dirname [info script]] setup.tcl]
+load_checkpoint 3_pdn
+
+global_placement -timing_driven -routability_driven -density $place_density -random_seed 1
+
+save_checkpoint 4_place
