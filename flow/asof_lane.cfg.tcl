@@ -22,7 +22,11 @@ set macro_groups {
 set macro_columns {
   {insert_dir insert_dir}
   {insert_dir insert_dir}
-  {insert_dir probe_dir}
+  {insert_dir insert_dir}
+  {run_memory insert_dir}
+  {run_memory probe_dir}
+  {run_memory probe_dir}
+  {run_memory probe_dir}
   {run_memory probe_dir}
   {run_memory probe_dir}
   {run_memory probe_dir}

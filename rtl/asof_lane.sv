@@ -4,7 +4,7 @@
 // up their series and search one block of its entries. Every request takes
 // six clocks from the input register to the result register.
 module asof_lane #(
-  parameter int WAYS = 2
+  parameter int WAYS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

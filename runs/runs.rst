@@ -1,0 +1,100 @@
+Runs
+====
+
+One row for each run that reached a stage we judged. Timing is setup at SS (0.63 V, 100 C) with the
+functional constraints (30 ps uncertainty, 5% derates, 10% on the register-file macros), with
+placement parasitics up to detailed placement and extracted parasitics after routing. Cells are
+placed standard cells (taps included, no fill); area is the die. A dash means the stage did not
+give that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - die (um)
+   * - 001
+     - 4051dd7
+     - asof_lane (2 ways)
+     - synthesis
+     - -224 (unbuffered)
+     - -
+     - -
+     - -
+     - -
+     - 12,183
+     - -
+   * - 001
+     - 4051dd7
+     - asof_dist
+     - synthesis
+     - -33 (unbuffered)
+     - -
+     - -
+     - -
+     - -
+     - 14,778
+     - -
+   * - 001
+     - 4051dd7
+     - asof_engine (own cells)
+     - synthesis
+     - +1 (unbuffered)
+     - -
+     - -
+     - -
+     - -
+     - 5,284
+     - -
+   * - 002
+     - 4051dd7
+     - asof_lane (2 ways)
+     - detailed placement
+     - +79.1
+     - 0
+     - -
+     - 0
+     - -
+     - 14,323
+     - 127.17 x 54.00
+   * - 002
+     - 4051dd7
+     - asof_dist
+     - detailed placement
+     - +24.2
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - 22.52 x 235.44
+   * - 002
+     - 4051dd7
+     - asof_engine
+     - detailed placement
+     - +138.0
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - 174.58 x 259.20
+   * - 003
+     - 4051dd7 with WAYS = 3
+     - asof_lane (3 ways)
+     - detailed placement
+     - +50.3
+     - 0
+     - -
+     - 0
+     - -
+     - 20,228
+     - 190.35 x 54.00
