@@ -53,19 +53,30 @@
     "files": [
       "tb/asof_tb_pkg.sv",
       "tb/asof_ref_model.sv",
+      "tb/asof_tb_stimulus.sv",
       "tb/asof_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=directed +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=registers +seed=5",
+      "+test=ring +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ring_reset +seed=8",
+      "+test=both_reset +seed=9"
     ],
     "timescale": "1ns/1ps"
   },
   "macros": [
     "fakeregfile_32x46",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "asof_lane",
+    "asof_dist"
   ],
   "flow": {
     "config": "flow/asof_engine.cfg.tcl",
