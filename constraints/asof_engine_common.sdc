@@ -9,7 +9,11 @@ set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
 # Test control
+# scan_en is held by mode: 0 in the functional mode, so that capture paths are timed, and 1 in
+# the shift mode, so that the scan chains are timed.
 set_case_analysis $scan_enable [get_ports scan_en]
+# test_mode is 0 in the functional mode, where the reset synchronizers act, and 1 in the shift
+# mode, where it hands the raw resets to the flops.
 set_case_analysis $test_mode [get_ports test_mode]
 
 # Drivers and loads

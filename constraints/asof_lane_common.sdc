@@ -15,6 +15,8 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test control
+# scan_en is held by mode: 0 in the functional mode, so that capture paths are timed, and 1 in
+# the shift mode, so that the scan chains are timed.
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # Drivers and loads

@@ -5,8 +5,8 @@ Design review
 The plan was reviewed before design work, independently of its authors, by working concrete
 cases through it. Each finding below came with a failing case, and the
 specification was changed as the fix column says. Findings R15 to R17 came from a second
-review of the same kind. Tests are the testbench's (``+test=NAME``), and runs are recorded
-in runs/.
+review of the same kind. The last row records the check that R12 requires for the move to
+three ways. Tests are the testbench's (``+test=NAME``), and runs are recorded in *Runs*.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,8 @@ in runs/.
      - serious
      - The head array keeps each series' older-block boundary in flops, and the block
        choice is three-way (newer block before the head, older block, wrapped positions).
-       The directory stays at five macros a copy.
-     - ``+test=wrap``, the lane pipeline model (``make model``)
+       The directory keeps only key and newer boundary, so it does not grow.
+     - ``+test=directed`` (ring wrap), the lane model (``make model``)
    * - R2
      - After an insert of key K and then a base move or a core reset, a probe of K still
        matched K in the probe-copy directory and returned ``HIT`` with an offset from the
@@ -32,14 +32,15 @@ in runs/.
      - serious
      - Probes take valid, head and fill from the head-array flops, which a flush or reset
        clears.
-     - ``+test=core_reset``, ``+test=base_change``
+     - ``+test=core_reset``, ``+test=registers`` (base change)
    * - R3
      - With ``T`` equal to a block boundary, a change of the exclusive bit between the block
        choice and the entry compares gave ``BEFORE_HISTORY``, which neither mode would
        return.
      - serious
      - Every register write stops and drains the engine before it takes effect.
-     - ``+test=registers`` and ``+test=equal_ts`` on the exclusive compare revision
+     - ``+test=registers`` and ``+test=directed`` (equal timestamps) on the exclusive
+       compare revision
    * - R4
      - With ``rst_n`` falling just after an edge, the registered ready stayed high at the
        next edge, so the sender counted a transfer that the reset then threw away.
@@ -60,7 +61,7 @@ in runs/.
      - Four-phase handshake. The ring side sees the core's reset state and answers RESET,
        and after its reset the core side waits to see ``req`` low before it takes a
        request.
-     - ``+test=core_reset``, ``+test=both_resets``
+     - ``+test=core_reset``, ``+test=both_reset``, the ring model (``make model``)
    * - R7
      - After an insert at base + 1,000 and a base move to base + 500, a probe at new base +
        700 returned ``NO_SERIES`` instead of ``HIT``.
@@ -69,26 +70,26 @@ in runs/.
        base cannot be expressed in 32 bits, so a base move flushes all lanes and starts a
        new window. The specification says so, and the host moves the base between join
        windows.
-     - ``+test=base_change``
+     - ``+test=registers`` (base change)
    * - R8
      - At three ways, one order bit per set could not tell the two older ways apart after
        inserts to A, B, C and A again.
      - minor
      - The set state keeps the full order, ``W * (W - 1) / 2`` bits a set.
-     - ``+test=replacement`` at every way count that is built
+     - ``+test=directed`` (insertion order) at the way count that is built
    * - R9
      - After inserts at 100 and then 50 to one series, a probe at 60 missed, which broke the
        promise made for decreasing timestamps.
      - minor
      - The promise is weakened to a held entry at or before ``T``, or a miss. The algorithm
        and the reference model stay exact.
-     - ``+test=decreasing``
+     - ``+test=directed`` (decreasing timestamps), ``+test=random``
    * - R10
      - Writing only the high half of the window base moved the base at once, dropped
        inserts, and flushed a second time at the low-half write.
      - minor
      - The high half is staged and the low-half write loads the whole base once.
-     - ``+test=base_change`` (across a ``2^32`` boundary), ``+test=window``
+     - ``+test=registers`` (window across a ``2^32`` boundary)
    * - R11
      - The directory was sized for 115 bits a way, while key and newer boundary need 96.
      - minor
@@ -101,7 +102,7 @@ in runs/.
      - The way count moves only to the value whose measured count is nearest 20,000 placed
        cells a lane, and such a move is reviewed again for macros, loop timing and
        floorplan.
-     - runs/ lane cell count at first synthesis, runs/ lane cell count at trial placement
+     - *Runs*, runs 001 to 003 (lane cells at first synthesis and at trial placement)
    * - R13
      - About 900 to 1,600 macro input pins with a few hold buffers each take 6 to 10 points
        of a lane's free area, which no budget held.
@@ -124,21 +125,32 @@ in runs/.
      - The order rule applies to grant order, and the specification states it so. A series
        whose order matters uses one insert port, which keeps its order and still takes one
        insert a cycle.
-     - ``+test=back_to_back`` (the documented two-port outcome)
+     - ``+test=directed`` (one series on four insert ports), ``+test=random``
    * - R16
      - A finished ring response and a flit passing through the node both needed the same
        output slot.
      - serious
      - One outstanding request per engine. Passing flits and immediate answers take the
        arriving slot, and a finished response waits for an empty one.
-     - ``+test=ring``
+     - ``+test=ring``, the ring model (``make model``)
    * - R17
      - Nothing said which tolerance a probe in flight used when TOLERANCE was written, so no
        test could check its status.
      - minor
      - Tolerance writes stop and drain like every write, and probes accepted before the
        write use the old value.
-     - ``+test=tolerance``
+     - ``+test=registers`` (tolerance writes under traffic)
+   * - R12, three ways
+     - The lane at two ways measured 14,323 placed cells, about 5,700 short of 20,000, and at
+       three ways 20,228, so the way count moved to three, and the move was checked again
+       for macros, loop timing and floorplan.
+     - minor
+     - Macros: 7 a directory copy and 8 in the run memory (two banks of four), 22 a lane and
+       88 in the engine. Loop timing: with three key compares the insert loop's worst placed
+       path had +57 ps, so the loop keeps no stage. Floorplan: the lanes and the distributor
+       are resized by the specification's rules to keep 54% and 52%, the 3:2 outline and
+       channels of at most 12 um.
+     - *Run 003: ways per set*, and the resized floorplan's runs in *Runs*
 
 Checked and found to hold
 =========================
@@ -150,9 +162,10 @@ one-cycle synchronous read. A way that is replaced while probes of its old key a
 flight gives each of those probes a consistent answer, old or ``NO_SERIES``, by its grant
 cycle. Per-port order survives the result crossbar, since latency from the grant is
 constant, and a port's skid buffer refills without losing order after it loses arbitration.
-The latency is 10 cycles against the 13 allowed. For the floorplan, about 510 bus wires
-cross the distributor's middle against roughly 1,100 M3 and M5 tracks, 1,232 west pins fit
-on about 226 um of edge at half the available places, the outline is 3:2, and the IR-drop
-shares of 2% and 1% add up to the 3% limit. The insert loop was estimated at 800 to 1,060 ps
-of the 1,111 ps cycle at the slow corner, which is within budget but leaves it as the first
-timing risk.
+The latency is 10 cycles against the 13 allowed. For the plan's two-way first cut, about
+510 bus wires cross the distributor's middle against roughly 1,100 M3 and M5 tracks, 1,232
+west pins fit on about 226 um of edge at half the available places, the outline is 3:2,
+and the IR-drop shares of 2% and 1% add up to the 3% limit. The specification, section
+Sizes and margins, repeats the pin and wire checks for the resized floorplan. The insert
+loop was estimated at 800 to 1,060 ps of the 1,111 ps cycle at the slow corner, which is
+within budget but leaves it as the first timing risk.

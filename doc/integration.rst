@@ -2,8 +2,10 @@
 Integration notes
 =================
 
-The as-of join probe engine is delivered as one hardened block, ``asof_engine``, of about
-170 x 255 um with its long side north to south. Inside it the distributor (``asof_dist``)
+The as-of join probe engine is delivered as one hardened block, ``asof_engine``, a 3:2
+rectangle with its long side north to south. Its size is derived in *As-of join probe
+engine specification*, section Sizes and margins, and the built dimensions are recorded in
+the README and under runs/. Inside it the distributor (``asof_dist``)
 and four lanes (``asof_lane``) are hardened partitions, and the top adds the result
 crossbar, counters, register block and ring controller. The chip carries four engines,
 which share one register ring. Functions, ports and registers are described in
@@ -216,7 +218,7 @@ partitions have M5 and M6 straps, and the top has M7 straps, which are where the
 connects. The static IR-drop limit of 3% per rail is shared as 2% inside a partition and 1%
 at the top, measured from the top's M7 straps. The chip's own drop above M7 comes on top
 of it. The macro power assumed in that analysis is 1.5 mW for each ``fakeregfile_128x64``
-and 0.6 mW for each ``fakeregfile_32x46``, which is 12 mW a lane and 48 mW an engine. The
+and 0.6 mW for each ``fakeregfile_32x46``, which is 20.4 mW a lane and 81.6 mW an engine. The
 engine's total power comes from the testbench's workload run and is listed in the README.
 
 

@@ -169,8 +169,7 @@ reset of its domain is asserted.
 
 All outputs are checked in each cycle. When ``result<N>_valid`` is low, the other
 ``result<N>_*`` outputs are zero. When ``ring_out_valid`` is low, ``ring_out_data`` is zero.
-The only exception is the ``clk`` cycle in which ``rst_n`` falls, described under
-`Resets`_.
+Both rules hold in every cycle, including the one in which a reset asserts.
 
 
 Probes, inserts and results
@@ -197,6 +196,12 @@ section Probe, from the inserts that its lane applied in grant order up to and i
 probe's own grant cycle. ``result<N>_tag`` is the probe's tag whatever the status. Row and
 delta are given for ``HIT`` and ``STALE`` and are zero otherwise. Delta is the probe's
 window offset less the entry's, which equals the difference of the two timestamps.
+
+**Insert order.** The timestamps of a series must not decrease in the order in which its
+inserts are granted. Inserts on different ports can be granted in either order, whatever
+their order of acceptance, so a series must use one insert port. One port keeps its order
+and still takes an insert every cycle. A series whose timestamps decrease in grant order
+gets only the weaker promise of the specification, section Decreasing timestamps.
 
 **Window.** A probe whose timestamp lies outside the window returns ``OUT_OF_WINDOW`` at the
 normal time. An insert outside the window is accepted, counted in INSERTS_ACCEPTED and
@@ -399,11 +404,13 @@ of its kind in each ``clk`` cycle.
      - ``0x0023``
      - cycles in which some eligible probe or insert was not granted (0 or 1)
 
-Each result is counted once. A read samples its counter in one ``clk`` cycle while the
-request is on the core side, and which cycle that is is free, so a counter read under
-traffic lies between the counts before the request was sent and after its response came
-back. One snapshot serves all counters. A host that reads a 48-bit value reads LO and then
-HI of the same counter, with no other LO read in between.
+Each result is counted once. A counter lags its events by two ``clk`` edges. A read
+captures it on one edge while the request is on the core side and returns the exact count
+held at that edge. Which edge that is, and so which of the latest events the count
+includes, is free. A counter read under traffic therefore lies between the counts before the
+request was sent and after its response came back. One snapshot serves all counters. A
+host that reads a 48-bit value reads LO and then HI of the same counter, with no other LO
+read in between.
 
 
 Register ring
@@ -439,9 +446,11 @@ empty slot, and ``ring_in_data`` is then ignored.
      - write data in a WRITE, read data in a READ's OK response, the write data echoed in a
        WRITE's OK response
 
-A response built by the engine carries hop count 0, opcode RESPONSE, its status, zero in
-bits [55:48] and the request's address. Its data field is the register value for a READ
-answered OK, and the request's data field in all other cases.
+A response built by the engine is the request flit with opcode RESPONSE and its status
+filled in. It keeps the request's hop count, which is 0, and bits [55:32]. Its data field is
+the register value for a READ answered OK, zero for a READ that the engine took and
+answered ADDRESS_ERROR (an unmapped address), and the request's data field in all other
+cases.
 
 Node behaviour
 --------------
@@ -498,18 +507,18 @@ Distributor. Where the order is free, the table says so.
        cycle.
    * - inserts of one series on two insert ports
      - The lane applies them in grant order, which the ports' queues and the round-robin
-       decide, not in order of acceptance. The result of each probe follows that grant
-       order exactly. If the grant order leaves the series' timestamps decreasing, the
-       weaker promise of the specification, section Decreasing timestamps, applies. A
-       series whose order matters must use one insert port.
+       decide, not in order of acceptance, and each probe's result follows that order
+       exactly. The rule for such a series is under Insert order in `Probes, inserts and
+       results`_.
    * - two inserts to one lane in one cycle (any series or set)
      - One is granted a cycle. The other waits in its port and is granted later by the
        round-robin.
-   * - inserts of two series to one set
+   * - inserts of several series to one set
      - Applied in grant order. A new series takes the lowest-numbered free way, and in a
-       full set it replaces the way least recently inserted (any insert counts, hit or new).
-       At two ways with series A in way 0 and B in way 1 (B inserted last), a new series C
-       replaces A, then a new series D replaces B, then A again replaces C.
+       full set of three ways it replaces the way least recently inserted (any insert
+       counts, hit or new). For example, new series A, B and C take ways 0, 1 and 2 in
+       that order, and then A takes another insert. A new series D then replaces B in way
+       1, and B, inserted again, replaces C in way 2.
    * - probe of a series that an insert replaces
      - A probe granted before the replacing insert's grant cycle is answered from the old
        series. A probe granted in that cycle or later returns ``NO_SERIES``.
@@ -550,10 +559,8 @@ supported.
 
 **Core reset alone** (``rst_n`` low).
 
-* All probe and insert readies, and all ``result<N>_valid`` outputs, fall within the
-  ``clk`` cycle in which ``rst_n`` falls, and no transfer takes place until the reset ends.
-  The other result outputs are zero from the first rising edge of ``clk`` after ``rst_n``
-  falls.
+* All probe and insert readies and all result outputs fall to zero within the ``clk``
+  cycle in which ``rst_n`` falls, and no transfer takes place until the reset ends.
 * All probes and inserts in flight are dropped, and the result of a probe accepted before the
   reset never appears.
 * All series are cleared, the registers take their reset values (the staged high half
@@ -561,15 +568,16 @@ supported.
   to 0.
 * A request for this engine that arrives on the ring while the core is in reset is answered
   RESET at once. A request that has been taken but whose response the ring side has not yet
-  received is answered RESET, in the first empty slot like any finished response. A write
-  in such a request may or may not have been applied before the reset, which then returns
-  the register to its reset value either way. A response that the ring side has already
+  received is answered RESET, in the first empty slot like any finished response. This
+  holds also when the ring side sees the core's answer and the reset on the same
+  ``ring_clk`` edge. A RESET answer means that nothing of the access survives, because a
+  write applied before the reset is undone by it. A response that the ring side has already
   received leaves as it is.
 
 **Ring reset alone** (``ring_rst_n`` low).
 
-* ``ring_out_valid`` is low and ``ring_out_data`` zero from the first rising edge of
-  ``ring_clk`` after ``ring_rst_n`` falls. Arriving flits are ignored, so a flit that was in
+* ``ring_out_valid`` and ``ring_out_data`` fall to zero within the ``ring_clk`` cycle in
+  which ``ring_rst_n`` falls. Arriving flits are ignored, so a flit that was in
   this node, or that arrives during the reset, is lost and the host must time out.
 * A register access that the core side has already taken is carried out, and its response
   is discarded. A write therefore takes effect although no response comes back.
@@ -584,11 +592,13 @@ ring side is out of reset and the core is not, requests for this engine are answ
   follows the rise of ``rst_n``, or the fourth when the rise falls within the
   synchronizer's resolution window. The first transfer can take place at the next edge.
   The first probes return ``NO_SERIES`` because the store is empty.
-* After a core reset, the ring side treats the core as in reset until the second or third
-  rising edge of ``ring_clk`` after ``rst_n`` rises, and answers RESET until then. A request
-  that arrives later is served normally.
-* After a ring reset, a flit present at the first two (or three) rising edges of
-  ``ring_clk`` after ``ring_rst_n`` rises is ignored, and later flits are handled. When the
+* After a core reset, a request for this engine present at the first two rising edges of
+  ``ring_clk`` after ``rst_n`` rises is still answered RESET. From the third edge on (the
+  fourth when the rise falls within the synchronizer's resolution window) requests are
+  served normally.
+* After a ring reset, the node handles flits from the third rising edge of ``ring_clk``
+  after ``ring_rst_n`` rises (the fourth within the resolution window). A flit present at
+  an earlier edge is ignored and lost, like one that arrives during the reset. When the
   reset lasted at least the minimum length, the first request for this engine is served
   normally, not answered BUSY.
 * After both resets the rules above apply together.

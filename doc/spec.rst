@@ -7,7 +7,7 @@ inserts, each a 64-bit key, a 64-bit timestamp and a 32-bit row ID, and probes, 
 a timestamp and a 16-bit tag. For each probe the engine returns the row ID of the latest
 insert of that key whose timestamp is at or before the probe's, with the distance between
 the two timestamps and a status that says whether the distance is within a programmable
-tolerance. The engine keeps the eight latest inserts of up to 256 series (keys) at a time.
+tolerance. The engine keeps the eight latest inserts of up to 384 series (keys) at a time.
 
 Four probe ports and four insert ports feed a distributor, which turns timestamps into
 32-bit offsets within a window, hashes each key to one of four lanes and grants one probe
@@ -28,7 +28,7 @@ Levels and names
 ================
 
 The design is hardened at three levels. With the lane placed four times, the engine has
-52,000 unique and 112,000 placed cells, and 56 SRAM macros.
+an estimated 52,000 unique and 112,000 placed cells, and 88 SRAM macros.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ The design is hardened at three levels. With the lane placed four times, the eng
      - ``asof_lane``
      - four times
      - 20,000 each
-     - 14 each
+     - 22 each
 
 The top instantiates ``u_dist`` and ``u_lane0`` to ``u_lane3``, and holds the result
 crossbar, the counters, the register block and the ring controller. Each module lives in a
@@ -322,47 +322,50 @@ register, apart from the reset gating of the readies.
 Lane structures
 ---------------
 
-A lane holds 32 sets of ``W`` ways. ``W`` is the lane's parameter ``WAYS``, 2 by default
-and accepted from 2 to 4. The top instantiates the lane without overriding it. Each way
-holds one series, and a lane keeps up to 64 series at two ways.
+A lane holds 32 sets of ``W`` ways, and each way holds one series. ``W`` is the lane's
+parameter ``WAYS``, which accepts 2 to 4. The lane is built with three ways, its default,
+and the top instantiates it without overriding the parameter. A lane therefore keeps up to
+96 series and the engine 384. We chose three because its lane comes nearest the 20,000
+placed cells that the specification sets for a lane (*Run 003: ways per set*).
 
 .. list-table::
    :header-rows: 1
    :widths: 20 30 40
 
    * - structure
-     - implementation at two ways
+     - implementation at three ways
      - contents
    * - directory, insert copy
-     - five ``asof_dir_ram``
+     - seven ``asof_dir_ram``
      - per set, for each way, the key (64 bits) and the newer block's boundary (32 bits)
    * - directory, probe copy
-     - five ``asof_dir_ram``
+     - seven ``asof_dir_ram``
      - the same
    * - run memory
-     - four ``asof_run_ram``
+     - eight ``asof_run_ram`` in two banks of four
      - the entries, each an offset (32 bits) and a row ID (32 bits)
    * - head array
-     - 64 entries of flops
+     - 96 entries of flops
      - per way the valid bit (1), head (3), fill count (4) and older block's boundary (32)
    * - set state
-     - 32 entries of flops
+     - 32 entries of 3 flops
      - per set the insertion order of its ways
 
-**Directory.** The row address is the set. Each way needs 96 bits, so two ways take 192
-bits of the 230 that five macros give. The unused 38 bits are written with zeros. The insert
-copy is read by the insert loop and the probe copy by probes, and each insert writes both
-copies on the same edge. Each copy therefore needs only one read port. A copy needs
-``ceil(96 * W / 46)`` macros, which is 5 at two ways, 7 at three and 9 at four.
+**Directory.** The row address is the set. Each way needs 96 bits, so three ways take 288
+bits of the 322 that seven macros give, and the 34 bits left over are written with zeros.
+The insert copy is read by the insert loop and the probe copy by probes, and each insert
+writes both copies on the same edge. Each copy therefore needs only one read port. A copy
+needs ``ceil(96 * W / 46)`` macros, which is 5 at two ways, 7 at three and 9 at four.
 
 **Run memory.** A series keeps its eight latest entries in a ring of positions 0 to 7.
-Positions 0 to 3 form block 0 and positions 4 to 7 form block 1. Macro ``e`` holds entry
-``e`` of each block (position mod 4), at row ``{set[4:0], way, block}``, which is 7 bits at
-two ways, and each row holds ``{offset[31:0], row[31:0]}``. So one read at one row address
-gives the four entries of one block in parallel. At three or four ways the row address
-grows to 8 bits and each entry uses two macros. The run memory then takes
-``4 * ceil(64 * W / 128)`` macros, 4 at two ways and 8 at three or four. A lane therefore
-has 14 macros at two ways, 22 at three and 26 at four.
+Positions 0 to 3 form block 0 and positions 4 to 7 form block 1. A bank of four macros
+holds two ways, and macro ``e`` of a bank holds entry ``e`` of each block (position mod 4)
+at row ``{set[4:0], way[0], block}``. Each row holds ``{offset[31:0], row[31:0]}``, so one
+read at one row address gives the four entries of one block in parallel. At three ways the
+bank is ``way[1]``, and the second bank uses only the rows of way 2. Only the addressed
+bank is read. Its number is registered with the read, and it selects the bank's data after
+the macros. The run memory takes ``4 * ceil(W / 2)`` macros, 4 at two ways and 8 at three
+or four. A lane therefore has 14 macros at two ways, 22 at three and 26 at four.
 
 **Head array.** One entry a way (``W * 32`` entries) holds the valid bit, the head (the next
 position to write, 0 to 7), the fill count (0 to 8) and the older block's boundary. These
@@ -370,10 +373,12 @@ are flops, not macro rows, so that a reset or flush clears a series in one edge 
 inserts and probes, whatever the macros still hold.
 
 **Set state.** Each set keeps the full order in which its ways were last inserted, one bit
-for each pair of ways (``W * (W - 1) / 2`` bits, which is 1, 3 or 6). Bit ``(i, j)`` for ``i < j``
-is 1 when way ``j`` was inserted after way ``i``. One bit suffices at two ways. At three ways
-a single bit cannot tell which of the two older ways is the oldest, for example after
-inserts to ways A, B, C and then A again.
+for each pair of ways (``W * (W - 1) / 2`` bits, which is 3 at three ways). Bit ``(i, j)``
+for ``i < j`` is 1 when way ``j`` was inserted after way ``i``. The least recently inserted
+way is the one that every other way was inserted after. For example, after inserts to ways
+0, 1 and 2 in that order all three bits are 1. A further insert to way 0 clears bits
+``(0, 1)`` and ``(0, 2)``, which leaves way 1 as the least recently inserted. A single bit a
+set, as at two ways, could not tell ways 1 and 2 apart here.
 
 Insert
 ------
@@ -406,11 +411,13 @@ by adding a stage:
 
 * the key is compared with the macro data and with the two registered bypass keys in
   parallel, and the loop selects among the compare results rather than among the data
-* both ways' next heads are computed a cycle early from the set index
+* every way's next head is computed a cycle early from the set index
 * the insert-copy macros are placed with their pins facing the loop logic and the head
   array
 
-The next tightest path runs from the run-memory read into the entry compares.
+At three ways the loop compares three keys in its cycle, and it still closed at trial
+placement without a stage (*Design review*, the row on three ways). The next tightest path
+runs from the run-memory read, through the bank select, into the entry compares.
 
 Probe
 -----
@@ -551,24 +558,37 @@ and all probes take the same number of cycles from their grant. The result ports
 whenever their valid is low.
 
 **Counters.** Ten counters of 48 bits count transfers, results by status, dropped inserts,
-replacements and stall cycles. They wrap, and a core reset clears them. The list and the
-snapshot read are in *Interface*, section Counters.
+replacements and stall cycles. They wrap, and a core reset clears them. Each cycle's
+increments are registered first, and each counter is kept as two 24-bit halves with the
+carry between them registered, which keeps a 48-bit add out of the cycle. The value is
+therefore the high half plus the pending carry, above the low half. A read captures both
+halves and the carry on one edge and adds them, so it returns an exact count, taken a
+little after the events. The list, the lag and the snapshot read are in *Interface*,
+section Counters.
 
 .. _Register block:
 
 **Register block.** The ring controller's core side drives a register bus in ``clk``. A
-read returns its value without disturbing traffic. Each write, whatever the register,
-goes through stop and drain:
+read spends one extra ``clk`` cycle on the core side, in which the counter halves are
+captured, and never stops traffic. A write to an unmapped or read-only address is answered
+ADDRESS_ERROR at once and stops nothing. Every other write, whatever the register, goes
+through stop and drain:
 
 1. The block raises ``cfg_hold``, and all probe and insert readies fall at the next edge.
-2. It waits for ``cfg_idle``, and then for a fixed number of cycles that covers the lane
-   pipeline and the result register, so that each probe accepted before the readies fell
-   has produced its result.
-3. It applies the write. A low-half window base write loads the base and pulses
-   ``cfg_flush`` to all four lanes. A tolerance write loads the tolerance. A lane control write
-   with FLUSH set pulses that lane's ``cfg_flush``, and drives ``cfg_control_we`` and
-   ``cfg_control_wdata`` to it.
-4. It releases ``cfg_hold`` and returns the response.
+2. It waits one cycle, then waits for ``cfg_idle``, and then waits 10 more cycles, which
+   cover the lane stages and the result register.
+3. On one edge it applies the write and drops ``cfg_hold``, and raises the strobes of the
+   write for one cycle. A low-half window base write loads the base and pulses
+   ``cfg_flush`` to all four lanes. A tolerance write loads the tolerance. A lane control
+   write pulses that lane's ``cfg_control_we`` with ``cfg_control_wdata``, and its
+   ``cfg_flush`` as well when FLUSH is set.
+4. It returns the response.
+
+A write therefore takes effect at least 14 edges after the last grant cycle of the drained
+requests, while the last of their results is registered at that grant cycle plus 9. Each
+lane registers ``cfg_tolerance`` at its input, so a tolerance change reaches the status
+compare one ``clk`` later, which is still inside the drain, before any new request is
+accepted.
 
 We do this for all writes, not only the base, because otherwise a probe in flight could
 meet a tolerance or compare mode that changed between two of its stages. With stop and
@@ -661,48 +681,50 @@ port. Wide data registers have no reset. Their contents do not matter while the 
 beside them are clear.
 
 **Core reset alone** drops all probes and inserts in flight. It clears all valid bits,
-heads, set state, arbiter pointers, counters and registers, and holds all readies and result
-valids low from the moment ``rst_n`` falls. The ring side sees the core's state through
-``u_core_state_sync``. A request that is pending there, meaning ``req`` is raised and the
-response not yet captured, is answered with status RESET and ``req`` is dropped. That answer
-leaves like any finished response, in the first empty slot. A request that arrives during
-the reset is answered RESET at once. After its reset the core side
-accepts a new request only once it has seen ``req`` low, so no request is ever carried out
-twice.
+heads, set state, arbiter pointers, counters and registers, and holds all readies and
+result valids low from the moment ``rst_n`` falls. The ring side sees the core's state
+through ``u_core_state_sync``. A request that is pending there, meaning ``req`` is raised
+and the response not yet captured, is answered with status RESET and ``req`` is dropped. If
+the core's reset and its ``ack`` are seen on the same ``ring_clk`` edge, RESET wins. The
+RESET answer is held like any finished response and leaves in the first empty slot. A
+request that arrives during the reset is answered RESET at once. A RESET answer means that
+nothing of the access survives, because a write that was applied before the reset is
+undone by it. After its reset the core side accepts a new request only once it has seen
+``req`` low, so no request is ever carried out twice.
 
 **Ring reset alone** clears the ring controller's ring side. While in reset the node passes
 nothing on and ignores what arrives. A flit in flight is lost and the host times out. An
-access already on the core side completes there, and its response is discarded. The ``ack``
-synchronizer has no reset. After the ring reset the ring side therefore takes a request only once
-it sees ``ack`` low, and a request for this engine that arrives before then is answered
-BUSY. Probes, inserts, results and register values are not affected.
+access already on the core side sees ``req`` fall and is marked withdrawn. It completes
+there without raising ``ack``, and its result is discarded. The ``ack`` synchronizer has no
+reset. After the ring reset the ring side therefore counts as busy while its synchronized
+``ack`` is high, and a request for this engine that arrives meanwhile is answered BUSY.
+Probes, inserts, results and register values are not affected.
 
 **Both resets** together do all of the above. The order in which they release does not
 matter.
 
 **Minimum length.** Each reset must be held for the minimum length given in *Interface*,
-section Resets, which is 80 ns (16 ``ring_clk`` cycles, 72 ``clk`` cycles). We chose it to
-cover the slowest thing that a reset has to outlast:
+section Resets. The core domain itself
+needs only a ``clk`` edge inside the reset, because its valid bits reset synchronously. The
+length is set by the handshake between the clocks, and the ring model (`Models`_) showed
+what each reset has to outlast:
 
-* In the core domain all valid bits are reset synchronously, so the 10-stage pipeline is
-  empty after the first ``clk`` edge inside the reset, and the synchronizer releases two
-  edges after ``rst_n`` rises.
-* After a core reset the ring side answers a pending request and drops ``req`` within one
-  ``ring_clk`` cycle. The ``ack`` register is cleared, and the ring side's ``ack``
-  synchronizer shows that within three ``ring_clk`` cycles. The core side's ``req``
-  synchronizer shows ``req`` low within three ``clk`` cycles. All of this ends within about
-  25 ns.
-* A ring reset alone is the longest case. A write that the core side has just taken must
-  still drain the distributor (at most 12 queued requests for one lane arbiter, three a
-  port) and the 10-stage pipeline before it completes, which takes about 30 ``clk`` cycles
-  (33 ns). Its
-  ``ack`` then falls within two ``clk`` cycles, because ``req`` is already low, and the ring
-  side's ``ack`` synchronizer shows it within three ``ring_clk`` cycles (15 ns). The total is
-  about 50 ns.
+* A core reset must last until the ring side has answered RESET and dropped ``req``, and
+  that low has reached the output of the core's ``req`` synchronizer. That is about two
+  ``ring_clk`` cycles and three ``clk`` cycles, 13 ns. Otherwise the core side's wait for a
+  low ``req`` can be met by a low sampled before the reset, and the core then performs a
+  request that was already answered RESET.
+* A ring reset must outlast the longest core access, the core seeing ``req`` low, and the
+  low ``ack`` reaching the output of the ring side's synchronizer. The longest access is a
+  write that the core side has just taken. It must drain the distributor (at most 12 queued
+  requests for one lane arbiter, three a port) and the lane pipeline, which takes about 30
+  ``clk`` cycles and never more than 50 (56 ns). With three ``clk`` cycles for ``req`` and
+  three ``ring_clk`` cycles for ``ack`` (15 ns), the total is at most about 74 ns.
+  Otherwise an ``ack`` left over from before the reset can answer a new request.
 
-So with 80 ns all synchronizers in both domains holds its reset value when the reset ends,
-and the first request after a ring reset of that length is served normally. A shorter reset
-is not supported. The first request after it may be answered BUSY.
+Both fit within the minimum length. The handshake does not depend on the ratio of the two
+clocks, so only these absolute times matter. A shorter reset is not supported, and the
+counterexamples under `Models`_ show what it can break.
 
 
 Exclusive compare (pending revision)
@@ -775,20 +797,21 @@ flops shift.
 Floorplan
 =========
 
-The floorplan follows the data flow from west to east. The first cut below comes from the
-cell estimates in `Levels and names`_. The first synthesis replaces them with measured cell
-area, and the sizes are then recomputed from the same rules.
+The floorplan follows the data flow from west to east. Its sizes are derived from the cell
+area and the macro footprints by the rules under `Sizes and margins`_. The plan's first cut
+applied them to the cell estimates at two ways. The built floorplan applies them to the
+measured cell area of the three-way lane, and the flow recomputes the sizes whenever that
+area changes.
 
 Top outline
 -----------
 
-The top is a 3:2 rectangle with its long side north to south, about 170 um wide and 255 um
-tall. From west to east it holds the distributor column, the four lanes stacked north to
-south (lane 0 at the north), and a column for the result crossbar and counters. The ring
-controller, the register block and the clock and scan entry sit in a strip along the north
-edge. The top's own cells live only in the east column and the north strip. Channels between
-blocks are plain (no cells of their own beyond buffers the router adds) and at most 12 um
-wide.
+The top is a 3:2 rectangle with its long side north to south. From west to east it holds the
+distributor column, the four lanes stacked north to south (lane 0 at the north), and a
+column for the result crossbar and counters. The ring controller, the register block and the
+clock and scan entry sit in a strip along the north edge. The top's own cells live only in
+the east column and the north strip. Channels between blocks are plain (no cells of their
+own beyond buffers the router adds) and at most 12 um wide.
 
 .. code-block:: text
 
@@ -829,9 +852,12 @@ have all pins on their west edge in R0 and obstruct M1 to M4. They stand in thre
 * the run-memory macros toward the east, with their pins facing the entry compare logic
 
 Macros are placed R0 (pins west) or MY (pins east), whichever makes their pins face the logic
-of their group. In a lane 54 um tall, a column holds three directory macros (50.4 um) or
-one run-memory macro (33.6 um). Each directory group therefore takes two columns and the run
-memory four, about 58 um of the lane's 124 um width before keep-out halos.
+of their group. A three-way lane has 22 macros, 14 directory macros (6.08 um wide and
+16.8 um tall) and 8 run-memory macros (8.36 um wide and 33.6 um tall). A run-memory macro is
+exactly as tall as two directory macros. The macros stand in columns against the lane's
+north and south edges, so that the rows between them run through the whole lane. The lane's
+height sets how many macros a column holds, and so how much of the lane's width the macro
+columns take.
 
 Macro inputs need hold buffers (50 ps of hold at each corner). To keep their number down,
 the run-memory write masks are tied, and the macro clock pins are connected to the register
@@ -897,77 +923,93 @@ straps run horizontally above. At the top, vertical M7 straps connect the partit
 straps and the top's own rails. Static IR drop is shared as 2% of the supply inside a
 partition and 1% at the top, so that the two add up to at most 3% per rail. The macros count
 as 1.5 mW for each ``fakeregfile_128x64`` and 0.6 mW for each ``fakeregfile_32x46``, which
-is 12 mW a lane.
+is 20.4 mW for the 22 macros of a lane.
 
 Sizes and margins
 -----------------
 
 The macro footprints are taken from their LEF views, 6.08 x 16.8 um (102.1 um2) for
-``fakeregfile_32x46`` and 8.36 x 33.6 um (280.9 um2) for ``fakeregfile_128x64``. A lane's
-14 macros cover 2,145 um2. For cells we assume about 0.123 um2 a cell on average, scan flops
-included, which is about 8.4 placement sites of 0.054 x 0.27 um. Channels are taken as 4 um
-across and about 3.3 um between lanes. All of these are first-cut figures from the estimates,
-and the first synthesis replaces the cell area with the measured one.
+``fakeregfile_32x46`` and 8.36 x 33.6 um (280.9 um2) for ``fakeregfile_128x64``. The 22
+macros of a lane cover 7 x 2 x 102.1 + 8 x 280.9 = 3,677 um2, and the 88 of the engine
+14,706 um2. The sizes follow from these rules:
+
+1. A lane's core area is its cell area over 0.54 (the lane's starting utilization, defined
+   under `Utilization`_) plus its macro area.
+2. The distributor's core area is its cell area over 0.52. The distributor is as tall as
+   the lane stack (four lanes and three channels), and its width is its area over that
+   height.
+3. The top is a 3:2 rectangle with its long side north to south. Across, it holds the
+   distributor, a channel, a lane, a channel and the east column. Down, it holds the north
+   strip, a channel and the lane stack. The lane's height is chosen so that the two add up
+   to 3:2, and the lane's width then follows from its area.
+4. Channels are at most 12 um wide. Heights are whole rows of 0.27 um, and the lane pitch
+   is a multiple that keeps the rows and the M4 and M6 pin tracks in step.
+
+For estimates we take about 0.123 um2 a cell on average, scan flops included, which is about
+8.4 placement sites of 0.054 x 0.27 um. The estimated rows below are the plan's, with the
+macro area of three ways. The measured rows come from *Runs*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 12 16 36
+   :widths: 22 26 16 36
 
    * - block
+     - cells
      - cell area
-     - utilization
-     - size
-     - derivation
-   * - lane, first cut
+     - core area
+   * - lane, estimate
+     - 20,000
      - 2,460 um2
-     - 54%
-     - about 124 x 54 um
-     - 20,000 cells. 2,460 / 0.54 = 4,555 um2 for cells plus 2,145 um2 of macros, on 200
-       rows of 0.27 um.
-   * - distributor, first cut
+     - 2,460 / 0.54 + 3,677 = 8,232 um2
+   * - distributor, estimate
+     - 22,000
      - 2,706 um2
-     - 52%
-     - about 23 x 226 um
-     - 22,000 cells. 2,706 / 0.52 = 5,204 um2, at the full height of the lane stack.
-   * - lane stack
-     - 
-     - 
-     - about 124 x 226 um
-     - four lanes of 54 um and three channels of about 3.3 um
-   * - top, first cut
-     - 1,230 um2 of its own
-     - about 16%
-     - about 170 x 255 um
-     - 3:2. Across, 23 + 4 + 124 + 4 um and an east column of 15 um. Down, a north strip of
-       25 um, a 4 um channel and the 226 um stack. The top's cells use the east column and
-       the north strip (7,640 um2).
+     - 2,706 / 0.52 = 5,204 um2
+   * - top, estimate
+     - 10,000 of its own
+     - 1,230 um2
+     - in the east column and the north strip
    * - lane, measured
-     - not yet measured
-     - 
-     - 
-     - the runs table, first synthesis
+     - 12,183 synthesized and 14,323 placed at two ways (runs 001 and 002), 16,802
+       synthesized and 20,228 placed at three ways (run 003)
+     -
+     - trial placements only, die sizes in *Runs*
    * - distributor, measured
-     - not yet measured
-     - 
-     - 
-     - the runs table, first synthesis
+     - 14,778 synthesized (run 001)
+     -
+     - trial placement only, die size in *Runs*
+   * - top, measured
+     - 5,284 of its own, synthesized (run 001)
+     -
+     - trial placement only, die size in *Runs*
+   * - all levels, resized for three ways
+     - see *Runs*
+     - see *Runs*
+     - see *Runs*
 
-**Pins.** The top's west edge carries 1,232 pins (584 for probes, 648 for inserts) and the
-distributor's west edge the same, along about 226 um. With one pin every four M4 tracks and
-every three M6 tracks (0.192 um on each layer), 226 um gives 1,177 places on each layer,
-2,354 in all. The pins fill about half of them. The east edge carries 336 result pins on
-255 um, and the north edge 154 pins (130 ring, 24 clock, reset, scan and test) on 170 um. A
-lane's west edge takes 255 data inputs on 54 um, against 562 places on M4 and M6.
+**Built sizes.** The dimensions of the lane, the distributor and the top, as resized for
+three ways by the rules above, are not repeated in this document. They are recorded in the
+README and under runs/.
+
+**Pins.** The top's west edge carries 1,232 pins (584 for probes, 648 for inserts), and the
+distributor's west edge the same. With one pin every four M4 tracks and every three M6
+tracks (0.192 um on each layer), an edge offers about 10.4 pin places a micron on the two
+layers together. The west pins therefore need about 118 um of edge at full use, which is
+half of the lane stack's height or less. The east edge carries 336 result pins and the north
+edge 154 (130 ring, 24 clock, reset, scan and test), far fewer than their length offers. A
+lane's west edge takes 255 data inputs, which need about 25 um, under half of a lane's
+height.
 
 **Wires across the distributor's middle.** A selected probe bus is 121 bits (key, offset,
 set, tag, port, outside flag and valid) and an insert bus 134 bits (key, offset, set, row ID
 and valid). Two probe buses go south and two insert buses go north, which is 510 wires. With
-the window base and a few control nets, about 580 vertical wires cross the middle. The
-23 um column has about 639 M3 tracks (0.036 um) and 479 M5 tracks (0.048 um), 1,118 in all,
-so the crossing uses about half, leaving the rest for local wiring and the M5 power straps.
-
-**Macro area.** The 56 macros of the four lanes cover 8,580 um2, about a fifth of the top's
-43,350 um2.
+the window base and a few control nets, about 580 vertical wires cross the middle. Each
+micron of the distributor's width gives about 48.6 vertical tracks (27.8 on M3 at 0.036 um
+and 20.8 on M5 at 0.048 um), so the crossing needs about 12 um of width at full use. A
+distributor about 24 um wide gives it half of its tracks, and the rest are left for local
+wiring and the M5 power straps. A taller lane stack makes the distributor narrower, so the
+share grows with the resize. The routing overflow recorded for the distributor in runs/ is
+the check.
 
 Utilization
 -----------
@@ -975,48 +1017,63 @@ Utilization
 Starting utilization, as the specification uses it, is the cell area of the synthesized,
 scan-inserted netlist (without tap, fill or decap cells) over the core area less the macro
 footprints. The project measures it with its own script at every floorplan. Note that
-sign-off's ``utilisation_pct`` counts macros and taps as well. The same first-cut lane
-reads about 69% there ((2,460 + 2,145) / 6,696, plus taps).
+sign-off's ``utilisation_pct`` counts macros and taps as well, so it reads well above the
+starting utilization in a lane. For the estimated three-way lane it is (2,460 + 3,677) /
+8,232, about 75%, before taps.
 
 Partition port budgets
 ----------------------
 
 Each partition's constraints split each path that crosses its boundary between the
 partition, the channel and the level above. Budgets count from the mean clock arrival at the
-registers.
+registers. In ``func`` a register-to-register path has 1,081 ps (the 1,111 ps period less
+30 ps of setup uncertainty). Each partition's outputs come straight from registers, so 250 ps
+covers clock to output and the output buffer. All minimum delays are 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 18 18
+   :widths: 14 28 14 14 30
 
    * - partition
      - interface
-     - inside the partition
-     - outside it
+     - inside the partition (ps)
+     - port delay in the constraints (ps)
+     - outside the partition (ps)
    * - distributor
      - probe and insert inputs, ready outputs
-     - from the constraints
-     - from the constraints
+     - 531
+     - 550
+     - 500 outside the engine and 50 from the top's pin to the distributor's pin
    * - distributor
      - ``lane<N>_*`` outputs
-     - from the constraints
-     - from the constraints
-   * - distributor
-     - ``cfg_*`` inputs, ``cfg_idle`` and ``event_*`` outputs
-     - from the constraints
-     - from the constraints
+     - 250
+     - 831
+     - 150 for the channel and clock tree offset and 681 inside the lane
    * - lane
      - probe and insert inputs
-     - from the constraints
-     - from the constraints
+     - 681
+     - 400
+     - 250 in the distributor and 150 for the channel and clock tree offset
+   * - distributor
+     - ``cfg_idle`` and ``event_*`` outputs
+     - 250
+     - 831
+     - wires, logic and setup in the top
    * - lane
      - result, ``event_replace`` and ``cfg_control_rdata`` outputs
-     - from the constraints
-     - from the constraints
+     - 250
+     - 831
+     - wires, result crossbar and setup in the top
+   * - distributor
+     - ``cfg_*`` and ``rst_n`` inputs
+     - 731
+     - 350
+     - clock to output and the wire across the top
    * - lane
-     - ``cfg_*`` inputs
-     - from the constraints
-     - from the constraints
+     - ``cfg_*`` and ``rst_n`` inputs
+     - 731
+     - 350
+     - clock to output and the wire across the top
 
 The top's own port budgets are listed in *Integration notes*, section Port timing.
 
@@ -1026,9 +1083,86 @@ Verification
 
 A reference model in SystemVerilog computes each result from the sequence of granted probes
 and inserts, by the algorithm in this document. It models the arbiters exactly and
-thus knows each request's grant cycle from what the ports saw. The top-level testbench is written from
-*Interface* and checks latency, per-port order, insert visibility, resets and the ring on
-both revisions. Its workload run measures throughput on a lane-balanced stream and gives the
-activity for power. Partitions are tested where they stand in the top. Two small Murphi
-models check the ring's messages and the lane's insert and probe pipeline with its bypasses
-(``make model``). The tests that cover each review finding are listed in *Design review*.
+thus knows each request's grant cycle from what the ports saw. The top-level testbench is
+written from *Interface* and checks latency, per-port order, insert visibility, resets and
+the ring on both revisions. Its workload run measures throughput on a lane-balanced stream
+and gives the activity for power. Partitions are tested where they stand in the top. Two
+small Murphi models check the ring controller and the lane pipeline (`Models`_). The tests
+that cover each review finding are listed in *Design review*.
+
+Models
+------
+
+The two models are explored exhaustively by ``make model``. It runs each model as built and
+nine variants with a deliberate fault, and it passes only when the models as built find no
+error and every faulty variant is caught. A time-out, a crash or a log it cannot read fails
+the target. With four threads the whole target takes under five minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 14 10
+
+   * - run
+     - setting
+     - states
+     - time
+   * - ``ring``
+     - the ring controller model as built
+     - 0.69 M
+     - 9 s
+   * - ``lane_collide``
+     - the lane model with three keys in one set, all offsets 0, eight inserts
+     - 9.4 M
+     - 46 s
+   * - ``lane_wrap``
+     - the lane model with one key, offsets 0 to 2, twelve inserts
+     - 14.2 M
+     - 86 s
+
+**Ring model.** It holds one node with its output register, the ring side's handshake
+state, the ``req`` and ``ack`` synchronizers, the core-state synchronizer, and the core
+side's sequence from waiting for a low ``req`` to dropping ``ack``. The host sends READ,
+WRITE and reserved requests under two identities, and other engines' requests and responses
+pass through. A core access takes any number of ``clk`` edges, and ``clk`` and ``ring_clk``
+edges come in any order, so the result holds for every clock ratio. Either reset can assert
+at any time and releases once the condition that the minimum length guarantees holds. The
+model checks that passing flits are neither lost nor changed, that every response answers
+the latest request of its identity, that OK means exactly one access, ADDRESS_ERROR and BUSY
+none, and that no request is performed twice. It also checks that the controller always
+returns to idle and that each request is answered or lost to a ring reset. It leaves out
+addresses, data, the register block's decoding and stop and drain (an access only takes
+some number of ``clk`` edges), and hop counts beyond the next engine.
+
+**Lane model.** It holds one set with its directory copies, head array entries, insertion
+order and run-memory rows, and the lane's insert and probe stages with the insert loop's
+merges and every forwarding path. Each result is compared with an abstract store of every
+series' latest eight inserts, both status and entry. The model also checks that each
+replacement takes the least recently inserted series, that no macro data read on its own
+write edge is used, and that the series held match the store whenever no insert is in
+flight, flushes and core resets included. It leaves out the following:
+
+* more than one set, so the set-index compares in the bypasses are not exercised
+* more than two ways (the built lane has three, but only the victim choice depends on the
+  way count)
+* more than one probe in flight, and a flush with requests in flight, which stop and drain
+  rules out
+* offsets other than 0 in the collision run, and more than one key in the wrap run
+* more inserts than the budgets of 8 and 12 in the two runs
+* other tolerances, outside probes, the exclusive compare and decreasing timestamps
+* arbitration and the result crossbar
+
+**Decisions and counterexamples.** The ring model settled three rules of the controller. The
+engine counts as busy while a finished response is held, so a second request is never taken
+while the first one's answer waits for a slot. The core side waits for a low ``req`` after
+its reset, and the ring side waits for a low synchronized ``ack`` after its own. The last
+decision was the minimum reset length, and with resets that were too short the model found
+three counterexamples:
+
+a. A core reset shorter than the minimum lets a request be performed after it was answered
+   RESET. The core side's wait for a low ``req`` was met by a low sampled before the reset.
+b. A ring reset that does not let the ``ack`` synchronizer settle can take a stale ``ack``
+   as the answer to a new request.
+c. A ring reset shorter than the longest core access lets the old ``ack`` answer a new
+   request.
+
+They set what the minimum reset length must cover, as derived under `Resets`_.

@@ -14,6 +14,40 @@ sdc = ["constraints/asof_dist_func.sdc"]
 name = "shift"
 sdc = ["constraints/asof_dist_shift.sdc"]
 
+# Partition port budgets, derived in the specification (Floorplan, partition budgets): time
+# outside the distributor, from the mean clock arrival at its registers
+[[timing.port]]
+name = ["probe*", "insert*"]       # west ports: 500 ps outside the engine and 50 ps from its pins
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["lane*"]                   # to the lanes' input registers across a channel
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.831]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]                       # register bus and reset from the top; events and idle to the top
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.831]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

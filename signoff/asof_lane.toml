@@ -14,6 +14,32 @@ sdc = ["constraints/asof_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/asof_lane_shift.sdc"]
 
+# Partition port budgets, derived in the specification (Floorplan, partition budgets): time
+# outside the lane, from the mean clock arrival at its registers
+[[timing.port]]
+name = ["probe_*", "insert_*"]     # from the distributor's output registers across a channel
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.831]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]                       # register bus and reset from the top; results and events to the top
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.831]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
