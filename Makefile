@@ -72,7 +72,7 @@ synth-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 LAYOUT_STAGES ?= floorplan:1_synth.v:2_floorplan.odb pdn:2_floorplan.odb:3_pdn.odb place:3_pdn.odb:4_place.odb \
   scan_stitch:4_place.odb:4_stitch.odb detail:4_stitch.odb:5_detail.odb
 LAYOUT_FINAL ?= $(lastword $(subst :, ,$(lastword $(LAYOUT_STAGES))))
-layout_inputs = flow/setup.tcl flow/$(1).cfg.tcl $(call sdc_files,$(1)) tools/tools.mk
+layout_inputs = flow/setup.tcl flow/gates.tcl flow/$(1).cfg.tcl $(call sdc_files,$(1)) tools/tools.mk
 
 define layout_stage
 $$(BUILD)/%/$(3).md5: $$(BUILD)/%/$(2) FORCE
@@ -107,3 +107,5 @@ equivalence: $(NETLIST)
 .PRECIOUS: $(BUILD)/%/1_synth.md5
 
 FORCE:
+
+include ci.mk

@@ -1,0 +1,76 @@
+# Continuous integration: make ci runs every step below, and make ci-STEP one of them
+
+include tools/ci.mk
+
+CI_DIR := $(BUILD)/ci
+CI_MODES := func shift
+
+# Function checks of the sign-off command; mutants and coverage join as the benches reach them
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+
+# The lane is taken through global placement and the scan stitching that follows it, which moves no cell.
+# The placement stage stops on its own gates. The netlist is proved against the RTL once stitched, because
+# the equivalence check refuses a scan input left open even with scan_en held at 0.
+CI_LEVEL := asof_lane
+CI_STAGE := 4_stitch
+CI_NETLIST := $(CI_DIR)/$(CI_LEVEL)_$(CI_STAGE).v
+
+# Early sign-off: the lane on the DEF that it placed, the others on their synthesized netlists
+CI_EARLY_BUILD_asof_lane := layout LEVEL=asof_lane LAYOUT_FINAL=$(CI_STAGE).odb
+CI_EARLY_INPUT_asof_lane := $(BUILD)/asof_lane/$(CI_STAGE).def
+CI_EARLY_BUILD_asof_dist := synth LEVEL=asof_dist
+CI_EARLY_INPUT_asof_dist := $(BUILD)/asof_dist/1_synth.v
+CI_EARLY_BUILD_asof_engine := synth LEVEL=asof_engine
+CI_EARLY_INPUT_asof_engine := $(BUILD)/asof_engine/1_synth.v
+
+CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) layout equivalence $(foreach level,$(LEVELS),early-$(level)) \
+  check-floorplan check-utilization check-scan_chains
+
+# Steps with a pattern can't be phony, since make searches no rule for a phony target
+.PHONY: ci ci-layout ci-equivalence
+
+ci-function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function_$*
+
+# The flow's own gates stop the placement stage. The constraint reports that they leave are read here,
+# also after a failed layout, so that one run shows every gate that fails.
+ci-layout:
+	@status=0; \
+	$(MAKE) --no-print-directory layout LEVEL=$(CI_LEVEL) LAYOUT_FINAL=$(CI_STAGE).odb || status=1; \
+	$(call ci_unconstrained_gate,$(BUILD)/$(CI_LEVEL)/reports) || status=1; \
+	( $(call ci_constraint_gate,$(BUILD)/$(CI_LEVEL)/reports,$(CI_MODES)) ) || status=1; \
+	exit $$status
+
+ci-equivalence:
+	$(MAKE) --no-print-directory layout LEVEL=$(CI_LEVEL) LAYOUT_FINAL=$(CI_STAGE).odb
+	@$(call ci_netlist,$(CI_LEVEL),$(CI_STAGE),$(CI_NETLIST))
+	$(MAKE) --no-print-directory equivalence LEVEL=$(CI_LEVEL) NETLIST=$(CI_NETLIST)
+
+ci-early-%:
+	$(MAKE) --no-print-directory $(CI_EARLY_BUILD_$*)
+	signoff run signoff/$*.toml --early $(CI_EARLY_INPUT_$*) -j $(THREADS) --out $(CI_DIR)/early_$*
+
+# Floorplan and scan targets
+ci-check-%:
+	$(MAKE) --no-print-directory layout LEVEL=$(CI_LEVEL) LAYOUT_FINAL=$(CI_STAGE).odb
+	@echo "checks/$*.tcl on $(CI_LEVEL) at $(CI_STAGE)"
+	@$(call ci_check,$(CI_LEVEL),$*,$(CI_STAGE))
+
+# Each step runs in its own make and log, so that a failure ends only that step and one landing reports
+# every fault at once. A step that can't run fails.
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ]; then verdict=passed; else verdict=failed; fi; \
+	  echo "$$step $$verdict $$seconds" >> $(CI_DIR)/steps.txt; \
+	  printf '%-24s %-7s %5d s\n' $$step $$verdict $$seconds; \
+	  if [ $$status -ne 0 ]; then tail -n 12 $(CI_DIR)/$$step.log | sed 's/^/    /'; fi; \
+	done
+	@passed=$$(grep -c ' passed ' $(CI_DIR)/steps.txt); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
