@@ -4,10 +4,10 @@ set partition_levels {}
 set top_routing_layer M6
 
 # floorplan
-# The full height of the lane stack: four lanes of 54 um and three channels of 6.48 um.
-# A lane pitch of 60.48 um (7 x 8.64) keeps the M4 and M6 pin tracks and the rows in step.
-set lane_height 54.0
-set lane_channel 6.48
+# The full height of the lane stack: four lanes of 65.88 um and three channels of 3.24 um.
+# A lane pitch of 69.12 um (8 x 8.64) keeps the M4 and M6 pin tracks and the rows in step.
+set lane_height 65.88
+set lane_channel 3.24
 set die_height [expr {4 * $lane_height + 3 * $lane_channel}]
 set core_margin 0.54
 set starting_utilization 0.52
@@ -24,23 +24,26 @@ foreach port {0 1 2 3} {
   lappend pin_regions [list left [expr {$north - 5 / 8.0}] [expr {$north - 0.5}] [list insert${port}_*]]
 }
 
-# Each lane's outputs face that lane, lane 0 at the north, inserts above
-# probes as on the lane's west edge
+# Each lane's outputs face that lane, lane 0 at the north, probes above
+# inserts as on the lane's west edge. Each bus then ends on the side of its
+# lane nearer to its ports, which keeps the vertical wires short.
 foreach lane {0 1 2 3} {
   set lane_low [expr {(3 - $lane) * ($lane_height + $lane_channel)}]
   set lane_middle [expr {$lane_low + $lane_height / 2}]
   set lane_high [expr {$lane_low + $lane_height}]
-  lappend pin_regions [list right [expr {$lane_middle / $die_height}] [expr {$lane_high / $die_height}] [list lane${lane}_insert_*]]
-  lappend pin_regions [list right [expr {$lane_low / $die_height}] [expr {$lane_middle / $die_height}] [list lane${lane}_probe_*]]
+  lappend pin_regions [list right [expr {$lane_middle / $die_height}] [expr {$lane_high / $die_height}] [list lane${lane}_probe_*]]
+  lappend pin_regions [list right [expr {$lane_low / $die_height}] [expr {$lane_middle / $die_height}] [list lane${lane}_insert_*]]
 }
 lappend pin_regions {top 0.0 1.0 {cfg_* event_* clk rst_n scan_*}}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 
 # power grid
+# M5 straps at twice the lane's pitch leave more vertical tracks to the buses
+# that run along the column
 set pdn_pin_layer M6
 set pdn_straps {
-  {M5 0.12  0.072 5.4 0.300}
+  {M5 0.12  0.072 10.8 0.300}
   {M6 0.288 0.096 5.4 0.513}
 }
 set pdn_connects {
@@ -62,3 +65,16 @@ set scan_chains {
 }
 set scan_band_height 5.4
 set sync_first_stage_pattern {}
+
+# clock tree: wire estimate layer, cells, skew bound (ps)
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_max_skew 25
+set hold_margin 10
+set free_test_ports {scan_en}
+
+# routing: global route capacity withheld by layer, and the miss at global
+# route (ps) up to which detailed routing still starts
+set route_adjustments {M3 0.15 M5 0.15}
+set route_slack_allowance 20

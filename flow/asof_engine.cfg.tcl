@@ -7,10 +7,24 @@ set top_routing_layer M7
 # From west to east: the distributor column, the four lanes stacked from the
 # north, and the column for the result crossbar and counters. The ring
 # controller, clocks and scan sit in the strip along the north edge.
+#
+# Outline, 3:2 with the long side north-south. At their starting utilizations
+# a lane takes A_lane = 3,420 / 0.54 + 3,677 (macros) = 10,010 um2 of core and
+# the distributor A_dist = 2,610 / 0.52 = 5,020 um2. With lane height h, the
+# stack and the distributor are S = 4h + 3 x 3.24 tall, and
+#   W = 1.08 + (A_dist / (S - 1.08) + 1.08) + (A_lane / (h - 1.08) + 1.08) + 2 x 6.48 + 10.8
+#   H = 1.08 + S + 6.48 + 16.2
+# H = 1.5 W gives h = 66.2 um. The lane pitch must be a multiple of 8.64 um
+# (see the distributor), so h = 69.12 - 3.24 = 65.88 um: lanes 155.6 x 65.88 um,
+# the distributor 19.5 x 273.24 um, W = 200.0 um. The north strip then grows
+# from 16.2 um to the 19.2 um that keeps H = 1.5 W = 300.0 um.
 set lanes 4
+set lane_height 65.88
+set lane_channel 3.24
 set partition_channel 6.48
 set east_column 10.8
 set north_strip 16.2
+set outline_ratio 1.5
 set core_margin 0.54
 set macro_columns {}
 # Halos of half the channel and more leave the channels without rows, so the
@@ -20,15 +34,15 @@ set macro_halo {3.3 3.3}
 # Pins. West: each port beside its pins on the distributor, probes on the
 # northern half and inserts on the southern half, port 0 first. East: the
 # result ports, port 0 at the north. North: ring, clocks, resets and scan.
-set stack_height [expr {4 * 54.0 + 3 * $partition_channel}]
+set stack_height [expr {$lanes * $lane_height + ($lanes - 1) * $lane_channel}]
 set pin_regions {}
 foreach port {0 1 2 3} {
   set north [expr {$core_margin + $stack_height * (1.0 - $port / 8.0)}]
   set eighth [expr {$stack_height / 8.0}]
   lappend pin_regions [list left [expr {$north - $eighth}] $north [list probe${port}_*] um]
   lappend pin_regions [list left [expr {$north - 5 * $eighth}] [expr {$north - 4 * $eighth}] [list insert${port}_*] um]
-  set lane_high [expr {$core_margin + $stack_height - $port * (54.0 + $partition_channel)}]
-  lappend pin_regions [list right [expr {$lane_high - 54.0}] $lane_high [list result${port}_*] um]
+  set lane_high [expr {$core_margin + $stack_height - $port * ($lane_height + $lane_channel)}]
+  lappend pin_regions [list right [expr {$lane_high - $lane_height}] $lane_high [list result${port}_*] um]
 }
 lappend pin_regions {top 0.0 1.0 {ring_* clk ring_clk rst_n ring_rst_n scan_* test_mode}}
 set pin_layers_horizontal {M4 M6}
@@ -71,3 +85,16 @@ set scan_chains {
 }
 set scan_band_height 5.4
 set sync_first_stage_pattern {*sync.first_stage*}
+
+# clock tree: wire estimate layer, cells, skew bound (ps)
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_max_skew 25
+set hold_margin 10
+set free_test_ports {scan_en}
+
+# routing: global route capacity withheld by layer, and the miss at global
+# route (ps) up to which detailed routing still starts
+set route_adjustments {M3 0.15 M5 0.15}
+set route_slack_allowance 20

@@ -4,7 +4,8 @@ set partition_levels {}
 set top_routing_layer M6
 
 # floorplan
-set die_height 54.0
+# The height that keeps the engine at 3:2, derived in the engine's settings
+set die_height 65.88
 set core_margin 0.54
 set starting_utilization 0.54
 
@@ -12,38 +13,43 @@ set starting_utilization 0.54
 set macro_groups {
   insert_dir {fakeregfile_32x46  u_insert_directory.*}
   probe_dir  {fakeregfile_32x46  u_probe_directory.*}
-  run_memory {fakeregfile_128x64 u_run_memory.*}
+  run_bank0  {fakeregfile_128x64 {u_run_memory.g_bank\[0\].*}}
+  run_bank1  {fakeregfile_128x64 {u_run_memory.g_bank\[1\].*}}
 }
 
-# Macro columns from west to east, each with one macro at the north edge and
-# one at the south edge. The insert copy comes first, beside the insert loop
-# and the head array, and the probe copy sits under the run memory, whose
-# read address it feeds. Pins face west into the channel before each column.
+# Macro columns from west to east, each a stack down from the north edge and
+# one up from the south edge. A run macro is as tall as two directory macros,
+# so the rows between the stacks run through the whole lane at one height.
+# Insert copy: the first two columns and the north of the third, beside the
+# insert loop and the head array. Probe copy: along the north, beside the probe
+# path. Run memory: along the south toward the east, entry e of both banks
+# side by side, so that each bank select stays beside its entry compare.
 set macro_columns {
-  {insert_dir insert_dir}
-  {insert_dir insert_dir}
-  {insert_dir insert_dir}
-  {run_memory insert_dir}
-  {run_memory probe_dir}
-  {run_memory probe_dir}
-  {run_memory probe_dir}
-  {run_memory probe_dir}
-  {run_memory probe_dir}
-  {run_memory probe_dir}
-  {run_memory probe_dir}
+  {insert_dir {insert_dir insert_dir}}
+  {insert_dir {insert_dir insert_dir}}
+  {insert_dir run_bank0}
+  {probe_dir  run_bank1}
+  {probe_dir  run_bank0}
+  {probe_dir  run_bank1}
+  {probe_dir  run_bank0}
+  {probe_dir  run_bank1}
+  {probe_dir  run_bank0}
+  {probe_dir  run_bank1}
 }
-set macro_west_zone 12.0
+set macro_west_zone 14.0
 set macro_east_zone 6.0
 set macro_channel_min 3.0
 set macro_halo {0.54 1.08}
 
 # Pins: edge, share of the edge (from its west or south end), ports.
-# Requests enter on the west and results leave on the east. The register bus,
+# Requests enter on the west and results leave on the east. Probes enter north
+# of inserts because the distributor's probe ports lie north of its insert
+# ports, which shortens the wires along the distributor. The register bus,
 # clock, reset and scan come from the top's east column, so they sit on the
 # east edge too, where the top can buffer them beside the lane.
 set pin_regions {
-  {left   0.50 1.00 {insert_*}}
-  {left   0.00 0.50 {probe_*}}
+  {left   0.50 1.00 {probe_*}}
+  {left   0.00 0.50 {insert_*}}
   {right  0.20 0.80 {result_* event_*}}
   {right  0.80 1.00 {cfg_* clk rst_n scan_*}}
 }
@@ -78,3 +84,16 @@ set scan_chains {
 }
 set scan_band_height 5.4
 set sync_first_stage_pattern {}
+
+# clock tree: wire estimate layer, cells, skew bound (ps)
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_max_skew 25
+set hold_margin 10
+set free_test_ports {scan_en}
+
+# routing: global route capacity withheld by layer, and the miss at global
+# route (ps) up to which detailed routing still starts
+set route_adjustments {M3 0.15 M5 0.15}
+set route_slack_allowance 20

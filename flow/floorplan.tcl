@@ -52,12 +52,22 @@ if {[llength $partition_levels] == 0} {
   }
   lassign [master_size asof_dist] dist_width dist_height
   lassign [master_size asof_lane] lane_width lane_height
-  set lane_pitch [expr {$lane_height + $partition_channel}]
-  set stack_height [expr {$lanes * $lane_height + ($lanes - 1) * $partition_channel}]
+  set lane_pitch [expr {$lane_height + $lane_channel}]
+  set stack_height [expr {$lanes * $lane_height + ($lanes - 1) * $lane_channel}]
+  if {abs($dist_height - $stack_height) > 0.001} {
+    error "the distributor is [format %.3f $dist_height] um tall, the lane stack [format %.3f $stack_height] um"
+  }
   set die_width [expr {2 * $core_margin + $dist_width + $lane_width + 2 * $partition_channel + $east_column}]
   set die_height [expr {2 * $core_margin + $stack_height + $partition_channel + $north_strip}]
+
+  # The north strip takes up what the outline's ratio leaves, in whole rows
+  set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
+  set ratio_height [expr {ceil($outline_ratio * $die_width / $row_height - 1e-6) * $row_height}]
+  set die_height [expr {max($die_height, $ratio_height)}]
+  puts [format "floorplan: outline ratio %.4f, north strip %.2f um" [expr {$die_height / $die_width}] \
+    [expr {$die_height - 2 * $core_margin - $stack_height - $partition_channel}]]
 }
-set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -94,17 +104,18 @@ proc on_m4_track {master orientation y} {
   return 1
 }
 
-# Row nearest to the edge at which the pins lie on track, in either orientation
-proc macro_row {master side} {
-  global core_ly core_uy row_height
+# Row nearest to the limit at which the pins lie on track, in either
+# orientation. The limit is the core edge, or the macro before in a stack.
+proc macro_row {master side limit} {
+  global core_ly row_height
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set height [expr {double([$master getHeight]) / $dbu}]
   if {$side eq "north"} {
-    set start [expr {int(floor(($core_uy - $core_ly - $height) / $row_height))}]
+    set start [expr {int(floor(($limit - $core_ly - $height) / $row_height + 1e-6))}]
     set step -1
     set orientations {R0 MX}
   } else {
-    set start 0
+    set start [expr {int(ceil(($limit - $core_ly) / $row_height - 1e-6))}]
     set step 1
     set orientations {MX R0}
   }
@@ -123,17 +134,18 @@ proc macro_row {master side} {
 }
 
 if {[llength $macro_columns] > 0} {
-  # Instances of each group by query on master and hierarchy
+  # Instances of each group by query on master and hierarchy, the pattern
+  # taking the names without their escapes
   set members {}
   set column_width 0.0
   foreach column $macro_columns {
     set width 0.0
-    foreach group $column {
+    foreach group [concat {*}$column] {
       lassign [dict get $macro_groups $group] master_name pattern
       if {![dict exists $members $group]} {
         set names {}
         foreach inst [$block getInsts] {
-          if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+          if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
             lappend names [$inst getName]
           }
         }
@@ -150,22 +162,32 @@ if {[llength $macro_columns] > 0} {
     error "macro channels of [format %.2f $channel] um are under $macro_channel_min um"
   }
 
-  # Columns from the west, one macro at the north edge and one at the south
+  # Columns from the west, each a stack down from the north edge and a stack
+  # up from the south edge
   set x [expr {$core_lx + $macro_west_zone}]
   foreach column $macro_columns {
     set x [expr {$core_lx + round(($x - $core_lx) / $site_width) * $site_width}]
     set width 0.0
-    foreach group $column side {north south} {
-      set names [dict get $members $group]
-      if {[llength $names] == 0} {
-        error "no instance left in macro group $group"
+    set limits [dict create north $core_uy south $core_ly]
+    foreach stack $column side {north south} {
+      foreach group $stack {
+        set names [dict get $members $group]
+        if {[llength $names] == 0} {
+          error "no instance left in macro group $group"
+        }
+        set name [lindex $names 0]
+        dict set members $group [lrange $names 1 end]
+        set master [[$block findInst $name] getMaster]
+        lassign [macro_row $master $side [dict get $limits $side]] y orientation
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+        set height [expr {double([$master getHeight]) / $dbu}]
+        dict set limits $side [expr {$side eq "north" ? $y : $y + $height}]
+        set width [expr {max($width, double([$master getWidth]) / $dbu)}]
       }
-      set name [lindex $names 0]
-      dict set members $group [lrange $names 1 end]
-      set master [[$block findInst $name] getMaster]
-      lassign [macro_row $master $side] y orientation
-      place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-      set width [expr {max($width, double([$master getWidth]) / $dbu)}]
+    }
+    set gap [expr {[dict get $limits north] - [dict get $limits south]}]
+    if {$gap < 0} {
+      error "the macro stacks of the column at [format %.2f $x] um overlap"
     }
     set x [expr {$x + $width + $channel}]
   }
