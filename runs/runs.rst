@@ -98,3 +98,36 @@ give that figure.
      - -
      - 20,228
      - 190.35 x 54.00
+   * - 004
+     - be56ba3
+     - asof_lane (3 ways)
+     - detailed placement
+     - +51.8
+     - 0
+     - -
+     - 0
+     - -
+     - 20,090
+     - 155.57 x 65.88
+   * - 004
+     - be56ba3
+     - asof_dist
+     - detailed placement
+     - +11.1
+     - 0
+     - -
+     - 0
+     - -
+     - 16,002
+     - 19.55 x 273.24
+   * - 004
+     - be56ba3
+     - asof_engine (own cells)
+     - detailed placement
+     - +115.0
+     - 0
+     - -
+     - 0
+     - -
+     - 6,189
+     - 199.96 x 299.97
