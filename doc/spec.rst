@@ -851,8 +851,12 @@ have all pins on their west edge in R0 and obstruct M1 to M4. They stand in thre
 * the probe-copy directory macros, beside the probe path
 * the run-memory macros toward the east, with their pins facing the entry compare logic
 
-Macros are placed R0 (pins west) or MY (pins east), whichever makes their pins face the logic
-of their group. A three-way lane has 22 macros, 14 directory macros (6.08 um wide and
+Every macro keeps its pins on its west face, placed R0 or mirrored north to south (MX),
+whichever puts its first pin on an M4 track, and each group stands east of the logic it serves.
+The insert copy takes the western columns beside a 14 um zone for the insert loop and the
+head array, the probe copy runs along the north edge, and the run memory along the south edge
+with entry e of both banks side by side, so that each bank select stays beside its entry
+compare. A three-way lane has 22 macros, 14 directory macros (6.08 um wide and
 16.8 um tall) and 8 run-memory macros (8.36 um wide and 33.6 um tall). A run-memory macro is
 exactly as tall as two directory macros. The macros stand in columns against the lane's
 north and south edges, so that the rows between them run through the whole lane. The lane's
@@ -894,7 +898,8 @@ Pins and layers
      - clock, reset, scan, ``cfg_*`` and ``event_*``
    * - lane
      - west
-     - probe and insert inputs
+     - probe inputs on the northern half and insert inputs on the southern half, as at the
+       distributor and the top's west edge
    * - lane
      - east
      - results, ``cfg_*``, ``event_replace``, clock, reset and scan
@@ -943,7 +948,14 @@ macros of a lane cover 7 x 2 x 102.1 + 8 x 280.9 = 3,677 um2, and the 88 of the 
    strip, a channel and the lane stack. The lane's height is chosen so that the two add up
    to 3:2, and the lane's width then follows from its area.
 4. Channels are at most 12 um wide. Heights are whole rows of 0.27 um, and the lane pitch
-   is a multiple that keeps the rows and the M4 and M6 pin tracks in step.
+   is a multiple of 8.64 um, which keeps the rows and the M4 and M6 pin tracks in step. The
+   lane height is rounded down to that pitch, and the north strip takes up the difference so
+   that the outline stays exactly 3:2.
+
+Worked through with the areas of run 004, a lane needs 3,420 / 0.54 + 3,677 = 10,010 um2 and
+the distributor 2,610 / 0.52 = 5,020 um2. The 3:2 condition then gives a lane height of
+66.2 um, rounded to 65.88 um, and the lane is 155.6 um wide, the distributor 19.6 um and the
+top 200.0 x 300.0 um.
 
 For estimates we take about 0.123 um2 a cell on average, scan flops included, which is about
 8.4 placement sites of 0.054 x 0.27 um. The estimated rows below are the plan's, with the
