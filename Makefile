@@ -109,3 +109,4 @@ equivalence: $(NETLIST)
 FORCE:
 
 include ci.mk
+include tests/tests.mk
