@@ -53,3 +53,13 @@ model = ["tb/models/fakeregfile_32x46.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_control_rdata"]
+reason = "the exclusive-compare bit reads back its tie cell until the pending revision adds its register"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_control_we", "cfg_control_wdata"]
+reason = "the write strobe and data of the exclusive-compare bit, which only the pending revision's register reads"
