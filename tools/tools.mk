@@ -24,6 +24,8 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 SC_LEFS := $(foreach flavour,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 SETRC_FILE := $(PLATFORM_DIR)/setRC.tcl
+CELL_GDS := $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # The platform's bars, and the two flops without a scan twin
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
@@ -52,9 +54,19 @@ flow_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
   BLOCK_LIBS='$(BLOCK_LIBS_$(1))' BLOCK_LEFS='$(BLOCK_LEFS_$(1))' \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc \
-  SDC_FUNC=$(CURDIR)/constraints/$(1)_func.sdc SDC_SHIFT=$(CURDIR)/constraints/$(1)_shift.sdc
+  SDC_FUNC=$(CURDIR)/constraints/$(1)_func.sdc SDC_SHIFT=$(CURDIR)/constraints/$(1)_shift.sdc \
+  CELL_GDS='$(CELL_GDS)' LAYOUT_TECH=$(LAYOUT_TECH)
 flow_stage = env $(call flow_environment,$(1)) laypnr -exit -no_init -no_splash -threads $(THREADS) \
-  -log $(BUILD)/$(1)/$(2).log flow/$(2).tcl
+  -log $(BUILD)/$(1)/$(or $(3),$(2)).log flow/$(2).tcl
+
+# $(call check_command,LEVEL,CHECK,STAGE) runs checks/CHECK.tcl on build/LEVEL/STAGE.odb
+check_command = env $(call flow_environment,$(1)) STAGE=$(3) laypnr -exit -no_init -no_splash -threads $(THREADS) \
+  checks/$(2).tcl
+
+# Pictures: laypnr draws none, so OpenROAD reads the DEFs with an offscreen display
+# $(call images_command,LEVEL,STAGE) draws build/LEVEL/images/STAGE.png
+images_command = env $(call flow_environment,$(1)) STAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+  -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/images_$(2).log flow/images.tcl
 
 # Simulation: poppy
 SIMULATOR ?= poppy
