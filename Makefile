@@ -13,7 +13,7 @@ LEVEL ?= asof_lane
 BUILD := build
 
 .DEFAULT_GOAL := synth
-.PHONY: synth synth-all layout equivalence FORCE
+.PHONY: synth synth-all layout views images checks equivalence FORCE
 
 include tools/tools.mk
 -include model/model.mk
@@ -70,9 +70,10 @@ synth-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 # Layout stages
 # Each entry is SCRIPT:INPUT:OUTPUT, where flow/SCRIPT.tcl turns build/LEVEL/INPUT into build/LEVEL/OUTPUT.
 LAYOUT_STAGES ?= floorplan:1_synth.v:2_floorplan.odb pdn:2_floorplan.odb:3_pdn.odb place:3_pdn.odb:4_place.odb \
-  scan_stitch:4_place.odb:4_stitch.odb detail:4_stitch.odb:5_detail.odb
+  scan_stitch:4_place.odb:4_stitch.odb detail:4_stitch.odb:5_detail.odb \
+  cts:5_detail.odb:5_cts.odb route:5_cts.odb:5_route.odb finish:5_route.odb:6_final.odb
 LAYOUT_FINAL ?= $(lastword $(subst :, ,$(lastword $(LAYOUT_STAGES))))
-layout_inputs = flow/setup.tcl flow/gates.tcl flow/$(1).cfg.tcl $(call sdc_files,$(1)) tools/tools.mk
+layout_inputs = flow/setup.tcl flow/gates.tcl flow/$(1).cfg.tcl $(call sdc_files,$(1)) tools/tools.mk $(BLOCK_VIEWS_$(1))
 
 define layout_stage
 $$(BUILD)/%/$(3).md5: $$(BUILD)/%/$(2) FORCE
@@ -88,6 +89,55 @@ endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 
 layout: $(BUILD)/$(LEVEL)/$(LAYOUT_FINAL)
+
+# Partition views for the top, from the routed partition: abstract LEF and a timing model for each corner,
+# each corner in a session of its own. The top's layout stages take them, and the partitions' GDS, as inputs.
+PARTITIONS := asof_lane asof_dist
+VIEW_CORNERS := SS:slow TT:typical FF:fast
+view_files = $(BUILD)/$(1)/views/$(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(word 2,$(subst :, ,$(corner))).lib)
+BLOCK_VIEWS_asof_engine := $(foreach block,$(PARTITIONS),$(call view_files,$(block)) $(BUILD)/$(block)/6_final.gds)
+
+define partition_views
+$(BUILD)/$(1)/views/views.md5: $(BUILD)/$(1)/6_final.odb FORCE
+	$$(call stamp,$$@,flow/abstract.tcl $(BUILD)/$(1)/6_final.odb $$(call layout_inputs,$(1)),$$(call flow_environment,$(1)))
+
+$(call view_files,$(1)) &: $(BUILD)/$(1)/views/views.md5
+	@echo "views of $(1)"
+	@for corner in $(foreach corner,$(VIEW_CORNERS),$(word 1,$(subst :, ,$(corner)))); do \
+	  ABSTRACT_CORNER=$$$$corner $$(call flow_stage,$(1),abstract,abstract_$$$$corner) > /dev/null 2>&1 \
+	    || { tail -n 30 $(BUILD)/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	done
+	@touch $(call view_files,$(1))
+
+.PRECIOUS: $(BUILD)/$(1)/views/views.md5 $(call view_files,$(1))
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
+$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/6_final.gds): $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
+
+views: $(call view_files,$(LEVEL))
+
+# Pictures of each stage that has a DEF
+IMAGE_STAGES := 2_floorplan 3_pdn 4_place 5_detail 5_cts 5_route 6_final
+images:
+	@for stage in $(IMAGE_STAGES); do \
+	  if [ -f $(BUILD)/$(LEVEL)/$$stage.def ]; then \
+	    $(call images_command,$(LEVEL),$$stage) > /dev/null 2>&1 || { tail -n 20 $(BUILD)/$(LEVEL)/images_$$stage.log; exit 1; }; \
+	    echo "$(BUILD)/$(LEVEL)/images/$$stage.png"; \
+	  fi; \
+	done
+
+# Layout checks on one stage, each into build/LEVEL/check_NAME.txt; hold repair is judged after the tree
+LAYOUT_CHECKS := floorplan utilization scan_chains vt_share hold_buffers
+CHECK_STAGE ?= 6_final
+checks:
+	@status=0; \
+	for check in $(LAYOUT_CHECKS); do \
+	  $(call check_command,$(LEVEL),$$check,$(CHECK_STAGE)) > $(BUILD)/$(LEVEL)/check_$$check.txt 2>&1 || status=1; \
+	  grep -h "^FAIL" $(BUILD)/$(LEVEL)/check_$$check.txt; \
+	  echo "$$check: $$(grep -c '^PASS' $(BUILD)/$(LEVEL)/check_$$check.txt) passed, $$(grep -c '^FAIL' $(BUILD)/$(LEVEL)/check_$$check.txt) failed"; \
+	done; \
+	exit $$status
 
 # Equivalence of a netlist with the RTL
 NETLIST ?= $(BUILD)/$(LEVEL)/1_synth.v

@@ -86,15 +86,24 @@ set scan_chains {
 set scan_band_height 5.4
 set sync_first_stage_pattern {*sync.first_stage*}
 
-# clock tree: wire estimate layer, cells, skew bound (ps)
+# clock tree: wire estimate layer, cells, skew bound (ps); repair margins
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 25
+# Hold margin on extracted wires, and the smaller one on estimates, which
+# are met again after every step
 set hold_margin 10
+set early_hold_margin 5
+# Hold repair alone may take the delay cells, which the platform bars with its *xp* cells
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_R}
+# Share of the slew and load limits kept in hand (%) for the sign-off's own extraction
+set slew_margin 10
 set free_test_ports {scan_en}
 
 # routing: global route capacity withheld by layer, and the miss at global
-# route (ps) up to which detailed routing still starts
+# route (ps) and the tracks over that capacity up to which detailed routing
+# still starts
 set route_adjustments {M3 0.15 M5 0.15}
 set route_slack_allowance 20
+set route_overflow_allowance 10

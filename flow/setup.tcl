@@ -6,21 +6,38 @@ set_thread_count $::env(THREADS)
 source [file join [file dirname [info script]] $level.cfg.tcl]
 
 # Views: the kit's cells and register files, and each partition's own
-proc read_libraries {corner} {
+set corner_roles {SS slow TT typical FF fast}
+
+proc view_dir {block} {
+  return [file dirname $::build_dir]/$block/views
+}
+
+proc corner_libraries {corner} {
   set libs(SS) $::env(SLOW_LIBS)
   set libs(TT) $::env(TYPICAL_LIBS)
   set libs(FF) $::env(FAST_LIBS)
-  foreach lib $libs($corner) {
-    read_liberty $lib
-  }
 
   # The register files have a typical view only, used at every corner
-  foreach lib $::env(MACRO_LIBS) {
+  set files [concat $libs($corner) $::env(MACRO_LIBS)]
+  foreach block $::partition_levels {
+    lappend files [view_dir $block]/${block}_[dict get $::corner_roles $corner].lib
+  }
+  return $files
+}
+
+proc read_libraries {corner} {
+  foreach lib [corner_libraries $corner] {
     read_liberty $lib
   }
+}
 
-  foreach block $::partition_levels {
-    read_liberty [file dirname $::build_dir]/$block/$block.$corner.lib
+# Several corners in one session, for the repairs after the clock tree
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -30,7 +47,7 @@ proc read_physical {} {
     read_lef $lef
   }
   foreach block $::partition_levels {
-    read_lef [file dirname $::build_dir]/$block/$block.lef
+    read_lef [view_dir $block]/$block.lef
   }
 }
 

@@ -1,0 +1,58 @@
+# Fill, final checks, and the final database, netlist, parasitics and GDS
+
+source [file join [file dirname [info script]] setup.tcl]
+read_libraries SS
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Every row is filled, decaps first where they fit. Each threshold voltage
+# has its own fill, which keeps the implant layers of its neighbours whole.
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Routing, wiring and antenna checks on the filled layout
+detailed_route -check_only -output_drc $build_dir/reports/6_final_drc.rpt
+set violations [drt::detailed_route_num_drvs]
+set wiring_faults [check_wiring]
+set antenna_faults [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
+puts "finish: $violations routing violations, $wiring_faults wiring faults, $antenna_faults antenna violations"
+
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_sdc $build_dir/6_final.sdc
+
+# GDS with the kit's cells and the partitions' own. The register files have
+# no layout of their own and stay empty cells.
+set cell_gds $::env(CELL_GDS)
+foreach block $partition_levels {
+  lappend cell_gds [file dirname $build_dir]/$block/6_final.gds
+}
+write_gds -tech $::env(LAYOUT_TECH) -cells $cell_gds -allow_empty {^fakeregfile_.*} $build_dir/6_final.gds
+
+# A layout with faults gets no database, so that make runs the stage again
+if {$violations > 0 || $wiring_faults > 0 || $antenna_faults > 0} {
+  error "the final layout has faults: see $build_dir/reports/6_final_drc.rpt"
+}
+write_db $build_dir/6_final.odb
+
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics
+write_spef $build_dir/6_final.spef
+extract_parasitics -for_timing
+write_report $build_dir/reports/6_final_timing.txt {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_clock_skew -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+}

@@ -1,0 +1,160 @@
+# Global route, repair on its parasitics, then detailed route and repair on extracted wires
+
+source [file join [file dirname [info script]] setup.tcl]
+read_corner_libraries {SS FF}
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+foreach port $free_test_ports {
+  unset_case_analysis [get_ports $port]
+}
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+
+# Global route
+# The upright layers, which have tracks to spare, keep some back for the detailed router
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+write_report $build_dir/reports/5_route_global.txt {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+# Repairs at both corners on the global routes
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $early_hold_margin
+global_route -start_incremental
+detailed_placement
+tee -variable route_messages {global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_repaired.rpt}
+check_placement
+set overflow 0
+regexp {exceed the adjusted capacity by ([0-9]+) tracks} $route_messages -> overflow
+
+estimate_parasitics -global_routing
+write_report $build_dir/reports/5_route_global_repaired.txt {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+  report_wire_length -summary
+}
+save_checkpoint 5_grt
+
+# Detailed routing starts only from a global route without overflow that
+# closes timing nearly
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "route: global route slack %.1f ps setup, %.1f ps hold, %d tracks over capacity" \
+  $setup_slack $hold_slack $overflow]
+if {$overflow > $route_overflow_allowance} {
+  error "global route overflows by $overflow tracks: see $build_dir/reports/5_route_congestion_repaired.rpt"
+}
+if {$setup_slack < -$route_slack_allowance || $hold_slack < -$route_slack_allowance} {
+  error "global route misses timing by more than $route_slack_allowance ps: see $build_dir/reports/5_route_global_repaired.txt"
+}
+
+# Layer and box of each shape of an instance pin, placed
+proc iterm_shapes {iterm} {
+  set shapes {}
+  set transform [[$iterm getInst] getTransform]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set box [odb::Rect]
+      $box init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+      $transform apply $box
+      lappend shapes [$geometry getTechLayer] $box
+    }
+  }
+  return $shapes
+}
+
+# Block pins are reached on their own layer from the channel. A via dropped
+# onto a register file pin from the layer above has its enclosure beside the
+# macro's supply rails, which start 24 nm from the pins, and the router left
+# 1,300 markers there. Strips of the layer above over each edge with pins keep
+# such vias out while routing.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set reach 100
+set strips {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set outline [$inst getBBox]
+
+  # Span of the pins on each edge, by layer
+  set spans {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    foreach {layer box} [iterm_shapes $iterm] {
+      set edges {}
+      if {[$box xMin] == [$outline xMin]} {lappend edges west [$box yMin] [$box yMax]}
+      if {[$box xMax] == [$outline xMax]} {lappend edges east [$box yMin] [$box yMax]}
+      if {[$box yMin] == [$outline yMin]} {lappend edges south [$box xMin] [$box xMax]}
+      if {[$box yMax] == [$outline yMax]} {lappend edges north [$box xMin] [$box xMax]}
+      foreach {side low high} $edges {
+        set key [list [$layer getName] $side]
+        if {[dict exists $spans $key]} {
+          lassign [dict get $spans $key] first last
+          set low [expr {min($low, $first)}]
+          set high [expr {max($high, $last)}]
+        }
+        dict set spans $key [list $low $high]
+      }
+    }
+  }
+
+  # A strip of the next layer up over each span
+  dict for {key span} $spans {
+    lassign $key layer_name side
+    lassign $span low high
+    set above [$tech findRoutingLayer [expr {[[$tech findLayer $layer_name] getRoutingLevel] + 1}]]
+    if {$above eq "NULL"} continue
+    set x [expr {$side eq "west" ? [$outline xMin] : [$outline xMax]}]
+    set y [expr {$side eq "south" ? [$outline yMin] : [$outline yMax]}]
+    if {$side in {west east}} {
+      set box [list [expr {$x - $reach}] [expr {$low - $reach}] [expr {$x + $reach}] [expr {$high + $reach}]]
+    } else {
+      set box [list [expr {$low - $reach}] [expr {$y - $reach}] [expr {$high + $reach}] [expr {$y + $reach}]]
+    }
+    lappend strips [odb::dbObstruction_create $block $above {*}$box]
+  }
+}
+puts "route: [llength $strips] strips over block pin edges"
+
+# Detailed route
+check_antennas
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
+
+# Repair on extracted wires, with rerouting
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
+  -repair_args {-skip_pin_swap} -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin] \
+  -route_args [list -output_drc $build_dir/reports/5_route_drc.rpt]
+
+foreach strip $strips {
+  odb::dbObstruction_destroy $strip
+}
+save_checkpoint 5_route
+
+extract_parasitics -for_timing
+write_report $build_dir/reports/5_route_timing.txt {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_clock_skew -digits 1
+  report_clock_skew -hold -digits 1
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+}
