@@ -131,3 +131,14 @@ give that figure.
      - -
      - 6,189
      - 199.96 x 299.97
+   * - 005
+     - 4be77c4
+     - asof_lane (3 ways)
+     - sign-off (whole)
+     - +67.3
+     - 0
+     - +8.5
+     - 1 (global)
+     - 0
+     - 23,700
+     - 155.57 x 65.88
