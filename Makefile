@@ -160,3 +160,4 @@ FORCE:
 
 include ci.mk
 include tests/tests.mk
+include signoff.mk

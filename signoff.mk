@@ -1,0 +1,56 @@
+# Whole sign-off: make signoff builds every level to GDS from the checkout, runs the sign-off command on
+# each level (partitions first, since the top's levels check reads their runs), and then the project's
+# own scripts. Each step runs in its own make and log, and prints a line; a step that can't run fails.
+
+SIGNOFF_RUN_DIR := $(BUILD)/signoff-steps
+SIGNOFF_LEVEL_ORDER := asof_lane asof_dist asof_engine
+
+SIGNOFF_STEPS := $(foreach level,$(SIGNOFF_LEVEL_ORDER),build-$(level)) \
+  $(foreach level,$(SIGNOFF_LEVEL_ORDER),run-$(level)) \
+  $(foreach level,$(SIGNOFF_LEVEL_ORDER),scan-$(level)) \
+  reset flat \
+  $(foreach level,$(SIGNOFF_LEVEL_ORDER),checks-$(level))
+
+# Layout to the final database and GDS; a partition also writes its views for the top
+signoff-build-%:
+	$(MAKE) --no-print-directory layout LEVEL=$*
+	$(if $(filter $*,$(PARTITIONS)),$(MAKE) --no-print-directory views LEVEL=$*)
+
+# The sign-off command, whole, into its own folder under build/signoff. Only SIGNOFF PASS passes the step:
+# an open verdict exits 0 but is not signed off.
+signoff-run-%:
+	@signoff run signoff/$*.toml -j $(THREADS) > $(SIGNOFF_RUN_DIR)/verdict_$*.txt 2>&1; \
+	status=$$?; cat $(SIGNOFF_RUN_DIR)/verdict_$*.txt; \
+	test $$status -eq 0 && grep -q '^SIGNOFF PASS' $(SIGNOFF_RUN_DIR)/verdict_$*.txt
+
+signoff-scan-%:
+	$(MAKE) --no-print-directory scan-sim LEVEL=$* SCAN_STAGE=6_final
+
+signoff-reset:
+	$(MAKE) --no-print-directory reset-sim
+
+signoff-flat:
+	$(MAKE) --no-print-directory flat-timing
+
+signoff-checks-%:
+	$(MAKE) --no-print-directory checks LEVEL=$* CHECK_STAGE=6_final
+
+.PHONY: signoff signoff-reset signoff-flat
+
+signoff:
+	@rm -rf $(SIGNOFF_RUN_DIR) && mkdir -p $(SIGNOFF_RUN_DIR)
+	@for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory signoff-$$step > $(SIGNOFF_RUN_DIR)/$$step.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ]; then verdict=passed; else verdict=failed; fi; \
+	  echo "$$step $$verdict $$seconds" >> $(SIGNOFF_RUN_DIR)/steps.txt; \
+	  printf '%-24s %-7s %5d s\n' $$step $$verdict $$seconds; \
+	  grep -h '^SIGNOFF ' $(SIGNOFF_RUN_DIR)/$$step.log | sed 's/^/    /'; \
+	  if [ $$status -ne 0 ]; then tail -n 12 $(SIGNOFF_RUN_DIR)/$$step.log | sed 's/^/    /'; fi; \
+	done
+	@passed=$$(grep -c ' passed ' $(SIGNOFF_RUN_DIR)/steps.txt); \
+	failed=$$(( $(words $(SIGNOFF_STEPS)) - passed )); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
