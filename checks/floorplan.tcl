@@ -149,6 +149,50 @@ proc north_to_south {block patterns} {
   verdict $ok pin_order "[join $patterns {, }] from north to south, each together"
 }
 
+# Ports interleaved bit by bit: read from north to south, each run holds the
+# same field bit of every prefix in the given order, and each field's bits
+# follow one another, most significant first
+proc interleaved {block prefixes} {
+  set pins {}
+  foreach prefix $prefixes {
+    foreach pin [port_pins $block ${prefix}*] {
+      lappend pins [list [lindex $pin 0] [expr {[lindex $pin 2] + [lindex $pin 4]}]]
+    }
+  }
+  set pins [lsort -integer -decreasing -index 1 $pins]
+  set count [llength $prefixes]
+  if {[llength $pins] == 0 || [llength $pins] % $count != 0} {
+    verdict 0 pin_order "[llength $pins] pins of [join $prefixes {, }] do not form runs of $count"
+    return
+  }
+
+  set faults {}
+  set fields {}
+  set previous {}
+  for {set index 0} {$index < [llength $pins]} {incr index $count} {
+    set run [lmap pin [lrange $pins $index [expr {$index + $count - 1}]] {lindex $pin 0}]
+    set suffix [string range [lindex $run 0] [string length [lindex $prefixes 0]] end]
+    set expected [lmap prefix $prefixes {string cat $prefix $suffix}]
+    if {$run ne $expected} {
+      lappend faults "[join $run { }] where [join $expected { }] was due"
+      continue
+    }
+    if {![regexp {^([^[]*)(\[([0-9]+)\])?$} $suffix -> field - bit]} continue
+    if {$field ne [lindex $previous 0]} {
+      if {$field in $fields} {
+        lappend faults "$field is split"
+      }
+      lappend fields $field
+    } elseif {$bit eq {} || [lindex $previous 1] eq {} || $bit != [lindex $previous 1] - 1} {
+      lappend faults "$suffix follows bit [lindex $previous 1] of $field"
+    }
+    set previous [list $field $bit]
+  }
+  set shown [expr {[llength $faults] ? ": [lindex $faults 0]" : ""}]
+  verdict [expr {[llength $faults] == 0}] pin_order \
+    "[join $prefixes {, }] interleaved bit by bit from north to south, fields [join $fields {, }] ([llength $faults] faults$shown)"
+}
+
 switch $level {
   asof_lane {
     on_edge $block probe_* left
@@ -158,14 +202,19 @@ switch $level {
   asof_dist {
     on_edge $block probe* left
     on_edge $block insert* left
-    north_to_south $block {probe0_* probe1_* probe2_* probe3_* insert0_* insert1_* insert2_* insert3_*}
+    north_to_south $block {probe* insert*}
+    interleaved $block {probe0_ probe1_ probe2_ probe3_}
+    interleaved $block {insert0_ insert1_ insert2_ insert3_}
     on_edge $block lane* right
     north_to_south $block {lane0_* lane1_* lane2_* lane3_*}
+    on_edge $block rst_n right
   }
   asof_engine {
     on_edge $block probe* left
     on_edge $block insert* left
-    north_to_south $block {probe0_* probe1_* probe2_* probe3_* insert0_* insert1_* insert2_* insert3_*}
+    north_to_south $block {probe* insert*}
+    interleaved $block {probe0_ probe1_ probe2_ probe3_}
+    interleaved $block {insert0_ insert1_ insert2_ insert3_}
     on_edge $block result* right
     north_to_south $block {result0_* result1_* result2_* result3_*}
     foreach pattern {ring_* clk ring_clk rst_n ring_rst_n scan_* test_mode} {

@@ -1,4 +1,4 @@
-# Hold buffers after hold repair, against room for five on each macro input
+# Hold buffers after hold repair, against room for five on each macro input and three on each input port
 
 source [file join [file dirname [info script]] common.tcl]
 if {![info exists ::env(STAGE)]} {
@@ -49,8 +49,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set budget [expr {5 * $macro_inputs}]
+# Input ports: their minimum outside delay is zero from the mean clock arrival, so the first
+# register behind each needs its hold time, the hold uncertainty and its clock's offset from the
+# mean as delay, about 30 ps or three delay cells at the fast corner
+set port_inputs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in {clk ring_clk}} continue
+  incr port_inputs
+}
+
+set budget [expr {5 * $macro_inputs + 3 * $port_inputs}]
 verdict [expr {$hold_cells <= $budget}] hold_buffers \
-  [format "%d hold cells (%.1f um2), room for %d (five on each of %d macro inputs)" $hold_cells $hold_area $budget $macro_inputs]
+  [format "%d hold cells (%.1f um2), room for %d (five on each of %d macro inputs, three on each of %d input ports)" \
+    $hold_cells $hold_area $budget $macro_inputs $port_inputs]
 
 finish

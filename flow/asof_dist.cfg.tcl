@@ -14,15 +14,21 @@ set starting_utilization 0.52
 set macro_columns {}
 set macro_halo {0.54 0.54}
 
-# Pins: edge, share of the edge (from its west or south end), ports.
+# Pins in sequence: edge, share of the edge, port prefixes, fields.
 # Probe ports take the northern half of the west edge and insert ports the
-# southern half, port 0 first.
-set pin_regions {}
-foreach port {0 1 2 3} {
-  set north [expr {1.0 - $port / 8.0}]
-  lappend pin_regions [list left [expr {$north - 1 / 8.0}] $north [list probe${port}_*]]
-  lappend pin_regions [list left [expr {$north - 5 / 8.0}] [expr {$north - 0.5}] [list insert${port}_*]]
+# southern half. The ports are interleaved bit by bit, so that the four-way
+# selection of each bit for every lane sits beside its four inputs and only
+# the selected buses run along the column: probes to the southern lanes and
+# inserts to the northern ones. Timestamps lie at the outer ends, where the
+# high halves feed only the window check, and the valids and readies meet at
+# mid-height beside the reset pin.
+set pin_sequences {
+  {left 0.5 1.0 {probe0_ probe1_ probe2_ probe3_} {ts key tag valid ready}}
+  {left 0.0 0.5 {insert0_ insert1_ insert2_ insert3_} {ready valid row key ts}}
 }
+
+# Other pins: edge, share of the edge (from its west or south end), ports
+set pin_regions {}
 
 # Each lane's outputs face that lane, lane 0 at the north, probes above
 # inserts as on the lane's west edge. Each bus then ends on the side of its
@@ -34,7 +40,13 @@ foreach lane {0 1 2 3} {
   lappend pin_regions [list right [expr {$lane_middle / $die_height}] [expr {$lane_high / $die_height}] [list lane${lane}_probe_*]]
   lappend pin_regions [list right [expr {$lane_low / $die_height}] [expr {$lane_middle / $die_height}] [list lane${lane}_insert_*]]
 }
-lappend pin_regions {top 0.0 1.0 {cfg_* event_* clk rst_n scan_*}}
+lappend pin_regions {top 0.0 1.0 {cfg_* event_* clk scan_*}}
+
+# The reset gates every ready output without a register, so its pin sits at
+# mid-height beside the readies. It is on the east edge, where it faces the
+# channel between the second and third lanes.
+set reset_height [expr {$die_height / 2}]
+lappend pin_regions [list right [expr {$reset_height - 0.5}] [expr {$reset_height + 0.5}] {rst_n} um]
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 
@@ -56,6 +68,10 @@ set pdn_macro_halo {0.54 0.54 0.54 0.54}
 
 # placement
 set place_density 0.60
+# The crowded routes along the column are the lane buses passing through.
+# Swelling the cells under them only pushes the port logic away from its
+# pins and adds vertical wires, so placement leaves the routes out.
+set place_routability 0
 set setup_margin 0
 
 # scan: chain, clock, partition pin that the chain continues from

@@ -31,16 +31,17 @@ set macro_columns {}
 # top's cells go to the east column and the north strip
 set macro_halo {3.3 3.3}
 
-# Pins. West: each port beside its pins on the distributor, probes on the
-# northern half and inserts on the southern half, port 0 first. East: the
-# result ports, port 0 at the north. North: ring, clocks, resets and scan.
+# Pins. West: the probe and insert ports face the distributor's own pins,
+# in its order (interleaved bit by bit, probes on the northern half). East:
+# the result ports, port 0 at the north. North: ring, clocks, resets and scan.
 set stack_height [expr {$lanes * $lane_height + ($lanes - 1) * $lane_channel}]
+set stack_middle [expr {$core_margin + $stack_height / 2}]
+set stack_top [expr {$core_margin + $stack_height}]
+set pin_sequences [list \
+  [list left $stack_middle $stack_top {probe0_ probe1_ probe2_ probe3_} {ts key tag valid ready} um] \
+  [list left $core_margin $stack_middle {insert0_ insert1_ insert2_ insert3_} {ready valid row key ts} um]]
 set pin_regions {}
 foreach port {0 1 2 3} {
-  set north [expr {$core_margin + $stack_height * (1.0 - $port / 8.0)}]
-  set eighth [expr {$stack_height / 8.0}]
-  lappend pin_regions [list left [expr {$north - $eighth}] $north [list probe${port}_*] um]
-  lappend pin_regions [list left [expr {$north - 5 * $eighth}] [expr {$north - 4 * $eighth}] [list insert${port}_*] um]
   set lane_high [expr {$core_margin + $stack_height - $port * ($lane_height + $lane_channel)}]
   lappend pin_regions [list right [expr {$lane_high - $lane_height}] $lane_high [list result${port}_*] um]
 }

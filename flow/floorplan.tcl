@@ -222,17 +222,88 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 
-# Pins by edge
-set edge_names {left left right right top top bottom bottom}
+# Pins
+# A span along an edge is given in microns, or as a share of the edge from
+# its west or south end
+proc edge_span {edge low high unit} {
+  if {$unit eq "um"} {
+    return [list $low $high]
+  }
+  set length [expr {$edge in {left right} ? $::die_height : $::die_width}]
+  return [list [expr {$low * $length}] [expr {$high * $length}]]
+}
+
+# Ports of a sequence: field by field, each field's bits most significant
+# first, and the same bit of every port prefix side by side
+proc interleaved_ports {prefixes fields} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach field $fields {
+    set first [lindex $prefixes 0]$field
+    set width 0
+    while {[$block findBTerm "$first\[$width\]"] ne "NULL"} {
+      incr width
+    }
+    set bits {}
+    for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} {
+      lappend bits "\[$bit\]"
+    }
+    if {$width == 0} {
+      set bits [list {}]
+    }
+    foreach bit $bits {
+      foreach prefix $prefixes {
+        set name $prefix$field$bit
+        if {[$block findBTerm $name] eq "NULL"} {
+          error "pin sequence: no port $name"
+        }
+        lappend names $name
+      }
+    }
+  }
+
+  # Every port of the prefixes has its place
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0 && $name ni $names} {
+        error "pin sequence: port $name is in no field of $fields"
+      }
+    }
+  }
+  return $names
+}
+
+# Pins in sequence, from the north or west end of the span, spread evenly and
+# taking the pin layers in turn. They are fixed, so place_pins leaves them.
+if {![info exists pin_sequences]} {
+  set pin_sequences {}
+}
+foreach sequence $pin_sequences {
+  lassign $sequence edge low high prefixes fields unit
+  lassign [edge_span $edge $low $high $unit] low high
+  set names [interleaved_ports $prefixes $fields]
+  set layers [expr {$edge in {left right} ? $pin_layers_horizontal : $pin_layers_vertical}]
+  set step [expr {($high - $low) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    switch $edge {
+      left   {set location [list 0.0 [expr {$high - ($index + 0.5) * $step}]]}
+      right  {set location [list $die_width [expr {$high - ($index + 0.5) * $step}]]}
+      top    {set location [list [expr {$low + ($index + 0.5) * $step}] $die_height]}
+      bottom {set location [list [expr {$low + ($index + 0.5) * $step}] 0.0]}
+    }
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+  puts [format "floorplan: %d pins in sequence on the %s edge, %.3f um apart" [llength $names] $edge $step]
+}
+
+# Other pins by edge and span
 foreach region $pin_regions {
   lassign $region edge low high patterns unit
-  if {$unit eq "um"} {
-    set span [list $low $high]
-  } elseif {$edge in {left right}} {
-    set span [list [expr {$low * $die_height}] [expr {$high * $die_height}]]
-  } else {
-    set span [list [expr {$low * $die_width}] [expr {$high * $die_width}]]
-  }
+  set span [edge_span $edge $low $high $unit]
   set names {}
   foreach pattern $patterns {
     foreach port [get_ports -quiet $pattern] {
