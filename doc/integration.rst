@@ -64,8 +64,9 @@ Pins and layers
      - ports
      - layers
    * - west
-     - ``probe<N>_*`` on the northern half and ``insert<N>_*`` on the southern half, each
-       port's bits together (1,232 pins)
+     - ``probe<N>_*`` on the northern half and ``insert<N>_*`` on the southern half, bit-sliced
+       across the four ports of each kind as the specification's floorplan section gives
+       (1,232 pins). The upstream partitioner's channel interleaves its four buses the same way.
      - M4, M6
    * - east
      - ``result<N>_*`` (336 pins)
