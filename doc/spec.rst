@@ -835,10 +835,18 @@ Lanes are placed R0 or MX. Each lane's west pins face the distributor's output p
 lane, and its east pins face the result column.
 
 The four probe ports occupy the northern half of the west edge and the four insert ports the
-southern half, each port's bits together. The distributor selects each lane's probe beside
-the probe ports, so one selected probe bus crosses the distributor's middle for each of the
-two southern lanes, and one insert bus for each of the two northern lanes. That halves the
-wires across the middle compared with carrying every port to every lane.
+southern half. Within each half the pins are bit-sliced across the ports: field by field and
+most significant bit first, the same bit of ports 0 to 3 stands side by side (for example
+``probe0_key[63]``, ``probe1_key[63]``, ``probe2_key[63]``, ``probe3_key[63]``, then bit 62).
+Probes run ``ts``, ``key``, ``tag``, ``valid``, ``ready`` from north to south and inserts
+``ready``, ``valid``, ``row``, ``key``, ``ts``, so the handshakes meet at mid-height and the
+timestamps, whose high halves feed only the window check, sit at the outer ends. Each lane's
+4:1 select for a bit then sits beside its four inputs, and only the selected lane buses run
+along the column: one probe bus for each of the two southern lanes and one insert bus for
+each of the two northern lanes cross the middle. With the ports laid out one after another,
+every port's bus had to reach all four selects, and global routing of the distributor
+overflowed (run 006 of *Runs* gives the figures). The distributor's ``rst_n`` pin sits at
+mid-height on its east edge, beside the reset gating of the eight ready outputs.
 
 Lane
 ----
@@ -1020,8 +1028,9 @@ micron of the distributor's width gives about 48.6 vertical tracks (27.8 on M3 a
 and 20.8 on M5 at 0.048 um), so the crossing needs about 12 um of width at full use. A
 distributor about 24 um wide gives it half of its tracks, and the rest are left for local
 wiring and the M5 power straps. A taller lane stack makes the distributor narrower, so the
-share grows with the resize. The routing overflow recorded for the distributor in runs/ is
-the check.
+share grows with the resize. Measured on the routed distributor (19.5 um wide), about 640
+nets cross its middle and 531 and 557 its quarter points, and M3 and M5 are 62% and 65% used
+at global route.
 
 Utilization
 -----------

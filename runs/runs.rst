@@ -142,3 +142,14 @@ give that figure.
      - 0
      - 23,700
      - 155.57 x 65.88
+   * - 006
+     - 82f9c63
+     - asof_dist
+     - finish and sign-off (whole)
+     - +10.3 (sign-off SS)
+     - 0
+     - +9.1 (FF)
+     - 5 (global)
+     - 0
+     - 21,621
+     - 19.55 x 273.24
