@@ -38,9 +38,12 @@ class asof_ref_model;
   longint insert_stamp[LANES][SETS][WAYS];
   longint stamp_counter;
 
-  // inserts of each series since its allocation, newest last
-  bit [31:0] history_offset[LANES][SETS][WAYS][$];
-  bit [31:0] history_row[LANES][SETS][WAYS][$];
+  // Latest inserts of each series since its allocation, oldest first. These are fixed arrays rather than
+  // queues because Verilator applies a queue method on an element of an array sized three (not a power
+  // of two) to a copy, which left every history one entry long.
+  bit [31:0] history_offset[LANES][SETS][WAYS][HISTORY];
+  bit [31:0] history_row[LANES][SETS][WAYS][HISTORY];
+  int history_count[LANES][SETS][WAYS];
 
   // results in flight, per port in grant order
   result_t result_queue[PORTS][$];
@@ -264,8 +267,7 @@ class asof_ref_model;
       for (int way = 0; way < WAYS; way++) begin
         way_valid[lane][set][way] = 0;
         insert_stamp[lane][set][way] = 0;
-        history_offset[lane][set][way].delete();
-        history_row[lane][set][way].delete();
+        history_count[lane][set][way] = 0;
       end
   endfunction
 
@@ -304,8 +306,7 @@ class asof_ref_model;
       way_head[lane][set][way] = 1;
       way_fill[lane][set][way] = 1;
       newer_boundary[lane][set][way] = offset;
-      history_offset[lane][set][way].delete();
-      history_row[lane][set][way].delete();
+      history_count[lane][set][way] = 0;
     end else begin
       position = way_head[lane][set][way];
       entry_offset[lane][set][way][position] = offset;
@@ -319,12 +320,16 @@ class asof_ref_model;
       end
     end
 
-    history_offset[lane][set][way].push_back(offset);
-    history_row[lane][set][way].push_back(row);
-    if (history_offset[lane][set][way].size() > HISTORY) begin
-      void'(history_offset[lane][set][way].pop_front());
-      void'(history_row[lane][set][way].pop_front());
+    if (history_count[lane][set][way] == HISTORY) begin
+      for (int i = 1; i < HISTORY; i++) begin
+        history_offset[lane][set][way][i - 1] = history_offset[lane][set][way][i];
+        history_row[lane][set][way][i - 1] = history_row[lane][set][way][i];
+      end
+      history_count[lane][set][way]--;
     end
+    history_offset[lane][set][way][history_count[lane][set][way]] = offset;
+    history_row[lane][set][way][history_count[lane][set][way]] = row;
+    history_count[lane][set][way]++;
   endfunction
 
   function result_t lane_probe(request_t request);
@@ -407,7 +412,7 @@ class asof_ref_model;
     begin
       bit held;
       held = 0;
-      for (int i = 0; i < history_offset[lane][set][way].size(); i++)
+      for (int i = 0; i < history_count[lane][set][way]; i++)
         if (history_row[lane][set][way][i] == result.row && history_offset[lane][set][way][i] <= time_offset &&
             time_offset - history_offset[lane][set][way][i] == result.delta)
           held = 1;

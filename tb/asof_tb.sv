@@ -50,6 +50,8 @@ module asof_tb;
   localparam int MAX_ERRORS = 10;
   localparam int WORKLOAD_WINDOW = 4000;
   localparam real WATCHDOG_NS = 150000.0;
+  localparam real RESET_MINIMUM_NS = 80.0;
+  localparam int RING_WRITE_CYCLES = 14;
 
   // clocks, resets and run options
   real period_ns;
@@ -1086,13 +1088,38 @@ module asof_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic ring_reset_pulse(int ring_cycles);
-    @(posedge ring_clk);
-    #(ring_period_ns * 0.25);
+  // Minimum-length core reset, starting at a phase of the clk cycle
+  task automatic core_reset_minimum(real fall_phase);
+    @(posedge clk);
+    wait_phase(fall_phase);
+    rst_n = 1'b0;
+    #(RESET_MINIMUM_NS);
+    rst_n = 1'b1;
+  endtask
+
+  // Ring reset from now until a quarter cycle after the given number of ring edges
+  task automatic ring_reset_hold(int ring_cycles);
     ring_rst_n = 1'b0;
     repeat (ring_cycles) @(posedge ring_clk);
     #(ring_period_ns * 0.25);
     ring_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(int ring_cycles);
+    @(posedge ring_clk);
+    #(ring_period_ns * 0.25);
+    ring_reset_hold(ring_cycles);
+  endtask
+
+  // Returns a quarter ring cycle after the edge at which the node took the request
+  task automatic wait_taken();
+    forever begin
+      @(posedge ring_clk);
+      #(0.5);
+      if (ring_outstanding)
+        break;
+    end
+    #(ring_period_ns * 0.25 - 0.5);
   endtask
 
   // A ring read that the node samples on the first ring edge after its reset synchronizer releases
@@ -1166,6 +1193,13 @@ module asof_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
+  // The i-th way of an insertion order. Rotations, forward and reversed, give all six orders of three ways.
+  function automatic int order_of(int pick, int i);
+    int rotated;
+    rotated = (i + pick) % WAYS;
+    return ((pick / WAYS) % 2 == 1) ? WAYS - 1 - rotated : rotated;
+  endfunction
+
   // Hand-checked sequences: latency, visibility, contention, replacement, wrap, ties, window, decreasing times
   task automatic test_directed();
     bit [63:0] key;
@@ -1179,7 +1213,15 @@ module asof_tb;
     bit [31:0] rows [20];
     bit [63:0] wrap_key [18];
     bit [31:0] wrap_row [18][18];
-    bit [63:0] order_key [LANES][SETS][4];
+    bit [63:0] key_d;
+    bit [63:0] key_e;
+    bit [31:0] row_d;
+    bit [31:0] row_e;
+    bit [63:0] order_key [LANES][SETS][2 * WAYS];
+    bit [31:0] order_row [LANES][SETS][2 * WAYS];
+    bit [63:0] boundary_key [LANES][WAYS];
+    bit [63:0] every_key [LANES][SETS];
+    bit [31:0] every_row [LANES][SETS][11];
     longint start;
 
     start_resets(100.0);
@@ -1248,61 +1290,128 @@ module asof_tb;
       void'(stimulus.push_probe(i % PORTS, key, 64'(380 + stimulus.random_below(120)), start + i));
     drain();
 
-    // replacement of the least recently inserted way, with probes of the old key in flight
+    // replacement of the least recently inserted of three ways, with probes of the old key in flight
     key_a = stimulus.fresh_key(2, 7);
     key_b = stimulus.fresh_key(2, 7);
     key_c = stimulus.fresh_key(2, 7);
+    key_d = stimulus.fresh_key(2, 7);
+    key_e = stimulus.fresh_key(2, 7);
     row_a = stimulus.push_insert(0, key_a, 64'd10, 0);
     row_b = stimulus.push_insert(0, key_b, 64'd10, 0);
+    row_c = stimulus.push_insert(0, key_c, 64'd10, 0);
+    drain();
+    stimulus.expect_probe(0, key_a, 64'd15, 0, STATUS_HIT, row_a, 5);
+    stimulus.expect_probe(0, key_b, 64'd15, 0, STATUS_HIT, row_b, 5);
+    stimulus.expect_probe(0, key_c, 64'd15, 0, STATUS_HIT, row_c, 5);
+    drain();
+    row_a = stimulus.push_insert(0, key_a, 64'd12, 0);
     drain();
     start = cycle + 8;
-    row_c = stimulus.push_insert(1, key_c, 64'd20, start);
+    row_d = stimulus.push_insert(1, key_d, 64'd20, start);
     for (int j = -3; j <= 3; j++)
       if (j < 0)
-        stimulus.expect_probe(1, key_a, 64'd15, start + j, STATUS_HIT, row_a, 5);
+        stimulus.expect_probe(1, key_b, 64'd15, start + j, STATUS_HIT, row_b, 5);
       else
-        stimulus.expect_probe(1, key_a, 64'd15, start + j, STATUS_NO_SERIES, 0, 0);
+        stimulus.expect_probe(1, key_b, 64'd15, start + j, STATUS_NO_SERIES, 0, 0);
     drain();
-    row_a = stimulus.push_insert(0, key_a, 64'd30, 0);
+    stimulus.expect_probe(0, key_a, 64'd20, 0, STATUS_HIT, row_a, 8);
+    stimulus.expect_probe(0, key_c, 64'd20, 0, STATUS_HIT, row_c, 10);
+    stimulus.expect_probe(0, key_d, 64'd20, 0, STATUS_HIT, row_d, 0);
     drain();
-    stimulus.expect_probe(0, key_b, 64'd30, 0, STATUS_NO_SERIES, 0, 0);
-    stimulus.expect_probe(0, key_c, 64'd30, 0, STATUS_HIT, row_c, 10);
-    stimulus.expect_probe(0, key_a, 64'd30, 0, STATUS_HIT, row_a, 0);
+    row_e = stimulus.push_insert(0, key_e, 64'd30, 0);
     drain();
-    row_c = stimulus.push_insert(0, key_c, 64'd40, 0);
+    stimulus.expect_probe(0, key_c, 64'd30, 0, STATUS_NO_SERIES, 0, 0);
+    stimulus.expect_probe(0, key_a, 64'd30, 0, STATUS_HIT, row_a, 18);
+    stimulus.expect_probe(0, key_d, 64'd30, 0, STATUS_HIT, row_d, 10);
+    stimulus.expect_probe(0, key_e, 64'd30, 0, STATUS_HIT, row_e, 0);
+    drain();
+    row_a = stimulus.push_insert(0, key_a, 64'd40, 0);
     row_b = stimulus.push_insert(0, key_b, 64'd40, 0);
     drain();
-    stimulus.expect_probe(0, key_a, 64'd40, 0, STATUS_NO_SERIES, 0, 0);
-    stimulus.expect_probe(0, key_b, 64'd40, 0, STATUS_HIT, row_b, 0);
-    stimulus.expect_probe(0, key_c, 64'd41, 0, STATUS_HIT, row_c, 1);
+    stimulus.expect_probe(0, key_d, 64'd40, 0, STATUS_NO_SERIES, 0, 0);
+    stimulus.expect_probe(0, key_e, 64'd41, 0, STATUS_HIT, row_e, 11);
+    stimulus.expect_probe(0, key_a, 64'd41, 0, STATUS_HIT, row_a, 1);
+    stimulus.expect_probe(0, key_b, 64'd41, 0, STATUS_HIT, row_b, 1);
     drain();
 
-    // insertion order in every set of every lane: A, B, A again, then C replaces B and D replaces A
+    // boundary compares at equality, the insert that set the boundary granted in the probe's cycle, one
+    // cycle earlier or two earlier, in every way of one set a lane: newer boundaries, then older ones
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        for (int way = 0; way < WAYS; way++)
+          boundary_key[lane][way] = stimulus.fresh_key(lane, 12 + pass);
+      start = cycle + 4;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int way = 0; way < WAYS; way++)
+          for (int i = 1; i <= 9; i++) begin
+            longint slot;
+            slot = start + 3 * (9 * way + i - 1);
+            rows[i] = stimulus.push_insert(lane, boundary_key[lane][way], 64'(10 * i), slot);
+            for (int delay = 0; delay < 3; delay++)
+              if (pass == 0)
+                stimulus.expect_probe(lane, boundary_key[lane][way], 64'(10 * i), slot + delay, STATUS_HIT, rows[i], 0);
+              else if (i == 9)
+                stimulus.expect_probe(lane, boundary_key[lane][way], 64'd50, slot + delay, STATUS_HIT, rows[5], 0);
+              else if (i >= 5)
+                stimulus.expect_probe(lane, boundary_key[lane][way], 64'd10, slot + delay, STATUS_HIT, rows[1], 0);
+          end
+      drain();
+    end
+
+    // insertion order in every set of every lane: three series, hit again in one of the six orders, then
+    // three new series replace them, the least recently inserted first
     for (int set = 0; set < SETS; set++)
       for (int lane = 0; lane < LANES; lane++) begin
-        order_key[lane][set][0] = stimulus.fresh_key(lane, set);
-        order_key[lane][set][1] = stimulus.fresh_key(lane, set);
-        order_key[lane][set][2] = stimulus.fresh_key(lane, set);
-        order_key[lane][set][3] = stimulus.fresh_key(lane, set);
-        void'(stimulus.push_insert(lane, order_key[lane][set][0], 64'd1000, 0));
-        void'(stimulus.push_insert(lane, order_key[lane][set][1], 64'd1000, 0));
-        void'(stimulus.push_insert(lane, order_key[lane][set][0], 64'd1001, 0));
-        void'(stimulus.push_insert(lane, order_key[lane][set][2], 64'd1002, 0));
+        for (int i = 0; i < 2 * WAYS; i++)
+          order_key[lane][set][i] = stimulus.fresh_key(lane, set);
+        for (int i = 0; i < WAYS; i++)
+          void'(stimulus.push_insert(lane, order_key[lane][set][i], 64'd1000, 0));
+        for (int i = 0; i < WAYS; i++)
+          order_row[lane][set][i] = stimulus.push_insert(lane, order_key[lane][set][order_of(set + lane, i)],
+                                                         64'(1001 + i), 0);
       end
     drain();
-    for (int set = 0; set < SETS; set++)
-      for (int lane = 0; lane < LANES; lane++) begin
-        stimulus.expect_probe(lane, order_key[lane][set][1], 64'd1010, 0, STATUS_NO_SERIES, 0, 0);
-        void'(stimulus.push_insert(lane, order_key[lane][set][3], 64'd1003, 0));
-      end
-    drain();
-    for (int set = 0; set < SETS; set++)
-      for (int lane = 0; lane < LANES; lane++) begin
-        stimulus.expect_probe(lane, order_key[lane][set][0], 64'd1010, 0, STATUS_NO_SERIES, 0, 0);
-        void'(stimulus.push_probe(lane, order_key[lane][set][2], 64'd1010, 0));
-        void'(stimulus.push_probe(lane, order_key[lane][set][3], 64'd1010, 0));
-      end
-    drain();
+    for (int step = 0; step < WAYS; step++) begin
+      for (int set = 0; set < SETS; set++)
+        for (int lane = 0; lane < LANES; lane++)
+          order_row[lane][set][WAYS + step] = stimulus.push_insert(lane, order_key[lane][set][WAYS + step],
+                                                                   64'(1010 + step), 0);
+      drain();
+      for (int set = 0; set < SETS; set++)
+        for (int lane = 0; lane < LANES; lane++)
+          for (int i = 0; i < WAYS; i++) begin
+            int old_series;
+            old_series = order_of(set + lane, i);
+            if (i <= step)
+              stimulus.expect_probe(lane, order_key[lane][set][old_series], 64'd1020, 0, STATUS_NO_SERIES, 0, 0);
+            else
+              stimulus.expect_probe(lane, order_key[lane][set][old_series], 64'd1020, 0, STATUS_HIT,
+                                    order_row[lane][set][i], 32'(19 - i));
+            if (i <= step)
+              stimulus.expect_probe(lane, order_key[lane][set][WAYS + i], 64'd1020, 0, STATUS_HIT,
+                                    order_row[lane][set][WAYS + i], 32'(10 - i));
+          end
+      drain();
+    end
+
+    // a wrapped series in every way of every set: newer block, older block, wrapped positions, none
+    for (int way = 0; way < WAYS; way++) begin
+      for (int set = 0; set < SETS; set++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          every_key[lane][set] = stimulus.fresh_key(lane, set);
+          for (int i = 1; i <= 10; i++)
+            every_row[lane][set][i] = stimulus.push_insert(lane, every_key[lane][set], 64'(10 * i), 0);
+        end
+      drain();
+      for (int set = 0; set < SETS; set++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          stimulus.expect_probe(lane, every_key[lane][set], 64'd105, 0, STATUS_HIT, every_row[lane][set][10], 5);
+          stimulus.expect_probe(lane, every_key[lane][set], 64'd65, 0, STATUS_HIT, every_row[lane][set][6], 5);
+          stimulus.expect_probe(lane, every_key[lane][set], 64'd45, 0, STATUS_HIT, every_row[lane][set][4], 5);
+          stimulus.expect_probe(lane, every_key[lane][set], 64'd25, 0, STATUS_BEFORE_HISTORY, 0, 0);
+        end
+      drain();
+    end
 
     // ring wrap after 8 to 17 inserts: every head position, probes at every entry and between
     for (int n = 8; n <= 17; n++) begin
@@ -1384,6 +1493,22 @@ module asof_tb;
     end
     drain();
 
+    // one series on two insert ports: accepted at 100 then 200, granted 200 then 100 by the round robin
+    key = stimulus.fresh_key(3, 21);
+    key_b = stimulus.fresh_key(3, 22);
+    void'(stimulus.push_insert(0, key_b, 64'd5, 0));
+    drain();
+    start = cycle + 4;
+    row_a = stimulus.push_insert(0, key, 64'd100, start);
+    void'(stimulus.push_insert(1, key_b, 64'd6, start));
+    row_b = stimulus.push_insert(2, key, 64'd200, start + 1);
+    drain();
+    stimulus.expect_probe(3, key, 64'd250, 0, STATUS_HIT, row_a, 150);
+    stimulus.expect_probe(3, key, 64'd200, 0, STATUS_HIT, row_a, 100);
+    stimulus.expect_probe(3, key, 64'd150, 0, STATUS_BEFORE_HISTORY, 0, 0);
+    stimulus.expect_probe(3, key, 64'd100, 0, STATUS_BEFORE_HISTORY, 0, 0);
+    drain();
+
     quiet_counters();
   endtask
 
@@ -1430,6 +1555,9 @@ module asof_tb;
     bit [31:0] row_b;
     bit [31:0] value;
     bit [15:0] bad_address [8];
+    bit [63:0] bit_key [PORTS][32];
+    bit [31:0] bit_row [PORTS][32];
+    bit [63:0] dropped_key [PORTS];
     ring_answer_t answer;
 
     start_resets(100.0);
@@ -1455,6 +1583,28 @@ module asof_tb;
       fail($sformatf("reserved opcode: response 0x%h", answer.response));
     check_register(REG_TOLERANCE, 32'hFFFF_FFFF);
     check_register(REG_WINDOW_BASE_LO, 32'd0);
+
+    // every offset bit and every high timestamp bit on every port, with the base at 0
+    for (int port = 0; port < PORTS; port++) begin
+      dropped_key[port] = stimulus.fresh_key(port, 0);
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        bit_key[port][bit_index] = stimulus.fresh_key(bit_index % LANES, 8 * port + bit_index / 4);
+        bit_row[port][bit_index] = stimulus.push_insert(port, bit_key[port][bit_index], 64'd1 << bit_index, 0);
+      end
+    end
+    drain();
+    for (int port = 0; port < PORTS; port++)
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        stimulus.expect_probe(port, bit_key[port][bit_index], 64'd1 << bit_index, 0, STATUS_HIT,
+                              bit_row[port][bit_index], 0);
+        stimulus.expect_probe(port, bit_key[port][bit_index], (64'd1 << (32 + bit_index)) + 64'd7, 0,
+                              STATUS_OUT_OF_WINDOW, 0, 0);
+        void'(stimulus.push_insert(port, dropped_key[port], (64'd1 << (32 + bit_index)) + 64'd7, 0));
+      end
+    drain();
+    for (int port = 0; port < PORTS; port++)
+      stimulus.expect_probe(port, dropped_key[port], 64'd100, 0, STATUS_NO_SERIES, 0, 0);
+    drain();
 
     // tolerance boundary
     key = stimulus.fresh_key(2, 4);
@@ -1531,6 +1681,25 @@ module asof_tb;
     stimulus.expect_probe(2, key, 64'h1_FFFF_FEFF, 0, STATUS_HIT, row_b, 32'hFFFF_FEEF);
     stimulus.expect_probe(2, key, 64'h1_FFFF_FF00, 0, STATUS_OUT_OF_WINDOW, 0, 0);
     stimulus.expect_probe(2, key, 64'hFFFF_FEFF, 0, STATUS_OUT_OF_WINDOW, 0, 0);
+    drain();
+
+    // high timestamp bits against both halves of this window on every port: without a borrow the high
+    // half must equal the base's, with one it must be one more
+    key = stimulus.fresh_key(0, 2);
+    for (int port = 0; port < PORTS; port++) begin
+      dropped_key[port] = stimulus.fresh_key(port, 3);
+      stimulus.expect_probe(port, key, 64'h1_0000_0010, 0, STATUS_NO_SERIES, 0, 0);
+      stimulus.expect_probe(port, key, 64'h0_FFFF_FF80, 0, STATUS_NO_SERIES, 0, 0);
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        stimulus.expect_probe(port, key, {32'd1 ^ (32'd1 << bit_index), 32'h0000_0010}, 0, STATUS_OUT_OF_WINDOW, 0, 0);
+        stimulus.expect_probe(port, key, {32'd1 << bit_index, 32'hFFFF_FF80}, 0, STATUS_OUT_OF_WINDOW, 0, 0);
+        void'(stimulus.push_insert(port, dropped_key[port], {32'd1 ^ (32'd1 << bit_index), 32'h0000_0010}, 0));
+        void'(stimulus.push_insert(port, dropped_key[port], {32'd1 << bit_index, 32'hFFFF_FF80}, 0));
+      end
+    end
+    drain();
+    for (int port = 0; port < PORTS; port++)
+      stimulus.expect_probe(port, dropped_key[port], 64'h1_0000_0020, 0, STATUS_NO_SERIES, 0, 0);
     drain();
 
     // base changes under traffic
@@ -1663,6 +1832,30 @@ module asof_tb;
       ring_answers.delete();
     end
 
+    // the read completes while every slot is full: first flits for other engines, then requests for this
+    // engine, answered BUSY in their own slots, so that completion falls on each kind of slot in turn
+    for (int passing = 0; passing <= 12; passing++) begin
+      wait_ring_quiet();
+      first = ring_send(ring_flit(4'd0, OPCODE_READ, 2'd0, REG_TOLERANCE, 32'd0));
+      ring_pass(passing, 0);
+      for (int i = passing; i < 24; i++)
+        void'(ring_send(ring_flit(4'd0, (i % 2 == 0) ? OPCODE_READ : OPCODE_WRITE, 2'd0, REG_WINDOW_BASE_LO,
+                                  32'(i))));
+      while (ring_tx.size() != 0)
+        @(posedge ring_clk);
+      ring_response_now = 1;
+      ring_wait_answer(first, answer);
+      if (answer.immediate || answer.response[57:56] != RING_OK || answer.response[31:0] != model.tolerance)
+        fail($sformatf("response held behind %0d passing flits: 0x%h", passing, answer.response));
+      if (ring_answers.size() != 24 - passing)
+        fail($sformatf("%0d answers to %0d requests sent while a response was held", ring_answers.size(),
+                       24 - passing));
+      foreach (ring_answers[i])
+        if (!ring_answers[i].immediate || ring_answers[i].response[57:56] != RING_BUSY)
+          fail($sformatf("request during a held response: answer 0x%h, expected BUSY", ring_answers[i].response));
+      ring_answers.delete();
+    end
+
     // writes and reads with passing traffic between them
     for (int i = 0; i < 12; i++) begin
       register_write(REG_TOLERANCE, stimulus.random64());
@@ -1750,42 +1943,53 @@ module asof_tb;
     test_mode = 1'b0;
   endtask
 
-  // Ring reset alone, in each cycle of a request and while a response is held
+  // Ring reset alone, in each cycle of a write under full traffic and while a response is held
   task automatic test_ring_reset();
     ring_answer_t answer;
     int id;
+    int busy_lane;
 
     start_resets(100.0);
-    repeat (32)
-      key_pool.push_back(stimulus.fresh_key(stimulus.random_below(LANES), stimulus.random_below(SETS)));
+
+    // every request goes to one lane, so a write drains the longest queues
+    busy_lane = stimulus.random_below(LANES);
+    repeat (16)
+      key_pool.push_back(stimulus.fresh_key(busy_lane, stimulus.random_below(SETS)));
     traffic_mode = TRAFFIC_RANDOM;
-    valid_percent = 80;
-    request_percent = 80;
+    valid_percent = 100;
+    request_percent = 100;
     wait_cycles(50);
 
-    for (int d = 0; d < 12; d++) begin
+    // the access comes first because the node samples it on the first edge that it can handle
+    for (int d = 0; d < RING_WRITE_CYCLES; d++) begin
       wait_ring_quiet();
       open_write_window(REG_TOLERANCE, 32'(100 + d));
       id = ring_send(ring_flit(4'd0, OPCODE_WRITE, 2'd0, REG_TOLERANCE, 32'(100 + d)));
-      while (!ring_outstanding)
-        @(posedge ring_clk);
+      wait_taken();
       repeat (d)
         @(posedge ring_clk);
+      if (d > 0)
+        #(ring_period_ns * 0.25);
       fork
-        ring_reset_pulse(16);
+        ring_reset_hold(16);
         begin
           #(12.0);
           ring_pass(4, 0);
         end
       join
+      ring_tx.delete();
+      access_after_ring_release(REG_TOLERANCE);
       ring_wait_answer(id, answer);
       close_write(answer, REG_TOLERANCE, 32'(100 + d));
       write_window = 0;
-      ring_tx.delete();
-      access_after_ring_release(REG_TOLERANCE);
       wait_cycles(20);
     end
 
+    key_pool.delete();
+    repeat (32)
+      key_pool.push_back(stimulus.fresh_key(stimulus.random_below(LANES), stimulus.random_below(SETS)));
+    valid_percent = 80;
+    request_percent = 80;
     for (int d = 0; d < 4; d++) begin
       wait_ring_quiet();
       id = ring_send(ring_flit(4'd0, OPCODE_READ, 2'd0, REG_TOLERANCE, 32'd0));
@@ -1793,11 +1997,11 @@ module asof_tb;
       repeat (20 + 3 * d)
         @(posedge ring_clk);
       ring_reset_pulse(16);
+      ring_tx.delete();
+      access_after_ring_release(REG_TOLERANCE);
       ring_wait_answer(id, answer);
       if (!answer.lost)
         fail($sformatf("held response 0x%h survived a ring reset", answer.response));
-      ring_tx.delete();
-      access_after_ring_release(REG_TOLERANCE);
       wait_cycles(20);
     end
 
@@ -1805,7 +2009,7 @@ module asof_tb;
     quiet_counters();
   endtask
 
-  // Both resets at the minimum length: from the start state, and in each cycle of a ring-to-core write
+  // Both resets at the minimum length: from the start state, and in each ring cycle of a ring-to-core write
   task automatic test_both_reset();
     ring_answer_t answer;
     int id;
@@ -1815,24 +2019,27 @@ module asof_tb;
     traffic_mode = TRAFFIC_RANDOM;
     valid_percent = 100;
     request_percent = 100;
-    both_resets(80.0);
+    both_resets(RESET_MINIMUM_NS);
     access_after_ring_release(REG_TOLERANCE);
 
     for (int both = 0; both < 2; both++)
-      for (int d = 0; d < 12; d++) begin
+      for (int d = 0; d < RING_WRITE_CYCLES; d++) begin
         wait_ring_quiet();
         wait_cycles(60);
         open_write_window(REG_TOLERANCE, 32'(16'h0100 + d));
         id = ring_send(ring_flit(4'd0, OPCODE_WRITE, 2'd0, REG_TOLERANCE, 32'(16'h0100 + d)));
-        while (!ring_outstanding)
-          @(posedge ring_clk);
+        wait_taken();
         repeat (d)
           @(posedge ring_clk);
         #(0.37 * d);
-        if (both == 1)
-          both_resets(80.0);
-        else
-          core_reset_pulse(0.4, 80.0, 0.4);
+        if (both == 1) begin
+          both_resets(RESET_MINIMUM_NS);
+          ring_tx.delete();
+          access_after_ring_release(REG_TOLERANCE);
+        end else begin
+          core_reset_minimum(0.4);
+          access_after_core_release(REG_TOLERANCE);
+        end
         ring_wait_answer(id, answer);
         if (both == 0 && answer.lost)
           fail("a request pending over a core reset was never answered");
@@ -1856,8 +2063,9 @@ module asof_tb;
       fail($sformatf("%0d results broke the held-entry promise", model.weak_check_failures));
     if (2 * core_reset_cycles >= cycle || 2 * ring_reset_cycles >= ring_cycle)
       fail("a reset was low for half of the run or more");
-    $display("test %s seed %0d: %0d cycles, %0d transfers, %0d results (%0d checked by hand), %0d ring flits forwarded",
-             test_name, seed, cycle, transfer_count, result_count, hand_checked, ring_forwarded);
+    $display("test %s seed %0d: %0d cycles, %0d transfers, %0d results (%0d checked by hand), %0d replacements, %0d ring flits forwarded",
+             test_name, seed, cycle, transfer_count, result_count, hand_checked, model.counter[COUNT_REPLACEMENTS],
+             ring_forwarded);
     if (errors == 0)
       $display("BENCH PASS");
     else
