@@ -133,9 +133,11 @@ CHECK_STAGE ?= 6_final
 checks:
 	@status=0; \
 	for check in $(LAYOUT_CHECKS); do \
-	  $(call check_command,$(LEVEL),$$check,$(CHECK_STAGE)) > $(BUILD)/$(LEVEL)/check_$$check.txt 2>&1 || status=1; \
+	  $(call check_command,$(LEVEL),$$check,$(CHECK_STAGE)) > $(BUILD)/$(LEVEL)/check_$$check.txt 2>&1; \
+	  check_status=$$?; \
 	  grep -h "^FAIL" $(BUILD)/$(LEVEL)/check_$$check.txt; \
-	  echo "$$check: $$(grep -c '^PASS' $(BUILD)/$(LEVEL)/check_$$check.txt) passed, $$(grep -c '^FAIL' $(BUILD)/$(LEVEL)/check_$$check.txt) failed"; \
+	  if [ $$check_status -eq 0 ]; then verdict=passed; else verdict="FAILED (exit $$check_status)"; status=1; fi; \
+	  echo "$$check $$verdict: $$(grep -c '^PASS' $(BUILD)/$(LEVEL)/check_$$check.txt) items passed, $$(grep -c '^FAIL' $(BUILD)/$(LEVEL)/check_$$check.txt) failed"; \
 	done; \
 	exit $$status
 

@@ -1,6 +1,23 @@
 # Floorplan targets of the specification, held against the placed design
 
 source [file join [file dirname [info script]] common.tcl]
+
+# Highest routing level that a routed wire uses: the decoder walks its paths,
+# each of which starts on a layer, and stops at the end code (12)
+proc wire_top_level {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set top 0
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode <= 3} {
+      set level [[$decoder getLayer] getRoutingLevel]
+      if {$level > $top} {
+        set top $level
+      }
+    }
+  }
+  return $top
+}
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "5_detail"}]
 
 set block [open_stage $stage]
@@ -260,12 +277,8 @@ if {![regexp -line {^top_layer\s*=\s*"(M[0-9]+)"} $limits -> top_layer]
       }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL" && ![$net isSpecial]} {
-      foreach layer_name [lsort -unique [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}]] {
-        if {[[$tech findLayer $layer_name] getRoutingLevel] > $top_level} {
-          incr high_signal
-        }
-      }
+    if {$wire ne "NULL" && ![$net isSpecial] && [wire_top_level $wire] > $top_level} {
+      incr high_signal
     }
   }
   verdict [expr {$high_supply == 0}] routing_layers "$high_supply supply shapes above $top_supply_layer"

@@ -11,8 +11,22 @@ proc is_scan_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
 
+# Buffers, inverters and the hold repair's delay cells pass the chain on
+proc is_chain_buffer {inst} {
+  if {![regexp {^(BUF|INV|HB[0-9])x} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1}]
+}
+
 # The next chain element behind a net: a scan input, or a partition's scan
-# input, with buffers and inverters followed
+# input, with buffers, inverters and delay cells followed
 proc next_elements {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -26,7 +40,7 @@ proc next_elements {net} {
       }
     } elseif {[$master isBlock] && [string match scan_in* $pin]} {
       lappend found [list partition $inst [string map {scan_in scan_out} $pin]]
-    } elseif {[regexp {^(BUF|INV)x} [$master getName]]} {
+    } elseif {[is_chain_buffer $inst]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[next_elements [$output getNet]]
@@ -37,7 +51,7 @@ proc next_elements {net} {
   return $found
 }
 
-# The scan output port behind a net, through buffers and inverters
+# The scan output port behind a net, through buffers, inverters and delay cells
 proc reaches_port {net port_name} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port_name} {
@@ -45,8 +59,7 @@ proc reaches_port {net port_name} {
     }
   }
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)x} [$master getName]]} {
+    if {[$iterm isInputSignal] && [is_chain_buffer [$iterm getInst]]} {
       foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port_name]} {
           return 1

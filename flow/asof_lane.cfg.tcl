@@ -58,6 +58,13 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 
 # power grid
+# The register files draw about 130 of the lane's 138 mW through their M4
+# rails, and the drop analysis takes each macro's current at the middle of
+# its rails. So each macro gets a pair of wide M5 straps of its own, centred
+# on it (the offset is the first strap's centre line), with bar vias down to
+# the rails and up to the M6 straps. The vertical halo stays under half the
+# 0.48 um gap between stacked macros, so that no macro grid cuts the next
+# one's edge rail.
 set pdn_pin_layer M6
 set pdn_straps {
   {M5 0.12  0.072 5.4 0.300}
@@ -69,9 +76,14 @@ set pdn_connects {
   {{M5 M6} {}}
 }
 set pdn_macro_grids {
-  {register_files {fakeregfile_32x46 fakeregfile_128x64} {M4 M5} {}}
+  {directory_files {fakeregfile_32x46}  {M4 M5} {}}
+  {run_files       {fakeregfile_128x64} {M4 M5} {}}
 }
-set pdn_macro_halo {0.54 0.54 0.54 0.54}
+set pdn_macro_straps {
+  directory_files {{{M5 0.216 0.096 6.08 2.884}} {{{M5 M6} {}}}}
+  run_files       {{{M5 0.216 0.096 8.36 4.024}} {{{M5 M6} {}}}}
+}
+set pdn_macro_halo {0.54 0.24 0.54 0.24}
 
 # placement
 set place_density 0.62

@@ -8,31 +8,45 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+proc add_straps {grid straps} {
+  foreach strap $straps {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+}
+
+proc add_connects {grid connects} {
+  foreach connect $connects {
+    lassign $connect layers cut_pitch
+    if {$cut_pitch eq {}} {
+      add_pdn_connect -grid $grid -layers $layers
+    } else {
+      add_pdn_connect -grid $grid -layers $layers -cut_pitch $cut_pitch
+    }
+  }
+}
+
 # Rails and straps
 define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-foreach strap $pdn_straps {
-  lassign $strap layer width spacing pitch offset
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
-}
-foreach connect $pdn_connects {
-  lassign $connect layers cut_pitch
-  if {$cut_pitch eq {}} {
-    add_pdn_connect -grid core -layers $layers
-  } else {
-    add_pdn_connect -grid core -layers $layers -cut_pitch $cut_pitch
-  }
-}
+add_straps core $pdn_straps
+add_connects core $pdn_connects
 
-# Macros and partitions: the straps above cross their supply pins
+# Macros and partitions: the straps above cross their supply pins. A level
+# may give a macro grid straps of its own over the macros, and the
+# connections from them up to the core grid.
+if {![info exists pdn_macro_straps]} {
+  set pdn_macro_straps {}
+}
 foreach macro_grid $pdn_macro_grids {
   lassign $macro_grid name cells layers cut_pitch
   define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -halo $pdn_macro_halo
-  if {$cut_pitch eq {}} {
-    add_pdn_connect -grid $name -layers $layers
-  } else {
-    add_pdn_connect -grid $name -layers $layers -cut_pitch $cut_pitch
+  add_connects $name [list [list $layers $cut_pitch]]
+  if {[dict exists $pdn_macro_straps $name]} {
+    lassign [dict get $pdn_macro_straps $name] straps connects
+    add_straps $name $straps
+    add_connects $name $connects
   }
 }
 
