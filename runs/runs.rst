@@ -153,3 +153,14 @@ give that figure.
      - 0
      - 21,621
      - 19.55 x 273.24
+   * - 007
+     - 425bafb
+     - asof_lane (3 ways)
+     - sign-off (whole): SIGNOFF PASS
+     - +49.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - see signoff.csv
+     - 155.57 x 65.88
