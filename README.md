@@ -14,40 +14,46 @@ levels: a distributor (`asof_dist`), a lane placed four times (`asof_lane`, thre
 
 ## Targets and measured results
 
-Figures are from commit be56ba3 (runs 001 to 004 in [runs/](runs/runs.rst)) unless a row says
-otherwise. Timing is at SS with placement parasitics and ideal clocks, since no level has been
-routed yet.
+Figures come from the sign-off command's whole runs of the lane (run 007, commit 425bafb) and the
+distributor (run 006 and its rerun), and from placement for the top (run 004, commit be56ba3), as
+each row says. The runs are listed in [runs/](runs/runs.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, setup at SS | 900 MHz (1.111 ns), 30 ps uncertainty, 5% OCV | placed WNS lane +51.8 ps, distributor +11.1 ps, top +115.0 ps, TNS 0 | run 004 |
-| insert loop | one cycle, no added stage | placed +65 ps | run 004 |
-| latency | constant, at most 13 cycles | not measured at three ways (the bench fails, see Status) | |
-| throughput | at least 7,920 of 8,000 operations per 1,000 cycles | not measured at three ways | |
-| cells | lane 20,000, distributor 22,000, top 10,000 of its own; 112,000 placed | lane 20,090, distributor 16,002, top 6,189; 98,551 placed, before clock tree and hold repair | run 004 |
-| ways per set | 2 planned, 2 to 4 accepted | 3 (the count nearest 20,000 lane cells), 88 macros | run 003 |
-| starting utilization | lane 54%, distributor 52% | 54.0%, 52.0% | run 004, `checks/utilization.tcl` |
+| setup at SS, extracted, 30 ps uncertainty, 5% OCV | 1.111 ns (900 MHz) | lane +49.7 ps, distributor +10.3 ps; top +115.0 ps placed only | runs 007, 006, 004 |
+| hold, every corner | no negative slack | lane +8.6 ps, distributor +9.1 ps | runs 007, 006 |
+| insert loop | one cycle, no added stage | closed; +65 ps at placement | run 004 |
+| latency | constant, at most 13 cycles | 10 cycles | bench, in the runs above |
+| throughput | at least 7,920 of 8,000 operations per 1,000 cycles | 8,000 | bench, in the runs above |
+| cells | lane 20,000, distributor 22,000, top 10,000 of its own; 112,000 placed | lane 23,700 and distributor 21,621 routed, with hold and clock cells; top 6,189 placed | runs 005, 006, 004 |
+| ways per set | 2 planned, 2 to 4 accepted | 3, the count nearest 20,000 lane cells at trial placement; 88 macros | run 003 |
+| starting utilization | lane 54%, distributor 52% | 54.0%, 51.9% | runs 004, 006, `checks/utilization.tcl` |
 | channels | plain, at most 12 um | 6.48 um east to west, 3.24 um between lanes | run 004 |
-| SLVT share | at most 28% at every level | lane 5.9%, distributor 7.1%, top 5.1% | run 004, `checks/vt_share.tcl` |
+| SLVT share | at most 28% at every level | lane 5.9%, distributor 7.1%, top 5.1% at placement | run 004, `checks/vt_share.tcl` |
 | outline | 3:2, long side north-south | 199.96 x 299.97 um | run 004 |
-| layers | partitions M1-M6, top M1-M7 | set in the flow and held by `checks/floorplan.tcl` | run 004 |
-| static IR drop | 3% per rail (2% partition, 1% top) | not yet measured | |
-| sign-off | SIGNOFF PASS at every level, base and ECO | not yet run whole | |
+| layers | partitions M1-M6, top M1-M7 | held by `checks/floorplan.tcl` and sign-off's routing check | runs 006, 007 |
+| static IR drop | 3% per rail: 2% a partition, 1% the top | lane 0.53%, distributor within 2%; top not yet measured | runs 007, 006 |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | lines 100%, branches 96.8% (lane run 005); mutants engine 30/30 and 18/20, lane 29/30 and 18/20, distributor 28/30 and 18/20 | run 005, CI |
+| sign-off | SIGNOFF PASS at every level, base and ECO | lane SIGNOFF PASS; distributor every check but record; top not yet run whole; ECO not started | runs 007, 006 |
 
 ## Status
 
 Closed:
-- RTL of all three levels, the reference model and the self-checking testbench, the two Murphi
-  models (`make model`), constraints by mode, and the layout flow through detailed placement at
-  every level with its own checks.
-- CI (`make ci`): the sign-off function checks, the lane's placement with its gates, equivalence
-  of the placed lane with the RTL, early sign-off at every level and the floorplan checks.
+- RTL of all three levels (three ways per set), the reference model and the self-checking
+  testbench, the two Murphi models (`make model`), constraints by mode, the scan shift and
+  four-state reset simulations (`make scan-sim`, `make reset-sim`).
+- The layout flow from synthesis to GDS and partition views, with its own checks
+  (`make layout`, `make views`, `make checks`).
+- The lane signs off (SIGNOFF PASS, run 007).
+- CI (`make ci`): the sign-off function checks with mutants at every level, the lane's placement
+  with its gates, equivalence of the placed lane with the RTL, early sign-off at every level and
+  the floorplan checks.
 
 Open:
-- The testbench's reference model fails at three ways (its own held-entry check), so every
-  bench run fails and mutants have not run at three ways.
-- Clock tree, hold repair, routing, GDS, hand-off views and the whole sign-off run at every
-  level. The distributor's routing is the main risk (run 004).
+- The distributor's figures need recording before its run can pass (record check).
+- The top: routing, its whole sign-off run, and flat timing across the hierarchy
+  (`make flat-timing` does not exist yet, so that step of `make signoff` fails).
+- RTL freeze, with coverage in CI from then on.
 - The functional ECO (exclusive compare) is not started; the base RTL carries its tie net.
 
 ## Building and testing
@@ -57,9 +63,14 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | target | what it does |
 |---|---|
 | `make synth LEVEL=asof_lane` | synthesis of one level (`asof_lane`, `asof_dist`, `asof_engine`) |
-| `make layout LEVEL=asof_lane` | the layout stages of `flow/` through detailed placement |
+| `make layout LEVEL=asof_lane` | the layout stages of `flow/`, from the floorplan to the final database and GDS |
 | `make equivalence LEVEL=asof_lane NETLIST=...` | a netlist against the RTL |
+| `make views LEVEL=asof_lane` | a partition's abstract LEF and Liberty at each corner, from the routed block |
+| `make checks LEVEL=asof_lane [CHECK_STAGE=6_final]` | the project's floorplan, utilization, scan, Vt and hold-cell checks |
+| `make scan-sim LEVEL=asof_lane` | a shift through every scan chain of the stitched netlist |
+| `make reset-sim` | the four-state reset simulation of the top, RTL and synthesized netlists |
 | `make model` | the ring and lane models (outside CI; needs the rumur package) |
+| `make signoff` | every level to GDS, the sign-off command at each level, and the scripts above |
 
 A stage reruns only when the content of its inputs changes. Build output goes to `build/`.
 
@@ -77,6 +88,7 @@ names them. Murphi models need rumur from Debian.
 | `rtl/` | SystemVerilog, one module per file; macros, clock gates, synchronizers and the tie behind wrappers |
 | `tb/` | testbench, reference model, macro models |
 | `model/` | Murphi models of the ring and of the lane pipeline |
+| `tests/` | the scan shift and reset simulations |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages, one Tcl script each, and per-level settings |
 | `checks/` | the project's own checks of the placed design |
