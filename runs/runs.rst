@@ -164,3 +164,14 @@ give that figure.
      - 0
      - see signoff.csv
      - 155.57 x 65.88
+   * - 008
+     - 4b1d07b
+     - asof_dist
+     - sign-off (whole, recorded): SIGNOFF PASS
+     - +10.3
+     - 0
+     - +9.1
+     - 5 (global)
+     - 0
+     - 21,621
+     - 19.55 x 273.24
