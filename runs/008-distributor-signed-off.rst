@@ -5,7 +5,7 @@ With the register-file models listed in the distributor's sign-off configuration
 bench, which tests the distributor where it stands, instantiates the lanes' macros), the whole
 run on the routed distributor of run 006 failed only its record check::
 
-    SIGNOFF FAIL asof_dist (not signed off): 26 passed; failed: record
+    SIGNOFF FAIL asof_dist (not signed off): 26 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 One run with ``--record`` then wrote the distributor's rows of ``runs/signoff.csv`` and ended::
 
