@@ -22,11 +22,19 @@ set lanes 4
 set lane_height 65.88
 set lane_channel 3.24
 set partition_channel 6.48
-set east_column 10.8
+# The west ports' buffers stand in a column of rows between the core's edge
+# and the distributor, which moves east by its width. It is taken from the
+# east column, so that the outline stays as derived.
+set west_column 1.404
+set east_column [expr {10.8 - $west_column}]
 set north_strip 16.2
 set outline_ratio 1.5
 set core_margin 0.54
 set macro_columns {}
+# The stack starts on a grid that keeps the partitions' pins on the top's
+# tracks: 0.048 um across (M5), 0.192 um up (M4 and M6 together), so 0.576 um
+# from the die's corner rather than at the core's 0.54 um
+set block_origin_grid {0.048 0.192}
 # Halos of half the channel and more leave the channels without rows, so the
 # top's cells go to the east column and the north strip
 set macro_halo {3.3 3.3}
@@ -45,9 +53,19 @@ foreach port {0 1 2 3} {
   set lane_high [expr {$core_margin + $stack_height - $port * ($lane_height + $lane_channel)}]
   lappend pin_regions [list right [expr {$lane_high - $lane_height}] $lane_high [list result${port}_*] um]
 }
-lappend pin_regions {top 0.0 1.0 {ring_* clk ring_clk rst_n ring_rst_n scan_* test_mode}}
+# clk sits where its wires to the distributor's clock pin and to the lanes'
+# balance (see partition clocks), rst_n and test_mode over the west channel
+# that the reset runs down
+lappend pin_regions {top 0.0 1.0 {ring_* ring_clk ring_rst_n scan_*}}
+lappend pin_regions {top 85.0 95.0 {clk} um}
+lappend pin_regions {top 22.0 27.5 {rst_n test_mode} um}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
+# Each west port takes the track and layer of the distributor pin it faces,
+# so that its wire runs straight through its buffer in the west column.
+# Nets between partition pins cross the channels unbuffered.
+set pins_face_blocks 1
+set direct_block_nets 1
 
 # power grid
 # Rails and M5/M6 straps where the top has cells, M7 straps over the whole die
@@ -67,10 +85,17 @@ set pdn_connects {
 set pdn_macro_grids {
   {partitions {asof_lane asof_dist} {M6 M7} {0.08 0.08}}
 }
-set pdn_macro_halo {1.08 1.08 1.08 1.08}
+# The west column's rows stop this halo short of the distributor, where the
+# ports' wires reach its M6 pins past the ends of the M6 straps
+set pdn_macro_halo {0.54 0.54 0.54 0.54}
 
 # placement
 set place_density 0.55
+# The core reset's assertion runs from rst_n through its synchronizer's
+# output gate and down the west channel to the distributor, then on to the
+# ready outputs, within one core cycle. The cells that drive the
+# distributor's reset pin go to the north end of the channel, under rst_n.
+set placed_cones {u_dist/rst_n {24.5 279.0}}
 set setup_margin 0
 
 # scan: chain, clock, partition pin that the chain continues from.
@@ -100,7 +125,43 @@ set early_hold_margin 5
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_R}
 # Share of the slew and load limits kept in hand (%) for the sign-off's own extraction
 set slew_margin 10
-set free_test_ports {scan_en}
+# test_mode is freed too, so that the repairs see its nets. Sign-off holds
+# both ports in each mode and never times their own paths, and into the
+# lanes scan_en takes 370 ps of setup, which the functional clock can't
+# give, so the repairs leave those paths out.
+set free_test_ports {scan_en test_mode}
+set time_free_test_ports 0
+# Sign-off times the resets' removal in the shift mode only, so the repairs
+# time it in the functional one too, each against its own clock: reset port
+# and clock
+set hold_reset_ports {rst_n clk ring_rst_n ring_clk}
+
+# Partition clocks
+# The partitions' models carry about 255 ps of clock latency (slow corner).
+# A tree balanced against that put the top's registers at 480 ps. The port
+# budgets count from their mean arrival, and the reset's assertion, which
+# runs from rst_n through the distributor to the ready outputs within one
+# core cycle, then missed by 900 ps. So the partition clock pins stay off
+# the tree. The distributor's pin hangs on the clock input buffer, and the
+# lanes' pins on one buffer at the middle of the east column.
+#
+# Two limits then hold the tree in place, both at the fast corner. The
+# west ports reach the distributor through one buffer each, with hold
+# counted from the registers' mean arrival, and the distributor's views ask
+# for about 130 ps of hold behind its clock pin. So the register tree is
+# delayed until its mean arrival follows that pin by the leads below; the
+# estimate here reads the pin some 20 ps later than extraction does, and
+# the port buffers add a little, which is the margin. And the distributor's
+# outputs reach the lanes unbuffered, which holds only while the lanes'
+# pins lie within about 90 ps of the distributor's.
+set block_clock_direct {u_dist/clk}
+set block_clock_spine {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}
+set block_clock_spine_layers M6-M7
+set block_clock_input_buffer BUFx16f_ASAP7_75t_SL
+set block_clock_buffer BUFx16f_ASAP7_75t_SL
+set block_clock_lead {clk u_dist/clk {SS 180 FF 150}}
+set block_clock_delay_buffer BUFx4_ASAP7_75t_SL
+set block_clock_delay_limit 16
 
 # routing: global route capacity withheld by layer, and the miss at global
 # route (ps) and the tracks over that capacity up to which detailed routing

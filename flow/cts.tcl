@@ -6,15 +6,100 @@ read_db $build_dir/5_detail.odb
 read_constraints
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
+# Instance pins by name (INSTANCE/PIN), places and buffer outputs
+proc pin_iterm {name} {
+  set split [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc buffer_output {buffer} {
+  return [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet]
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+}
+
+# Arrival of a clock's rising edge at a pin, midway between early and late
+proc clock_arrival {clock pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no arrival of $clock at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Exceptions of the flow, where a level asks for them. Sign-off holds the
+# free test ports in every mode, so it never times their own paths. It times
+# the resets' removal in the shift mode, where they are plain inputs, while
+# the functional constraints leave out their hold; that comes back here
+# against the reset's own clock only.
+proc flow_exceptions {} {
+  if {[info exists ::time_free_test_ports] && !$::time_free_test_ports} {
+    foreach port $::free_test_ports {
+      set_false_path -from [get_ports $port]
+    }
+  }
+  if {[info exists ::hold_reset_ports]} {
+    foreach {port clock} $::hold_reset_ports {
+      set_multicycle_path -hold 0 -reset_path -from [get_ports $port]
+      set others [lsearch -all -inline -not -exact [lmap other [all_clocks] {get_name $other}] $clock]
+      set_false_path -hold -from [get_ports $port] -to [get_clocks $others]
+    }
+  }
+}
+
 # Scan enable is left free in the flow, so that shift paths get hold repair
 # too. Sign-off holds it by case analysis in each mode.
 foreach port $free_test_ports {
   unset_case_analysis [get_ports $port]
 }
+flow_exceptions
+
+# Nets that run only between partition pins cross the channels straight,
+# where a level asks for it
+set block [ord::get_db_block]
+if {[info exists direct_block_nets] && $direct_block_nets} {
+  set direct 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2} continue
+    set blocks_only 1
+    foreach iterm $iterms {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        set blocks_only 0
+        break
+      }
+    }
+    if {$blocks_only} {
+      $net setDoNotTouch 1
+      incr direct
+    }
+  }
+  puts "cts: $direct nets between partition pins"
+}
 
 # Each port that switches gets a buffer of its own
 buffer_ports
 detailed_placement
+
+# Partition clock pins that the level drives apart leave the clock net
+# while the tree is built
+if {[info exists block_clock_direct]} {
+  foreach pin [concat $block_clock_direct $block_clock_spine] {
+    set iterm [pin_iterm $pin]
+    set block_clock_net [$iterm getNet]
+    $iterm disconnect
+  }
+}
 
 # Clock wires are estimated on M5, where the tree is routed
 set_wire_rc -clock -layer $clock_wire_layer
@@ -29,6 +114,73 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 global_connect
 detailed_placement
 
+# Partition clocks
+# A clock input buffer beside the port feeds the tree's root and the
+# partitions, so that the port's own net stays short. The pins of
+# block_clock_direct hang on its output. Those of block_clock_spine are
+# driven by one buffer at their centroid, fed by a buffer at the corner of
+# the L from the port; both nets keep to the upper layers.
+if {[info exists block_clock_direct]} {
+  set port_location [pin_location [lindex [$block_clock_net getBTerms] 0]]
+  set input_buffer [insert_buffer -buffer_cell $block_clock_input_buffer \
+    -net [get_nets [$block_clock_net getName]] -location $port_location \
+    -buffer_name clkbuf_input -net_name clk_input]
+  set source_net [buffer_output $input_buffer]
+  set tree_roots {}
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tree_roots [pin_name $iterm]
+    }
+  }
+  foreach pin [concat $block_clock_direct $block_clock_spine] {
+    [pin_iterm $pin] connect $source_net
+  }
+
+  set xs {}
+  set ys {}
+  foreach pin $block_clock_spine {
+    lassign [pin_location [pin_iterm $pin]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set centroid [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set bend [list [lindex $centroid 0] [lindex $port_location 1]]
+  foreach location [list $bend $centroid] {
+    set buffer [insert_buffer -buffer_cell $block_clock_buffer -load_pins [get_pins $block_clock_spine] \
+      -location $location -buffer_name clkbuf_spine -net_name clk_spine]
+    set_net_routing -layers $block_clock_spine_layers [get_nets [[buffer_output $buffer] getName]]
+  }
+  detailed_placement
+
+  # The registers' mean clock arrival must follow the leading partition pin
+  # by the level's lead at each corner. Delay buffers go in ahead of the
+  # tree's root until it does.
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  lassign $block_clock_lead lead_clock lead_pin leads
+  set root_location [pin_location [pin_iterm [lindex $tree_roots 0]]]
+  for {set delays 0} {1} {incr delays} {
+    estimate_parasitics -placement
+    set short 0
+    dict for {corner lead} $leads {
+      set registers [mean_clock_arrival $lead_clock $corner]
+      set pin [clock_arrival $lead_clock $lead_pin $corner]
+      puts [format "cts: %s, %d delay buffers: registers at %.1f ps, %s at %.1f ps, lead %.1f ps of %s" \
+        $corner $delays $registers $lead_pin $pin [expr {$registers - $pin}] $lead]
+      if {$registers - $pin < $lead} {
+        set short 1
+      }
+    }
+    if {!$short} break
+    if {$delays >= $block_clock_delay_limit} {
+      error "after $delays delay buffers the registers still follow $lead_pin too closely"
+    }
+    insert_buffer -buffer_cell $block_clock_delay_buffer -load_pins [get_pins $tree_roots] \
+      -location $root_location -buffer_name clkbuf_delay -net_name clk_delay
+  }
+  detailed_placement
+}
+
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -37,6 +189,7 @@ set_propagated_clock [all_clocks]
 foreach port $free_test_ports {
   unset_case_analysis [get_ports $port]
 }
+flow_exceptions
 
 estimate_parasitics -placement
 write_report $build_dir/reports/5_cts_tree.txt {

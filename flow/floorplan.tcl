@@ -57,7 +57,7 @@ if {[llength $partition_levels] == 0} {
   if {abs($dist_height - $stack_height) > 0.001} {
     error "the distributor is [format %.3f $dist_height] um tall, the lane stack [format %.3f $stack_height] um"
   }
-  set die_width [expr {2 * $core_margin + $dist_width + $lane_width + 2 * $partition_channel + $east_column}]
+  set die_width [expr {2 * $core_margin + $west_column + $dist_width + $lane_width + 2 * $partition_channel + $east_column}]
   set die_height [expr {2 * $core_margin + $stack_height + $partition_channel + $north_strip}]
 
   # The north strip takes up what the outline's ratio leaves, in whole rows
@@ -197,13 +197,17 @@ if {[llength $macro_columns] > 0} {
     }
   }
 } elseif {[llength $partition_levels] > 0} {
-  # Distributor column on the west, lanes stacked from the north
-  set stack_y [expr {$core_ly}]
-  set dist_x $core_lx
+  # Distributor column on the west, lanes stacked from the north. The stack
+  # starts at the first point of the level's grid inside the core, so that
+  # the partitions' pins stay on the top's tracks.
+  lassign $block_origin_grid grid_x grid_y
+  set stack_y [expr {ceil($core_ly / $grid_y - 1e-6) * $grid_y}]
+  set dist_x [expr {ceil(($core_lx + $west_column) / $grid_x - 1e-6) * $grid_x}]
   set lane_x [expr {$dist_x + $dist_width + $partition_channel}]
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {$master_name eq "asof_dist"} {
+      set dist_inst $inst
       place_macro -macro_name [$inst getName] -location [list $dist_x $stack_y] -orientation R0 -exact
     } elseif {$master_name eq "asof_lane"} {
       regexp {([0-9]+)[^0-9]*$} [$inst getName] -> lane
@@ -221,6 +225,36 @@ foreach inst [$block getInsts] {
 # Taps, and rows cut around the macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+
+# Rows of the west column, between the core's edge and the distributor, for
+# the buffers of the ports that face it. They stop short of the distributor
+# by the power grid's halo, and an end cap closes each end.
+if {[llength $partition_levels] > 0 && $west_column > 0} {
+  set site_dbu [expr {round($site_width * $dbu)}]
+  set row_x [$core xMin]
+  set row_end [expr {round(($dist_x - [lindex $pdn_macro_halo 0]) * $dbu)}]
+  set sites [expr {int(floor(($row_end - $row_x) / double($site_dbu)))}]
+  set end_cap [$db findMaster TAPCELL_ASAP7_75t_R]
+  set orients {}
+  foreach row [$block getRows] {
+    dict set orients [lindex [$row getOrigin] 1] [list [$row getOrient] [$row getSite]]
+  }
+  set dist_box [$dist_inst getBBox]
+  set west_rows 0
+  dict for {y row} $orients {
+    if {$y < [$dist_box yMin] || $y + round($row_height * $dbu) > [$dist_box yMax]} continue
+    lassign $row orient site
+    odb::dbRow_create $block WEST_ROW_$west_rows $site $row_x $y $orient HORIZONTAL $sites $site_dbu
+    foreach side {0 1} {
+      set cap [odb::dbInst_create $block $end_cap WEST_END_${west_rows}_$side]
+      $cap setOrient $orient
+      $cap setLocation [expr {$side == 0 ? $row_x : $row_x + ($sites * $site_dbu) - [$end_cap getWidth]}] $y
+      $cap setPlacementStatus LOCKED
+    }
+    incr west_rows
+  }
+  puts [format "floorplan: %d rows of %d sites in the west column" $west_rows $sites]
+}
 
 # Pins
 # A span along an edge is given in microns, or as a share of the edge from
@@ -298,6 +332,35 @@ foreach sequence $pin_sequences {
     incr index
   }
   puts [format "floorplan: %d pins in sequence on the %s edge, %.3f um apart" [llength $names] $edge $step]
+}
+
+# A level may have each sequence port face the partition pin that it is
+# wired to: same layer and the same track, so that the wire runs straight
+if {[info exists pins_face_blocks] && $pins_face_blocks} {
+  set faced 0
+  foreach sequence $pin_sequences {
+    lassign $sequence edge low high prefixes fields unit
+    foreach name [interleaved_ports $prefixes $fields] {
+      set net [[$block findBTerm $name] getNet]
+      set iterms [$net getITerms]
+      if {[llength $iterms] != 1 || ![[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+        error "pin sequence: port $name is not wired to one partition pin"
+      }
+      set iterm [lindex $iterms 0]
+      set box [$iterm getBBox]
+      set layer [[lindex [lindex [$iterm getGeometries] 0] 0] getName]
+      if {$edge in {left right}} {
+        set x [expr {$edge eq "left" ? 0.0 : $die_width}]
+        set location [list $x [expr {double([$box yCenter]) / $dbu}]]
+      } else {
+        set y [expr {$edge eq "bottom" ? 0.0 : $die_height}]
+        set location [list [expr {double([$box xCenter]) / $dbu}] $y]
+      }
+      place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+      incr faced
+    }
+  }
+  puts "floorplan: $faced sequence pins face their partition pins"
 }
 
 # Other pins by edge and span

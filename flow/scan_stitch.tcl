@@ -133,11 +133,16 @@ foreach clock [dict keys $flops_by_clock] {
       incr position
     }
 
-    # The scan output port moves to the end of the chain
+    # The scan output port moves to the end of the chain. A net that still
+    # feeds the chain, from a partition's scan output, gives up the port's
+    # name, which a netlist would otherwise join to the port again.
     set old_net [$port getNet]
     $port disconnect
     $port connect $source
     if {$old_net ne "NULL"} {
+      if {[$old_net getName] eq [$port getName] && [llength [$old_net getITerms]] > 1} {
+        $old_net rename scan_chain${index}_head
+      }
       remove_unloaded $old_net
     }
     puts "scan chain $index on $clock: [llength $members] flops"
