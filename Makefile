@@ -163,3 +163,4 @@ FORCE:
 include ci.mk
 include tests/tests.mk
 include signoff.mk
+include flat.mk

@@ -1,0 +1,152 @@
+# Flat timing of the engine at one corner in one mode: every level's final netlist and parasitics
+
+set top $::env(FLAT_TOP)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report_dir $::env(FLAT_REPORT_DIR)
+set name ${mode}_$corner
+
+# A file that is not there, or empty, stops the run
+proc needed {file} {
+  if {![file isfile $file] || [file size $file] == 0} {
+    error "missing file: $file"
+  }
+  return $file
+}
+
+# Inputs: FLAT_NETLISTS and FLAT_SPEFS pair each level with its file
+set libraries [lmap file $::env(FLAT_LIBS) {needed $file}]
+set netlists [dict map {level file} $::env(FLAT_NETLISTS) {needed $file}]
+set spefs [dict map {level file} $::env(FLAT_SPEFS) {needed $file}]
+set sdc [needed $::env(FLAT_SDC)]
+
+foreach library $libraries {
+  read_liberty $library
+}
+dict for {level netlist} $netlists {
+  read_verilog $netlist
+}
+# OpenROAD keeps the partitions' hierarchy, which read_spef -path needs, only
+# when asked to; OpenSTA always does
+if {[info commands ::ord::get_db] ne {}} {
+  link_design -hier $top
+} else {
+  link_design $top
+}
+
+# Parasitics: the top's own, then each partition's at every instance of it
+read_spef [dict get $spefs $top]
+set placements {}
+dict for {level spef} $spefs {
+  if {$level eq $top} continue
+  set instances [get_cells -quiet -filter "ref_name == $level" *]
+  if {[llength $instances] == 0} {
+    error "no instance of $level in $top"
+  }
+  foreach instance $instances {
+    read_spef -path [get_full_name $instance] $spef
+    dict set placements [get_full_name $instance] $level
+  }
+}
+
+# Constraints as the layout was built to them, with the tree in place
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Every loaded net must carry parasitics. The report also lists drivers of
+# nets that nothing reads, such as unused register-file outputs and adder
+# carries, which need none.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "the parasitic annotation report was not understood:\n$annotation"
+}
+set unannotated {}
+set unloaded 0
+foreach line [split $annotation \n] {
+  set pin_name [string trim $line]
+  if {$pin_name eq {} || [string match Found* $pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    error "unannotated driver $pin_name not found in the design"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr unloaded
+  } else {
+    lappend unannotated $pin_name
+  }
+}
+if {[llength $unannotated] + $unloaded != $listed} {
+  error "the parasitic annotation report lists $listed drivers, of which [expr {[llength $unannotated] + $unloaded}] were read"
+}
+
+# Worst slack of the paths that a group's options select, or {} without any
+proc worst_slack {delay options} {
+  set worst {}
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 {*}$options] {
+    set slack [get_property $path_end slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Groups: the whole engine; for each placement the paths inside it, into it
+# and out of it; and the paths from each placement straight into a placement
+# of another partition
+set groups [list engine {}]
+dict for {placement level} $placements {
+  set cells [get_cells $placement/*]
+  lappend groups "$placement inside" [list -from $cells -to $cells]
+  lappend groups "$placement in" [list -through [get_pins -filter "direction == input" $placement/*]]
+  lappend groups "$placement out" [list -through [get_pins -filter "direction == output" $placement/*]]
+}
+dict for {from from_level} $placements {
+  dict for {to to_level} $placements {
+    if {$from_level ne $to_level} {
+      lappend groups "$from to $to" [list -from [get_cells $from/*] -to [get_cells $to/*]]
+    }
+  }
+}
+
+set summary [open $report_dir/$name.txt w]
+puts $summary "# flat timing, mode $mode, corner $corner: worst slack in ps (- where no path)"
+puts $summary [format "%-24s %10s %10s" group setup hold]
+set failures {}
+foreach {group options} $groups {
+  set slacks {}
+  foreach delay {max min} {
+    set slack [worst_slack $delay $options]
+    if {$slack ne {} && $slack < 0} {
+      lappend failures "$group [dict get {max setup min hold} $delay] [format %.1f $slack] ps"
+    }
+    lappend slacks [expr {$slack eq {} ? "-" : [format %.1f $slack]}]
+  }
+  puts $summary [format "%-24s %10s %10s" $group {*}$slacks]
+}
+puts $summary "drivers of loaded nets without parasitics: [llength $unannotated], with them in part: $partial"
+puts $summary "drivers of unloaded nets without parasitics: $unloaded"
+foreach pin_name $unannotated {
+  puts $summary "  unannotated: $pin_name"
+}
+close $summary
+
+# The worst paths, for reading
+foreach {delay check} {max setup min hold} {
+  with_output_to_variable paths [list report_checks -path_delay $delay -group_path_count 3 \
+    -fields {slew cap fanout} -format full_clock_expanded]
+  set file [open $report_dir/${name}_$check.rpt w]
+  puts $file $paths
+  close $file
+}
+
+if {[llength $unannotated] > 0 || $partial > 0} {
+  lappend failures "[llength $unannotated] loaded nets without parasitics and $partial with them only in part"
+}
+if {[llength $failures] > 0} {
+  error "flat timing $name fails: [join $failures {; }]"
+}
+puts "flat timing $name: no negative slack, every driver annotated"

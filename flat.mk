@@ -1,0 +1,30 @@
+# Flat timing: the engine with every level's final netlist and parasitics, each partition's at each of
+# its instances, timed as one design in each mode at the slow and the fast corner. A negative slack, a
+# missing file or a loaded net without parasitics fails the target. FLAT_NETLIST_LEVEL and
+# FLAT_SPEF_LEVEL take another file for a level.
+
+include tools/flat_timing.mk
+
+FLAT_TOP := asof_engine
+FLAT_DIR := $(BUILD)/flat_timing
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_LEVELS = $(FLAT_TOP) $(PARTITIONS)
+FLAT_LIBS_SS = $(SLOW_LIBS) $(MACRO_LIBS)
+FLAT_LIBS_FF = $(FAST_LIBS) $(MACRO_LIBS)
+flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(BUILD)/$(1)/6_final.v)
+flat_spef = $(or $(FLAT_SPEF_$(1)),$(BUILD)/$(1)/6_final.spef)
+
+# One run: its summary, then the last line of its log
+define flat_run
+$(call flat_timing_command,$(1),$(2)) > /dev/null 2>&1; run=$$?; \
+cat $(FLAT_DIR)/$(1)_$(2).txt 2>/dev/null; tail -n 1 $(FLAT_DIR)/$(1)_$(2).log; echo; \
+[ $$run -eq 0 ] || status=1;
+endef
+
+.PHONY: flat-timing
+flat-timing:
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner)))) \
+	exit $$status
