@@ -175,3 +175,14 @@ give that figure.
      - 0
      - 21,621
      - 19.55 x 273.24
+   * - 009
+     - 5d777ee
+     - asof_engine
+     - final database; partial sign-off runs
+     - -93.7 (flat, func SS)
+     - -
+     - -14.9 (flat, FF)
+     - -
+     - 812 (M4.W.3)
+     - -
+     - 199.96 x 299.97

@@ -15,13 +15,13 @@ levels: a distributor (`asof_dist`), a lane placed four times (`asof_lane`, thre
 ## Targets and measured results
 
 Figures come from the sign-off command's whole runs of the lane (run 007, commit 425bafb) and the
-distributor (run 008, commit 4b1d07b onward), and from placement for the top (run 004, commit be56ba3), as
-each row says. The runs are listed in [runs/](runs/runs.rst).
+distributor (run 008, commit 4b1d07b onward), and from the top's first pass (run 009, commit
+5d777ee) and placement (run 004), as each row says. The runs are listed in [runs/](runs/runs.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup at SS, extracted, 30 ps uncertainty, 5% OCV | 1.111 ns (900 MHz) | lane +49.7 ps, distributor +10.3 ps; top +115.0 ps placed only | runs 007, 008, 004 |
-| hold, every corner | no negative slack | lane +8.6 ps, distributor +9.1 ps | runs 007, 008 |
+| setup at SS, extracted, 30 ps uncertainty, 5% OCV | 1.111 ns (900 MHz) | lane +49.7 ps, distributor +10.3 ps; top -93.7 ps in flat timing of the whole hierarchy (its sign-off against the partition views passes slack) | runs 007, 008, 009 |
+| hold, every corner | no negative slack | lane +8.6 ps, distributor +9.1 ps; top -14.9 ps in flat timing at FF | runs 007, 008, 009 |
 | insert loop | one cycle, no added stage | closed; +65 ps at placement | run 004 |
 | latency | constant, at most 13 cycles | 10 cycles | bench, in the runs above |
 | throughput | at least 7,920 of 8,000 operations per 1,000 cycles | 8,000 | bench, in the runs above |
@@ -32,27 +32,31 @@ each row says. The runs are listed in [runs/](runs/runs.rst).
 | SLVT share | at most 28% at every level | lane 5.9%, distributor 7.1%, top 5.1% at placement | run 004, `checks/vt_share.tcl` |
 | outline | 3:2, long side north-south | 199.96 x 299.97 um | run 004 |
 | layers | partitions M1-M6, top M1-M7 | held by `checks/floorplan.tcl` and sign-off's routing check | runs 006, 007 |
-| static IR drop | 3% per rail: 2% a partition, 1% the top | lane 0.53%, distributor 0.87%; top not yet measured | runs 007, 008 |
+| static IR drop | 3% per rail: 2% a partition, 1% the top | lane 0.53%, distributor 0.87%; top 8.63% against its 1% | runs 007, 008, 009 |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | lines 100%, branches 96.8% (lane, run 005) and 100%, 100% (distributor, run 008); mutants engine 30/30 and 18/20, lane 29/30 and 18/20, distributor 28/30 and 18/20 | run 005, CI |
-| sign-off | SIGNOFF PASS at every level, base and ECO | lane and distributor SIGNOFF PASS; top not yet run whole; ECO not started | runs 007, 008 |
+| sign-off | SIGNOFF PASS at every level, base and ECO | lane and distributor SIGNOFF PASS; top not signed off (IR drop, DRC rule M4.W.3, flat timing, record); ECO not started | runs 007, 008, 009 |
 
 ## Status
 
+The engine is not signed off. The figures above come from commit 95cfadb and the runs named.
+
 Closed:
-- RTL of all three levels (three ways per set), the reference model and the self-checking
+- RTL of all three levels (three ways per set), frozen at commit 773c5ee: later RTL changes need
+  a reason from a report, a review or a failing test. The reference model and the self-checking
   testbench, the two Murphi models (`make model`), constraints by mode, the scan shift and
-  four-state reset simulations (`make scan-sim`, `make reset-sim`).
+  four-state reset simulations (`make scan-sim`, `make reset-sim`), flat timing
+  (`make flat-timing`).
 - The layout flow from synthesis to GDS and partition views, with its own checks
   (`make layout`, `make views`, `make checks`).
 - The lane and the distributor sign off (SIGNOFF PASS, runs 007 and 008).
-- CI (`make ci`): the sign-off function checks with mutants at every level, the lane's placement
-  with its gates, equivalence of the placed lane with the RTL, early sign-off at every level and
-  the floorplan checks.
+- CI (`make ci`): the sign-off function checks with coverage and mutants at every level, the
+  lane's placement with its gates, equivalence of the placed lane with the RTL, early sign-off at
+  every level and the floorplan checks.
 
-Open:
-- The top: routing, its whole sign-off run, and flat timing across the hierarchy
-  (`make flat-timing` does not exist yet, so that step of `make signoff` fails).
-- RTL freeze, with coverage in CI from then on.
+Open (each stands in `signoff/pending` with its figure):
+- The top: static IR drop 8.63% against its 1%, 812 DRC markers of rule M4.W.3 in the north
+  strip, and flat timing of the whole hierarchy at -93.7 ps setup and -14.9 ps hold on the top's
+  own paths (run 009). Its figures are not recorded yet.
 - The functional ECO (exclusive compare) is not started; the base RTL carries its tie net.
 
 ## Building and testing
