@@ -5,8 +5,8 @@ include tools/ci.mk
 CI_DIR := $(BUILD)/ci
 CI_MODES := func shift
 
-# Function checks of the sign-off command; coverage joins at RTL freeze
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Function checks of the sign-off command, coverage included from the RTL freeze on
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The lane is taken through global placement and the scan stitching that follows it, which moves no cell.
 # The placement stage stops on its own gates. The netlist is proved against the RTL once stitched, because
