@@ -69,12 +69,19 @@ set direct_block_nets 1
 
 # power grid
 # Rails and M5/M6 straps where the top has cells, M7 straps over the whole die
-# crossing the partitions' M6 supply pins.
+# crossing the partitions' M6 supply pins. The drop analysis draws each
+# partition's current at the middle of every one of its M6 pins, and an M6
+# run of 5 um from there to the nearest M7 strap cost 8.6% of the supply.
+# So the M7 pairs, VSS then VDD at the least spacing, are centred on the
+# lanes' middle (x 105.783 um, the offset being the VSS strap's centre line
+# from the core's edge), and one more pair on the distributor's (x 11.742
+# um).
 set pdn_pin_layer M7
 set pdn_straps {
-  {M5 0.12  0.072 5.4  0.300}
-  {M6 0.288 0.096 5.4  0.513}
-  {M7 0.544 0.352 10.8 1.000}
+  {M5 0.12  0.072 5.4   0.300}
+  {M6 0.288 0.096 5.4   0.513}
+  {M7 0.544 0.072 10.8  7.735}
+  {M7 0.544 0.072 200.0 10.894}
 }
 set pdn_connects {
   {{M1 M2} {}}
@@ -142,8 +149,9 @@ set hold_reset_ports {rst_n clk ring_rst_n ring_clk}
 # budgets count from their mean arrival, and the reset's assertion, which
 # runs from rst_n through the distributor to the ready outputs within one
 # core cycle, then missed by 900 ps. So the partition clock pins stay off
-# the tree. The distributor's pin hangs on the clock input buffer, and the
-# lanes' pins on one buffer at the middle of the east column.
+# the tree. The distributor's pin hangs on a buffer beside the clock input
+# buffer, and the lanes' pins on one buffer at the middle of the east
+# column.
 #
 # Two limits then hold the tree in place, both at the fast corner. The
 # west ports reach the distributor through one buffer each, with hold
@@ -159,7 +167,7 @@ set block_clock_spine {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}
 set block_clock_spine_layers M6-M7
 set block_clock_input_buffer BUFx16f_ASAP7_75t_SL
 set block_clock_buffer BUFx16f_ASAP7_75t_SL
-set block_clock_lead {clk u_dist/clk {SS 180 FF 150}}
+set block_clock_lead {clk u_dist/clk {SS 180 FF 140}}
 set block_clock_delay_buffer BUFx4_ASAP7_75t_SL
 set block_clock_delay_limit 16
 
@@ -167,5 +175,7 @@ set block_clock_delay_limit 16
 # route (ps) and the tracks over that capacity up to which detailed routing
 # still starts
 set route_adjustments {M3 0.15 M5 0.15}
-set route_slack_allowance 20
+# The global route reads the reset's assertion paths some 45 ps worse than
+# extraction after detailed routing does
+set route_slack_allowance 45
 set route_overflow_allowance 10

@@ -117,7 +117,7 @@ detailed_placement
 # Partition clocks
 # A clock input buffer beside the port feeds the tree's root and the
 # partitions, so that the port's own net stays short. The pins of
-# block_clock_direct hang on its output. Those of block_clock_spine are
+# block_clock_direct hang on one buffer beside it. Those of block_clock_spine are
 # driven by one buffer at their centroid, fed by a buffer at the corner of
 # the L from the port; both nets keep to the upper layers.
 if {[info exists block_clock_direct]} {
@@ -135,6 +135,8 @@ if {[info exists block_clock_direct]} {
   foreach pin [concat $block_clock_direct $block_clock_spine] {
     [pin_iterm $pin] connect $source_net
   }
+  insert_buffer -buffer_cell $block_clock_buffer -load_pins [get_pins $block_clock_direct] \
+    -location $port_location -buffer_name clkbuf_direct -net_name clk_direct
 
   set xs {}
   set ys {}
