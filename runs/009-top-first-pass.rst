@@ -38,3 +38,28 @@ Partial sign-off runs of the top in this pass found, besides the timing above:
 
 So the top is not signed off. What a whole run of the committed top gives is recorded with the
 next pass.
+
+Whole run of the final top layout
+---------------------------------
+
+The last layout of this pass (M7 strap pairs centred on the partitions' supply pins, commit
+after 5cfd6a9) went through a whole sign-off run with the partitions' passing runs beside it::
+
+    SIGNOFF FAIL: 27 passed; failed: ir; open: drc, record
+
+The ir failure was only the two pending rows above, which no longer matched a failure: the drop
+is 0.87% on both rails against 1% (it was 8.63% and 8.05%; the analysis draws each lane's current
+at the middle of its M6 pins, and 5 um of M6 to the nearest M7 strap cost 60 mV). Those rows are
+removed. Setup +30.5 ps at SS and hold +11.9 ps at FF against the partition views, clock latency
+304 ps with 20 ps of skew, 8,610 cells of the top's own (87,123 over all levels), 564 mW.
+
+The 812 M4.W.3 markers are not in the north strip, as first read: they all lie inside the lanes,
+on the lane's register-file bar vias, which the macros' M4 rails cover in the lane's own run but
+which stand alone at the top, where the macros inside the lane GDS are empty.
+
+Flat timing of this layout misses by -180.7 ps setup at SS, all on ``rst_n`` into the lanes' and
+the distributor's synchronous resets under the one-cycle reset bound: the partitions' views fold
+their internal reset fan-out into the ``rst_n`` arc, and their input budget leaves no time for
+the top's distribution. At FF the result outputs miss hold by 7.4 ps against the flat mean clock
+arrival, which the lanes' registers dominate. So the flat misses are not the top's own paths
+alone, as the first reading above said.

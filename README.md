@@ -20,8 +20,8 @@ distributor (run 008, commit 4b1d07b onward), and from the top's first pass (run
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup at SS, extracted, 30 ps uncertainty, 5% OCV | 1.111 ns (900 MHz) | lane +49.7 ps, distributor +10.3 ps; top -93.7 ps in flat timing of the whole hierarchy (its sign-off against the partition views passes slack) | runs 007, 008, 009 |
-| hold, every corner | no negative slack | lane +8.6 ps, distributor +9.1 ps; top -14.9 ps in flat timing at FF | runs 007, 008, 009 |
+| setup at SS, extracted, 30 ps uncertainty, 5% OCV | 1.111 ns (900 MHz) | lane +49.7 ps, distributor +10.3 ps; top +30.5 ps against the partition views, but -180.7 ps in flat timing of the whole hierarchy (reset into the partitions) | runs 007, 008, 009 |
+| hold, every corner | no negative slack | lane +8.6 ps, distributor +9.1 ps; top +11.9 ps against the views, -7.4 ps in flat timing at FF | runs 007, 008, 009 |
 | insert loop | one cycle, no added stage | closed; +65 ps at placement | run 004 |
 | latency | constant, at most 13 cycles | 10 cycles | bench, in the runs above |
 | throughput | at least 7,920 of 8,000 operations per 1,000 cycles | 8,000 | bench, in the runs above |
@@ -32,9 +32,9 @@ distributor (run 008, commit 4b1d07b onward), and from the top's first pass (run
 | SLVT share | at most 28% at every level | lane 5.9%, distributor 7.1%, top 5.1% at placement | run 004, `checks/vt_share.tcl` |
 | outline | 3:2, long side north-south | 199.96 x 299.97 um | run 004 |
 | layers | partitions M1-M6, top M1-M7 | held by `checks/floorplan.tcl` and sign-off's routing check | runs 006, 007 |
-| static IR drop | 3% per rail: 2% a partition, 1% the top | lane 0.53%, distributor 0.87%; top 8.63% against its 1% | runs 007, 008, 009 |
+| static IR drop | 3% per rail: 2% a partition, 1% the top | lane 0.53%, distributor 0.87%; top 0.87% against its 1% | runs 007, 008, 009 |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | lines 100%, branches 96.8% (lane, run 005) and 100%, 100% (distributor, run 008); mutants engine 30/30 and 18/20, lane 29/30 and 18/20, distributor 28/30 and 18/20 | run 005, CI |
-| sign-off | SIGNOFF PASS at every level, base and ECO | lane and distributor SIGNOFF PASS; top not signed off (IR drop, DRC rule M4.W.3, flat timing, record); ECO not started | runs 007, 008, 009 |
+| sign-off | SIGNOFF PASS at every level, base and ECO | lane and distributor SIGNOFF PASS; top not signed off (DRC rule M4.W.3, record; flat timing fails); ECO not started | runs 007, 008, 009 |
 
 ## Status
 
@@ -54,9 +54,9 @@ Closed:
   every level and the floorplan checks.
 
 Open (each stands in `signoff/pending` with its figure):
-- The top: static IR drop 8.63% against its 1%, 812 DRC markers of rule M4.W.3 in the north
-  strip, and flat timing of the whole hierarchy at -93.7 ps setup and -14.9 ps hold on the top's
-  own paths (run 009). Its figures are not recorded yet.
+- The top: 812 DRC markers of rule M4.W.3 on the lane's register-file bar vias, which stand
+  alone at the top; its record; flat timing of the whole hierarchy at -180.7 ps setup (reset into
+  the partitions) and -7.4 ps hold (result outputs at FF). Run 009 gives the diagnosis.
 - The functional ECO (exclusive compare) is not started; the base RTL carries its tie net.
 
 ## Building and testing
