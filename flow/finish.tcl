@@ -26,6 +26,31 @@ set wiring_faults [check_wiring]
 set antenna_faults [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
 puts "finish: $violations routing violations, $wiring_faults wiring faults, $antenna_faults antenna violations"
 
+# Register-file supply rails
+# The register files are empty cells in the GDS, so the macro grid's vias
+# onto their M4 rails stand alone once a parent reads this layout, and each
+# via's short M4 pad breaks the M4 width rule there. The rails are drawn
+# again on their nets in this level's own layout, over the macros' pins.
+set rail_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match fakeregfile_* [[$inst getMaster] getName]]} continue
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set wire [odb::dbSWire_create [$iterm getNet] ROUTED]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set box [odb::Rect]
+        $box init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+        $transform apply $box
+        odb::dbSBox_create $wire [$geometry getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+        incr rail_count
+      }
+    }
+  }
+}
+puts "finish: $rail_count register-file rails drawn"
+
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 write_sdc $build_dir/6_final.sdc
