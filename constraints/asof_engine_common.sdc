@@ -68,9 +68,11 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 if {$reset_bound ne ""} {
   # rst_n and ring_rst_n assert asynchronously and are released through the reset synchronizers. The
   # assertion is bounded to one cycle of its clock, so that the ready and valid outputs fall within the core
-  # cycle in which rst_n falls. The zero input delays only name the clock; the bounds replace them.
-  set_input_delay {*}$core_outside 0 [get_ports rst_n]
-  set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+  # cycle in which rst_n falls. The zero input delays only name the clock, at its edge without the tree's
+  # latency, because the bounds ignore the latency at the registers too. Each bound is then the delay from
+  # the port alone.
+  set_input_delay -clock clk 0 [get_ports rst_n]
+  set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
   set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
   set_max_delay $ring_reset_bound -ignore_clock_latency -from [get_ports ring_rst_n]

@@ -36,31 +36,6 @@ proc clock_arrival {clock pin corner} {
   return [expr {($early + $late) / 2}]
 }
 
-# Exceptions of the flow, where a level asks for them. Sign-off holds the
-# free test ports in every mode, so it never times their own paths. It times
-# the resets' removal in the shift mode, where they are plain inputs, while
-# the functional constraints leave out their hold; that comes back here
-# against the reset's own clock only.
-proc flow_exceptions {} {
-  if {[info exists ::time_free_test_ports] && !$::time_free_test_ports} {
-    foreach port $::free_test_ports {
-      set_false_path -from [get_ports $port]
-    }
-  }
-  if {[info exists ::hold_reset_ports]} {
-    foreach {port clock} $::hold_reset_ports {
-      set_multicycle_path -hold 0 -reset_path -from [get_ports $port]
-      set others [lsearch -all -inline -not -exact [lmap other [all_clocks] {get_name $other}] $clock]
-      set_false_path -hold -from [get_ports $port] -to [get_clocks $others]
-    }
-  }
-}
-
-# Scan enable is left free in the flow, so that shift paths get hold repair
-# too. Sign-off holds it by case analysis in each mode.
-foreach port $free_test_ports {
-  unset_case_analysis [get_ports $port]
-}
 flow_exceptions
 
 # Nets that run only between partition pins cross the channels straight,
@@ -188,9 +163,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
-foreach port $free_test_ports {
-  unset_case_analysis [get_ports $port]
-}
 flow_exceptions
 
 estimate_parasitics -placement

@@ -7,21 +7,7 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
-foreach port $free_test_ports {
-  unset_case_analysis [get_ports $port]
-}
-if {[info exists time_free_test_ports] && !$time_free_test_ports} {
-  foreach port $free_test_ports {
-    set_false_path -from [get_ports $port]
-  }
-}
-if {[info exists hold_reset_ports]} {
-  foreach {port clock} $hold_reset_ports {
-    set_multicycle_path -hold 0 -reset_path -from [get_ports $port]
-    set others [lsearch -all -inline -not -exact [lmap other [all_clocks] {get_name $other}] $clock]
-    set_false_path -hold -from [get_ports $port] -to [get_clocks $others]
-  }
-}
+flow_exceptions
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 # Global route

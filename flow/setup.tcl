@@ -58,6 +58,36 @@ proc read_constraints {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Exceptions of the flow, where a level asks for them. Scan enable is left
+# free, so that shift paths get hold repair too. Sign-off holds the free test
+# ports by case analysis in every mode, so it never times their own paths.
+# It times the resets' removal in the shift mode, where they are plain
+# inputs, while the functional constraints leave out their hold. That comes
+# back here against the reset's own clock only. The flow also counts each
+# reset from the mean clock arrival, as the shift mode does, because removal
+# counted from the clock's edge itself took 700 ps of hold buffers. The
+# functional bound, which counts from the edge, is then met with the
+# latency to spare.
+proc flow_exceptions {} {
+  foreach port $::free_test_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  if {[info exists ::time_free_test_ports] && !$::time_free_test_ports} {
+    foreach port $::free_test_ports {
+      set_false_path -from [get_ports $port]
+    }
+  }
+  if {[info exists ::hold_reset_ports]} {
+    foreach {port clock} $::hold_reset_ports {
+      unset_input_delay -clock [get_clocks $clock] [get_ports $port]
+      set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $port]
+      set_multicycle_path -hold 0 -reset_path -from [get_ports $port]
+      set others [lsearch -all -inline -not -exact [lmap other [all_clocks] {get_name $other}] $clock]
+      set_false_path -hold -from [get_ports $port] -to [get_clocks $others]
+    }
+  }
+}
+
 proc load_checkpoint {name} {
   read_libraries SS
   read_db $::build_dir/$name.odb
