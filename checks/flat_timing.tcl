@@ -54,6 +54,72 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Mean clock arrival (midway between early and late) at the rising-edge
+# registers of a clock, and the register pin nearest to it. With top_only,
+# registers inside the partitions are left out.
+proc clock_reference {clock top_only} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {$top_only && [string first / [get_full_name [get_cells -of_objects $pin]]] >= 0} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
+  }
+  if {[dict size $arrivals] == 0} {
+    error "no register on clock [get_name $clock]"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set nearest {}
+  dict for {pin arrival} $arrivals {
+    if {$nearest eq {} || abs($arrival - $mean) < $gap} {
+      set nearest $pin
+      set gap [expr {abs($arrival - $mean)}]
+    }
+  }
+  return [list $mean $nearest [dict size $arrivals]]
+}
+
+# Port budgets count from the mean clock arrival at the registers. At the
+# top's sign-off these are the top's own registers, because the partitions'
+# registers sit behind their timing views. Flat, the partitions' registers
+# would move that mean later (51 ps at SS) and every port path with it. So
+# each port delay is moved onto the top's own reference, and the flat slacks
+# differ from the top's only by what the views leave out.
+set references {}
+set reference_notes {}
+foreach clock [all_clocks] {
+  lassign [clock_reference $clock 1] mean pin count
+  lassign [clock_reference $clock 0] flat_mean
+  dict set references [get_name $clock] $pin
+  lappend reference_notes [format "%s at %s: mean of %d top registers %.1f ps, of all registers %.1f ps" \
+    [get_name $clock] $pin $count $mean $flat_mean]
+}
+write_sdc $report_dir/${name}_read.sdc
+set sdc_file [open $report_dir/${name}_read.sdc]
+set moved_delays {}
+set moved_ports {}
+foreach line [split [read $sdc_file] \n] {
+  if {![string match "set_*put_delay *" $line] || [string first -reference_pin $line] < 0} continue
+  if {![regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*(-reference_pin \[get_pins \{[^\}]+\}\]) \[get_ports \{([^\}]+)\}\]$} \
+        $line -> direction clock reference port]} {
+    error "port delay not understood: $line"
+  }
+  set new_reference "-reference_pin \[get_pins {[dict get $references $clock]}\]"
+  lappend moved_delays [string map [list $reference $new_reference] $line]
+  dict lappend moved_ports [list $direction $clock] $port
+}
+close $sdc_file
+if {[llength $moved_delays] == 0} {
+  error "no port delay with a reference pin in $sdc"
+}
+dict for {key ports} $moved_ports {
+  lassign $key direction clock
+  unset_${direction}_delay -clock [get_clocks $clock] [get_ports [lsort -unique $ports]]
+}
+foreach line $moved_delays {
+  eval $line
+}
+
 # Every loaded net must carry parasitics. The report also lists drivers of
 # nets that nothing reads, such as unused register-file outputs and adder
 # carries, which need none.
@@ -114,6 +180,9 @@ dict for {from from_level} $placements {
 
 set summary [open $report_dir/$name.txt w]
 puts $summary "# flat timing, mode $mode, corner $corner: worst slack in ps (- where no path)"
+foreach note $reference_notes {
+  puts $summary "# port reference, $note"
+}
 puts $summary [format "%-24s %10s %10s" group setup hold]
 set failures {}
 foreach {group options} $groups {
