@@ -54,6 +54,11 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# A reset asserts through its synchronizer's asynchronous clear, an arc that
+# the timer leaves out unless asked, and the one-cycle bound on the reset
+# would otherwise see only the synchronizer's bypass gate
+set sta_preset_clear_arcs_enabled 1
+
 # Mean clock arrival (midway between early and late) at the rising-edge
 # registers of a clock, and the register pin nearest to it. With top_only,
 # registers inside the partitions are left out.
