@@ -31,6 +31,10 @@ puts "finish: $violations routing violations, $wiring_faults wiring faults, $ant
 # onto their M4 rails stand alone once a parent reads this layout, and each
 # via's short M4 pad breaks the M4 width rule there. The rails are drawn
 # again on their nets in this level's own layout, over the macros' pins.
+# Each stops 0.2 um short of its pin's ends, because a 128x64 file's rails
+# start 24 nm from its signal pins, where the routes that end on those pins
+# then broke the M4 end-to-end spacing at the top.
+set rail_inset [expr {round(0.2 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set rail_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match fakeregfile_* [[$inst getMaster] getName]]} continue
@@ -43,6 +47,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         set box [odb::Rect]
         $box init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
         $transform apply $box
+        if {[$box dx] > [$box dy]} {
+          $box init [expr {[$box xMin] + $rail_inset}] [$box yMin] [expr {[$box xMax] - $rail_inset}] [$box yMax]
+        } else {
+          $box init [$box xMin] [expr {[$box yMin] + $rail_inset}] [$box xMax] [expr {[$box yMax] - $rail_inset}]
+        }
         odb::dbSBox_create $wire [$geometry getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
         incr rail_count
       }
