@@ -146,6 +146,13 @@ in *Interface*, section Resets, alone or together. What each reset does alone is
 in the same section. A ring reset leaves the registers as they were, so the chip can recover
 a hung ring without losing the engine's settings.
 
+Each reset's assertion is bounded from its port alone. Once ``rst_n`` falls, every ready and
+result output is low within 666 ps (the 1.111 ns cycle less the 445 ps output budget), and every
+core register has the reset at its D input within 1.111 ns, so it resets at the next ``clk``
+edge after that. ``ring_rst_n`` has the same bound of one ``ring_clk`` cycle (5 ns). These
+bounds count from the clock's edge without the tree's latency, and the release of each reset
+goes through its synchronizers, so the chip needs no timing of its own on either reset.
+
 
 Scan and test
 =============

@@ -831,6 +831,17 @@ own beyond buffers the router adds) and at most 12 um wide.
 
 Here ``dist`` is the distributor and ``res`` the result crossbar and counters.
 
+As built, the die is 199.96 x 299.97 um, the lanes 155.57 x 65.88 um with 3.24 um channels
+between them, and the distributor 19.55 x 273.24 um, with 6.48 um channels between the columns.
+Each west port has a buffer of its own, and these stand in a 1.404 um column of rows between
+the core's edge and the distributor. The distributor moves east by that width, which is taken
+from the east column (9.396 um), so that the outline stays as derived. The stack starts
+0.576 um from the die's corner rather than at the core's 0.54 um, on a grid of 0.048 um across
+and 0.192 um up, which keeps the partitions' pins on the top's tracks. ``rst_n`` and
+``test_mode`` enter the north edge between x 22 and 27.5 um, above the west channel that the
+reset runs down, and the cells that drive the distributor's reset pin are placed at the north
+end of that channel.
+
 Lanes are placed R0 or MX. Each lane's west pins face the distributor's output pins for that
 lane, and its east pins face the result column.
 
@@ -918,25 +929,47 @@ the vertical layer M5. Partitions route on M1 to M6 and the top on M1 to M7.
 Clock distribution
 ------------------
 
-``clk`` and ``ring_clk`` enter at the north edge. The top's ``clk`` tree drives the clock
-pins of the distributor and the four lanes and the top's own registers in the east column
-and the north strip. Each partition builds its own tree from its clock pin, and the top's
-tree is balanced against the insertion delay that each partition's timing view reports, so
-that paths from the distributor's output registers to a lane's input registers see little
-skew. Inside a lane the macro clock pins join the register tree after clock tree synthesis.
-``ring_clk`` drives only the ring side of the ring controller in the north strip, and its
-tree is small. Clock gates sit at the root of the register groups they enable.
+``clk`` and ``ring_clk`` enter at the north edge, ``clk`` between x 85 and 95 um, where its
+wires to the distributor's clock pin and to the lanes' balance. Each partition builds its own
+tree from its clock pin, and its timing view carries that tree's latency, about 255 ps at the
+slow corner. A top tree balanced against that latency put the top's registers at 480 ps. The
+port budgets count from the registers' mean arrival, and the reset's assertion, which runs from
+``rst_n`` through the distributor to the ready outputs within one cycle, then missed by
+900 ps. So the partitions' clock pins stay off the top's tree. The distributor's pin hangs on
+a buffer beside the clock input buffer, and the four lanes' pins on one buffer at the middle
+of the east column, with a spine on M6 and M7.
+
+Two limits then place the top's own register tree, both at the fast corner. The west ports
+reach the distributor through one buffer each, with hold counted from the registers' mean
+arrival, and the distributor's views ask for about 130 ps of hold behind its clock pin. So
+the register tree is delayed until its mean arrival follows the distributor's pin by 180 ps
+at the slow corner and 140 ps at the fast one. The distributor's outputs reach the lanes
+unbuffered, which holds only while the lanes' clock pins lie within about 90 ps of the
+distributor's. Inside a lane the macro clock pins join the register tree after clock tree
+synthesis. ``ring_clk`` drives only the ring side of the ring controller in the north strip,
+and its tree is small. Clock gates sit at the root of the register groups they enable.
 
 Power grid
 ----------
 
 The supply nets are ``VDD`` and ``VSS``. Cells take power from M1 and M2 rails. In the
 partitions, vertical M5 straps cross the macros' M4 power pins and connect to them, and M6
-straps run horizontally above. At the top, vertical M7 straps connect the partitions' M6
-straps and the top's own rails. Static IR drop is shared as 2% of the supply inside a
-partition and 1% at the top, so that the two add up to at most 3% per rail. The macros count
-as 1.5 mW for each ``fakeregfile_128x64`` and 0.6 mW for each ``fakeregfile_32x46``, which
-is 20.4 mW for the 22 macros of a lane.
+straps run horizontally above. Each register file gets a pair of wide M5 straps of its own,
+centred on it, with bar vias down to its rails. The register files are empty cells in the
+GDS, so each partition also draws their M4 rails in its own layout, under those vias. Without
+them the vias' short M4 pads stood alone at the top and broke the M4 width rule (812 markers
+in run 009 of *Runs*).
+
+At the top, vertical M7 straps at a 10.8 um pitch connect the partitions' M6 straps and the
+top's own rails. The drop analysis draws each partition's current at the middle of every one
+of its M6 pins, and 5 um of M6 from there to the nearest M7 strap cost 8.6% of the supply. So
+one more pair of M7 straps, ``VSS`` then ``VDD`` at the least spacing, is centred on the lanes'
+middle (x 105.783 um) and another on the distributor's (x 11.742 um).
+
+Static IR drop is shared as 2% of the supply inside a partition and 1% at the top, so that
+the two add up to at most 3% per rail. The macros count as 1.5 mW for each
+``fakeregfile_128x64`` and 0.6 mW for each ``fakeregfile_32x46``, which is 20.4 mW for the 22
+macros of a lane.
 
 Sizes and margins
 -----------------

@@ -186,3 +186,36 @@ give that figure.
      - 812 (M4.W.3)
      - -
      - 199.96 x 299.97
+   * - 009
+     - after 5cfd6a9
+     - asof_engine
+     - sign-off (whole): SIGNOFF FAIL
+     - +30.5 (-180.7 flat, func SS)
+     - 0
+     - +11.9 (-7.4 flat, FF)
+     - 0
+     - 812 (M4.W.3)
+     - 8,610 of its own
+     - 199.96 x 299.97
+   * - 011
+     - c726ac8
+     - asof_lane
+     - sign-off (whole): SIGNOFF PASS, register-file rails drawn
+     - +49.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - see signoff.csv
+     - 155.57 x 65.88
+   * - 011
+     - c726ac8
+     - asof_engine
+     - sign-off (whole, recorded): SIGNOFF PASS
+     - +33.2 (+2.9 flat, func SS)
+     - 0
+     - +11.9 (+10.0 flat, FF)
+     - 0
+     - 0
+     - see signoff.csv
+     - 199.96 x 299.97

@@ -10,35 +10,39 @@ levels: a distributor (`asof_dist`), a lane placed four times (`asof_lane`, thre
 [doc/spec.rst](doc/spec.rst), and the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![The engine at detailed placement: distributor column, four lanes, east column and north strip](runs/images/asof_engine_placed.png)
+![The engine routed: distributor column, four lanes, east column and north strip](runs/images/asof_engine_routed.png)
 
 ## Targets and measured results
 
-Figures come from the sign-off command's whole runs of the lane (run 007, commit 425bafb) and the
-distributor (run 008, commit 4b1d07b onward), and from the top's first pass (run 009, commit
-5d777ee) and placement (run 004), as each row says. The runs are listed in [runs/](runs/runs.rst).
+Figures come from the sign-off command's whole runs at every level on the layouts of commit
+c726ac8 (run 011; the lane's and distributor's figures equal their recorded runs 007 and 008),
+from flat timing of those layouts, and from the earlier runs that each row names. The runs are
+listed in [runs/](runs/runs.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup at SS, extracted, 30 ps uncertainty, 5% OCV | 1.111 ns (900 MHz) | lane +49.7 ps, distributor +10.3 ps; top +30.5 ps against the partition views, but -180.7 ps in flat timing of the whole hierarchy (reset into the partitions) | runs 007, 008, 009 |
-| hold, every corner | no negative slack | lane +8.6 ps, distributor +9.1 ps; top +11.9 ps against the views, -7.4 ps in flat timing at FF | runs 007, 008, 009 |
+| setup at SS, extracted, 30 ps uncertainty, 5% OCV | 1.111 ns (900 MHz) | lane +49.7 ps, distributor +10.3 ps, top +33.2 ps against the partition views; flat timing of the whole hierarchy +2.9 ps (the reset bound) | runs 007, 008, 011 |
+| hold, every corner | no negative slack | lane +8.6 ps, distributor +9.1 ps, top +11.9 ps; flat +10.0 ps at FF | runs 007, 008, 011 |
 | insert loop | one cycle, no added stage | closed; +65 ps at placement | run 004 |
 | latency | constant, at most 13 cycles | 10 cycles | bench, in the runs above |
 | throughput | at least 7,920 of 8,000 operations per 1,000 cycles | 8,000 | bench, in the runs above |
-| cells | lane 20,000, distributor 22,000, top 10,000 of its own; 112,000 placed | lane 23,700 and distributor 21,621 routed, with hold and clock cells; top 6,189 placed | runs 005, 006, 004 |
+| cells | lane 20,000, distributor 22,000, top 10,000 of its own; 112,000 placed | lane 23,700 and distributor 21,621 routed, with hold and clock cells; top 5,276 of its own by the sign-off count (buffers and ties aside) | runs 005, 006, 011 |
 | ways per set | 2 planned, 2 to 4 accepted | 3, the count nearest 20,000 lane cells at trial placement; 88 macros | run 003 |
 | starting utilization | lane 54%, distributor 52% | 54.0%, 51.9% | runs 004, 006, `checks/utilization.tcl` |
 | channels | plain, at most 12 um | 6.48 um east to west, 3.24 um between lanes | run 004 |
 | SLVT share | at most 28% at every level | lane 5.9%, distributor 7.1%, top 5.1% at placement | run 004, `checks/vt_share.tcl` |
 | outline | 3:2, long side north-south | 199.96 x 299.97 um | run 004 |
-| layers | partitions M1-M6, top M1-M7 | held by `checks/floorplan.tcl` and sign-off's routing check | runs 006, 007 |
-| static IR drop | 3% per rail: 2% a partition, 1% the top | lane 0.53%, distributor 0.87%; top 0.87% against its 1% | runs 007, 008, 009 |
+| layers | partitions M1-M6, top M1-M7 | held by `checks/floorplan.tcl` and sign-off's routing check | runs 006, 007, 011 |
+| static IR drop | 3% per rail: 2% a partition, 1% the top | lane 0.53%, distributor 0.87%, top 0.87% | runs 007, 008, 011 |
+| clock insertion at SS, port register skew at the worst corner | port register skew at most 55.6 ps (5% of the period) | lane 247 ps and 18.6 ps, distributor 243 ps and 15.5 ps, top 304 ps and 12.9 ps | run 011 |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | lines 100%, branches 96.8% (lane, run 005) and 100%, 100% (distributor, run 008); mutants engine 30/30 and 18/20, lane 29/30 and 18/20, distributor 28/30 and 18/20 | run 005, CI |
-| sign-off | SIGNOFF PASS at every level, base and ECO | lane and distributor SIGNOFF PASS; top not signed off (DRC rule M4.W.3, record; flat timing fails); ECO not started | runs 007, 008, 009 |
+| sign-off | SIGNOFF PASS at every level, base and ECO | base: SIGNOFF PASS at every level, recorded; ECO not started | runs 007, 008, 011 |
 
 ## Status
 
-The engine is not signed off. The figures above come from commit 95cfadb and the runs named.
+The base revision is signed off: every level gives SIGNOFF PASS on the layouts of commit c726ac8,
+and flat timing, the scan shift and the four-state reset simulations pass. The ECO revision is
+not started, so the engine as delivered (both revisions) is not signed off.
 
 Closed:
 - RTL of all three levels (three ways per set), frozen at commit 773c5ee: later RTL changes need
@@ -48,16 +52,17 @@ Closed:
   (`make flat-timing`).
 - The layout flow from synthesis to GDS and partition views, with its own checks
   (`make layout`, `make views`, `make checks`).
-- The lane and the distributor sign off (SIGNOFF PASS, runs 007 and 008).
+- Sign-off of the base revision at every level: the lane (run 007), the distributor (run 008)
+  and the top (run 011), each recorded in `runs/signoff.csv`.
 - CI (`make ci`): the sign-off function checks with coverage and mutants at every level, the
   lane's placement with its gates, equivalence of the placed lane with the RTL, early sign-off at
   every level and the floorplan checks.
 
-Open (each stands in `signoff/pending` with its figure):
-- The top: 812 DRC markers of rule M4.W.3 on the lane's register-file bar vias, which stand
-  alone at the top; its record; flat timing of the whole hierarchy at -180.7 ps setup (reset into
-  the partitions) and -7.4 ps hold (result outputs at FF). Run 009 gives the diagnosis.
+Open:
 - The functional ECO (exclusive compare) is not started; the base RTL carries its tie net.
+- DRC was run on the sign-off command's sample of windows only (120 of the top's 600).
+- Thin margins: +2.9 ps on the reset bound in flat timing at SS, and +8.6 ps of hold inside the
+  lane.
 
 ## Building and testing
 
