@@ -139,11 +139,31 @@ The distributor's files are byte for byte those of its recorded run 008, so its 
 The top's worst setup path is ``insert1_valid`` into the distributor's pin, its worst hold +11.9 ps,
 and it draws 564 mW with the partitions' own figures (137.6 mW a lane).
 
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` on a fresh clone of commit f5cdffb rebuilt every level to GDS and ran the sign-off
+command and the project's scripts::
+
+    SIGNOFF PASS asof_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS asof_dist: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS asof_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    14 passed, 0 failed
+
+The final netlists, DEF, GDS and parasitics of all three levels were byte for byte those above, and
+the top's record check passed against the figures recorded here.
+
+DRC on a second draw
+--------------------
+
+The deck runs on a sample of windows. A second draw (``--seed 2``) of the drc check alone, on the
+same layouts, passed at each level: 120 more of the top's 600 windows and 36 of the lane's 112,
+and 36 of the distributor's 56.
+
 Left open or unchecked
 ----------------------
 
-* DRC ran on the sign-off command's sample of windows: 120 of the top's 600 and 36 of the lane's
-  112. Other seeds were not drawn.
+* DRC ran on two of the sign-off command's samples of windows, not on the whole of any die.
 * The margins are thin in two places: +2.9 ps on the reset bound in flat timing at SS, and +8.6 ps
   of hold inside the lane, which flat timing reads 1.5 ps better (+10.1 ps at FF).
 * The ECO is not started.

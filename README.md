@@ -41,7 +41,8 @@ listed in [runs/](runs/runs.rst).
 ## Status
 
 The base revision is signed off: every level gives SIGNOFF PASS on the layouts of commit c726ac8,
-and flat timing, the scan shift and the four-state reset simulations pass. The ECO revision is
+and flat timing, the scan shift and the four-state reset simulations pass. `make signoff` on a
+clean clone of commit f5cdffb rebuilt every level byte for byte and passed all 14 steps (run 011). The ECO revision is
 not started, so the engine as delivered (both revisions) is not signed off.
 
 Closed:
@@ -60,7 +61,8 @@ Closed:
 
 Open:
 - The functional ECO (exclusive compare) is not started; the base RTL carries its tie net.
-- DRC was run on the sign-off command's sample of windows only (120 of the top's 600).
+- DRC was run on two of the sign-off command's samples of windows (240 of the top's 600 in all), not on
+  the whole of any die.
 - Thin margins: +2.9 ps on the reset bound in flat timing at SS, and +8.6 ps of hold inside the
   lane.
 
