@@ -164,3 +164,4 @@ include ci.mk
 include tests/tests.mk
 include signoff.mk
 include flat.mk
+include eco.mk

@@ -613,7 +613,9 @@ exclusive compare the bit can be written, resets to 0, and when it is 1 that lan
 the latest entry strictly before the probe's timestamp. The exact compares are given in the
 specification, section Exclusive compare (pending revision). Like any other write, a change of the bit stops and
 drains the engine. Each probe is therefore answered wholly in the mode in force when it was
-accepted.
+accepted. Every write to a lane's LANE_CONTROL sets the bit from bit 1 of the data, so a
+flush that keeps the lane exclusive is a write of 3, and a write of 1 flushes the lane and
+makes it inclusive again.
 
 For example, a series that took inserts at offsets 10, 20 and 20 answers a probe at 20 with
 the second entry at 20 (delta 0) when inclusive, and with the entry at 10 (delta 10) when

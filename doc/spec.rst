@@ -758,6 +758,20 @@ moved, which is the specification's limit, counted from the databases.
 A lane control write stops and drains like any other write, so no probe can see the mode
 change between its block choice at edge 6 and its entry compares at edge 8.
 
+**As built.** The base layout did not keep the one net. After synthesis the tie cell drove the
+compares through a pair of inverters, and the layout's repair then gave each of the 11 compare
+pins that read the constant a tie cell of its own (6 pins read ``compare_exclusive`` and 5 its
+complement). So the ECO script (``eco/exclusive_compare.tcl``) finds those pins by tracing the
+tie's net through the inverters of the base's synthesized netlist, and moves each one onto the
+register's output of the same polarity. It adds 10 cells: the register (the scan twin of the
+synthesized flop), its next-state gate and write-enable inverter, an inverter that drives the
+read-back port, a buffer and an inverter at the middle of the compare pins, and a buffer and a
+hold cell on each of the two write ports. It removes the 12 tie cells and the 2 inverters that
+the layout had tied off. Every base cell stays where it is, and the register takes the clock
+leaf and the scan chain of the nearest flop on an ungated leaf. ``make eco`` builds the
+revision from the base databases, and ``checks/eco_cells.tcl`` counts 24 changed cells in the
+lane against the limit of 200.
+
 
 Scan and clock gating
 =====================

@@ -1,0 +1,91 @@
+# Exclusive-compare revision, made as an ECO on the frozen base
+#
+#   make eco-source      the frozen RTL and testbench with the patches of eco/ applied, in build/eco/src
+#   make eco-synth       synthesis of the patched lane, the reference for equivalence
+#   make eco-layout      the ECO script on the lane's final database, to build/eco/asof_lane/6_final.*
+#   make eco-views       the ECO lane's views for the top
+#   make eco-top         the top's final database with the ECO lane inside, to build/eco/asof_engine
+#   make eco             all of the above
+#
+# The base RTL, constraints and flow stay as they are, so that make still rebuilds the base databases.
+
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BENCH_FILES := $(sort $(wildcard tb/*.sv tb/models/*.v))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter-out rtl/asof_tie_low.sv,$(RTL_FILES)))
+
+.PHONY: eco eco-source eco-synth eco-layout eco-views eco-top eco-cells
+
+# Patched copy of the sources
+$(ECO_SRC)/source.md5: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_PATCHES),)
+
+$(ECO_SRC)/applied: $(ECO_SRC)/source.md5
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch --quiet --forward --strip=1 --directory=$(ECO_SRC) < $$patch || { echo "patch $$patch does not apply"; exit 1; }; \
+	done
+	@echo "sources of the exclusive-compare revision in $(ECO_SRC)"
+	@touch $@
+
+eco-source: $(ECO_SRC)/applied
+
+# Synthesis of the patched lane. The tie cell is gone, so nothing is kept apart.
+eco-synth: eco-source
+	@$(MAKE) --no-print-directory synth LEVEL=asof_lane BUILD=$(ECO_DIR) \
+	  RTL_FILES_asof_lane='$(ECO_RTL_FILES)' KEEP_MODULES_asof_lane= KEEP_INSTANCES_asof_lane=
+
+# The ECO script on the frozen lane
+ECO_LANE := $(ECO_DIR)/asof_lane
+$(ECO_LANE)/6_final.md5: $(BUILD)/asof_lane/6_final.odb FORCE
+	$(call stamp,$@,eco/exclusive_compare.tcl $(BUILD)/asof_lane/6_final.odb $(BUILD)/asof_lane/scan_chains.txt \
+	  $(ECO_LANE)/1_synth.v $(call layout_inputs,asof_lane),$(call flow_environment,asof_lane))
+
+$(ECO_LANE)/6_final.odb: $(ECO_LANE)/6_final.md5
+	@echo "exclusive-compare ECO of asof_lane"
+	@env $(call flow_environment,asof_lane) ECO_DIR=$(ECO_LANE) laypnr -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $(ECO_LANE)/eco.log eco/exclusive_compare.tcl > /dev/null 2>&1 || { tail -n 30 $(ECO_LANE)/eco.log; exit 1; }
+	@test -s $@ && touch $@
+
+eco-layout: eco-synth
+	@$(MAKE) --no-print-directory $(ECO_LANE)/6_final.odb
+
+# Views of the ECO lane, each corner in a session of its own as for the base
+ECO_LANE_VIEWS := $(patsubst $(BUILD)/asof_lane/%,$(ECO_LANE)/%,$(call view_files,asof_lane))
+$(ECO_LANE)/views/views.md5: $(ECO_LANE)/6_final.odb FORCE
+	$(call stamp,$@,flow/abstract.tcl $(ECO_LANE)/6_final.odb $(call layout_inputs,asof_lane),$(call flow_environment,asof_lane))
+
+$(ECO_LANE_VIEWS) &: $(ECO_LANE)/views/views.md5
+	@echo "views of the exclusive-compare asof_lane"
+	@for corner in $(foreach corner,$(VIEW_CORNERS),$(word 1,$(subst :, ,$(corner)))); do \
+	  env $(call flow_environment,asof_lane) BUILD_DIR=$(ECO_LANE) ABSTRACT_CORNER=$$corner laypnr -exit -no_init -no_splash \
+	    -threads $(THREADS) -log $(ECO_LANE)/abstract_$$corner.log flow/abstract.tcl > /dev/null 2>&1 \
+	    || { tail -n 30 $(ECO_LANE)/abstract_$$corner.log; exit 1; }; \
+	done
+	@touch $(ECO_LANE_VIEWS)
+
+eco-views: eco-layout
+	@$(MAKE) --no-print-directory $(ECO_LANE_VIEWS)
+
+# The top's own database is unchanged; its GDS takes the ECO lane's
+ECO_TOP := $(ECO_DIR)/asof_engine
+$(ECO_TOP)/6_final.md5: FORCE
+	$(call stamp,$@,eco/top_gds.tcl $(BUILD)/asof_engine/6_final.odb $(ECO_LANE)/6_final.gds $(BUILD)/asof_dist/6_final.gds,)
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.md5
+	@echo "top with the exclusive-compare lane"
+	@env $(call flow_environment,asof_engine) ECO_DIR=$(ECO_TOP) ECO_LANE_GDS=$(ECO_LANE)/6_final.gds laypnr -exit -no_init \
+	  -no_splash -threads $(THREADS) -log $(ECO_TOP)/top_gds.log eco/top_gds.tcl > /dev/null 2>&1 \
+	  || { tail -n 30 $(ECO_TOP)/top_gds.log; exit 1; }
+	@test -s $@ && touch $@
+
+eco-top: eco-views
+	@$(MAKE) --no-print-directory $(ECO_TOP)/6_final.gds
+
+eco: eco-top eco-cells
+
+# The ECO's changed cells against the base, at most 200 a lane
+ECO_CELL_LIMIT := 200
+eco-cells: eco-layout
+	@tclsh checks/eco_cells.tcl $(BUILD)/asof_lane/6_final.def $(ECO_LANE)/6_final.def $(ECO_CELL_LIMIT) $(ECO_LANE)/eco_cells.txt
