@@ -1,6 +1,8 @@
 # Whole sign-off: make signoff builds every level to GDS from the checkout, runs the sign-off command on
 # each level (partitions first, since the top's levels check reads their runs), and then the project's
-# own scripts. Each step runs in its own make and log, and prints a line; a step that can't run fails.
+# own scripts. The exclusive-compare ECO follows on the base databases, with its lane's and top's runs,
+# its scan shift, its flat timing and its cell count. Each step runs in its own make and log, and prints
+# a line; a step that can't run fails.
 
 SIGNOFF_RUN_DIR := $(BUILD)/signoff-steps
 SIGNOFF_LEVEL_ORDER := asof_lane asof_dist asof_engine
@@ -9,7 +11,8 @@ SIGNOFF_STEPS := $(foreach level,$(SIGNOFF_LEVEL_ORDER),build-$(level)) \
   $(foreach level,$(SIGNOFF_LEVEL_ORDER),run-$(level)) \
   $(foreach level,$(SIGNOFF_LEVEL_ORDER),scan-$(level)) \
   reset flat \
-  $(foreach level,$(SIGNOFF_LEVEL_ORDER),checks-$(level))
+  $(foreach level,$(SIGNOFF_LEVEL_ORDER),checks-$(level)) \
+  build-eco run-asof_lane_eco run-asof_engine_eco scan-eco flat-eco eco-cells
 
 # Layout to the final database and GDS; a partition also writes its views for the top
 signoff-build-%:
@@ -26,6 +29,20 @@ signoff-run-%:
 signoff-scan-%:
 	$(MAKE) --no-print-directory scan-sim LEVEL=$* SCAN_STAGE=6_final
 
+# The exclusive-compare revision: the ECO on the base databases, its scan shift and its cell count
+signoff-build-eco:
+	$(MAKE) --no-print-directory eco
+
+signoff-scan-eco:
+	$(MAKE) --no-print-directory scan-sim LEVEL=asof_lane SCAN_STAGE=6_final SCAN_INPUTS=$(ECO_DIR)
+
+signoff-flat-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD)/flat_timing_eco \
+	  FLAT_NETLIST_asof_lane=$(ECO_DIR)/asof_lane/6_final.v FLAT_SPEF_asof_lane=$(ECO_DIR)/asof_lane/6_final.spef
+
+signoff-eco-cells:
+	$(MAKE) --no-print-directory eco-cells
+
 signoff-reset:
 	$(MAKE) --no-print-directory reset-sim
 
@@ -35,7 +52,7 @@ signoff-flat:
 signoff-checks-%:
 	$(MAKE) --no-print-directory checks LEVEL=$* CHECK_STAGE=6_final
 
-.PHONY: signoff signoff-reset signoff-flat
+.PHONY: signoff signoff-reset signoff-flat signoff-build-eco signoff-scan-eco signoff-flat-eco signoff-eco-cells
 
 signoff:
 	@rm -rf $(SIGNOFF_RUN_DIR) && mkdir -p $(SIGNOFF_RUN_DIR)
