@@ -219,3 +219,25 @@ give that figure.
      - 0
      - see signoff.csv
      - 199.96 x 299.97
+   * - 012
+     - d78b7da
+     - asof_lane (ECO)
+     - sign-off (whole, recorded): SIGNOFF PASS
+     - +49.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 10 added, 14 removed
+     - 155.57 x 65.88
+   * - 012
+     - d78b7da
+     - asof_engine (ECO)
+     - sign-off (whole, recorded): SIGNOFF PASS
+     - +33.2 (+0.4 flat, func SS)
+     - 0
+     - +11.3 (+10.0 flat, FF)
+     - 0
+     - 0
+     - see signoff.csv
+     - 199.96 x 299.97

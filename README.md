@@ -36,14 +36,16 @@ listed in [runs/](runs/runs.rst).
 | static IR drop | 3% per rail: 2% a partition, 1% the top | lane 0.53%, distributor 0.87%, top 0.87% | runs 007, 008, 011 |
 | clock insertion at SS, port register skew at the worst corner | port register skew at most 55.6 ps (5% of the period) | lane 247 ps and 18.6 ps, distributor 243 ps and 15.5 ps, top 304 ps and 12.9 ps | run 011 |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | lines 100%, branches 96.8% (lane, run 005) and 100%, 100% (distributor, run 008); mutants engine 30/30 and 18/20, lane 29/30 and 18/20, distributor 28/30 and 18/20 | run 005, CI |
-| sign-off | SIGNOFF PASS at every level, base and ECO | base: SIGNOFF PASS at every level, recorded; ECO not started | runs 007, 008, 011 |
+| sign-off | SIGNOFF PASS at every level, base and ECO | base: SIGNOFF PASS at every level; ECO: SIGNOFF PASS for the lane and the top (the distributor is unchanged); all recorded | runs 007, 008, 011, 012 |
+| ECO size | at most 200 cells added or moved a lane | 10 added, 14 removed, none resized or moved (`checks/eco_cells.tcl`) | run 012 |
 
 ## Status
 
-The base revision is signed off: every level gives SIGNOFF PASS on the layouts of commit c726ac8,
-and flat timing, the scan shift and the four-state reset simulations pass. `make signoff` on a
-clean clone of commit f5cdffb rebuilt every level byte for byte and passed all 14 steps (run 011). The ECO revision is
-not started, so the engine as delivered (both revisions) is not signed off.
+Both revisions are signed off. The base gives SIGNOFF PASS at every level on the layouts of commit
+c726ac8 (run 011), and `make signoff` on a clean clone of commit f5cdffb rebuilt every level byte
+for byte and passed all 14 steps. The exclusive-compare revision, an ECO on those databases, gives
+SIGNOFF PASS for the ECO lane and the top with it (run 012, commit d78b7da). Flat timing, the scan
+shift and the four-state reset simulations pass for both.
 
 Closed:
 - RTL of all three levels (three ways per set), frozen at commit 773c5ee: later RTL changes need
@@ -55,16 +57,21 @@ Closed:
   (`make layout`, `make views`, `make checks`).
 - Sign-off of the base revision at every level: the lane (run 007), the distributor (run 008)
   and the top (run 011), each recorded in `runs/signoff.csv`.
+- The exclusive-compare ECO (`make eco`, run 012): RTL and testbench patches in `eco/`, the ECO
+  script on the frozen lane, the lane's and the top's sign-off with their records, the ECO's scan
+  shift, flat timing and cell count.
 - CI (`make ci`): the sign-off function checks with coverage and mutants at every level, the
   lane's placement with its gates, equivalence of the placed lane with the RTL, early sign-off at
   every level and the floorplan checks.
 
 Open:
-- The functional ECO (exclusive compare) is not started; the base RTL carries its tie net.
+- `make signoff` with the ECO steps had not yet completed on a clean clone at this commit.
 - DRC was run on two of the sign-off command's samples of windows (240 of the top's 600 in all), not on
   the whole of any die.
-- Thin margins: +2.9 ps on the reset bound in flat timing at SS, and +8.6 ps of hold inside the
-  lane.
+- Thin margins: the reset bound in flat timing at SS passes by +2.9 ps in the base and +0.4 ps in
+  the ECO revision, and hold inside the lane by +8.6 ps.
+- Two control mutants survive in both revisions (a run-memory read enable stuck at 1, and
+  `lookup_valid` without its reset), above the bar but without a test that tells them apart.
 
 ## Building and testing
 
@@ -80,7 +87,9 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make scan-sim LEVEL=asof_lane` | a shift through every scan chain of the stitched netlist |
 | `make reset-sim` | the four-state reset simulation of the top, RTL and synthesized netlists |
 | `make model` | the ring and lane models (outside CI; needs the rumur package) |
-| `make signoff` | every level to GDS, the sign-off command at each level, and the scripts above |
+| `make eco` | the exclusive-compare ECO on the base databases: patched sources, the lane's ECO, its views and the top's GDS |
+| `make eco-cells` | the ECO's changed cells in the lane against the limit of 200 |
+| `make signoff` | every level to GDS, the sign-off command at each level, the scripts above, then the ECO and its runs |
 
 A stage reruns only when the content of its inputs changes. Build output goes to `build/`.
 
@@ -104,5 +113,6 @@ names them. Murphi models need rumur from Debian.
 | `checks/` | the project's own checks of the placed design |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
 | `doc/` | specification, interface, design review, integration notes |
+| `eco/` | the exclusive-compare revision: RTL and testbench patches, and the ECO scripts |
 | `runs/` | the table of runs, a record of each run that decided something, and pictures |
 | `tools/` | the tools' make include, synthesis script and notes |
