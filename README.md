@@ -14,10 +14,11 @@ levels: a distributor (`asof_dist`), a lane placed four times (`asof_lane`, thre
 
 ## Targets and measured results
 
-Figures come from the sign-off command's whole runs at every level on the layouts of commit
-c726ac8 (run 011; the lane's and distributor's figures equal their recorded runs 007 and 008),
-from flat timing of those layouts, and from the earlier runs that each row names. The runs are
-listed in [runs/](runs/runs.rst).
+Figures are the base revision's unless a row says ECO. They come from the sign-off command's whole
+runs at every level on the layouts of commit c726ac8 (run 011; the lane's and distributor's figures
+equal their recorded runs 007 and 008), from flat timing of those layouts, from the ECO's runs on
+commit d78b7da (run 012), and from the earlier runs that each row names. The runs are listed in
+[runs/](runs/runs.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
