@@ -86,6 +86,11 @@ ECO lane's views, gave::
 with setup +33.2 ps at SS and hold +11.3 ps (base +11.9 ps), and 564 mW. Both ECO runs are
 recorded in ``runs/signoff.csv``.
 
+``make signoff`` on a clean clone of commit 7544ee5 passed all 20 steps (the base's 14, then the
+ECO's build, its two sign-off runs, scan shift, flat timing and cell count), and its ECO netlist,
+DEF, GDS and parasitics were byte for byte those above. Two more draws of the ECO lane's DRC
+windows (``--seed 2`` and ``3``) passed.
+
 Left open or unchecked
 ----------------------
 

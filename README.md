@@ -45,7 +45,8 @@ commit d78b7da (run 012), and from the earlier runs that each row names. The run
 Both revisions are signed off. The base gives SIGNOFF PASS at every level on the layouts of commit
 c726ac8 (run 011), and `make signoff` on a clean clone of commit f5cdffb rebuilt every level byte
 for byte and passed all 14 steps. The exclusive-compare revision, an ECO on those databases, gives
-SIGNOFF PASS for the ECO lane and the top with it (run 012, commit d78b7da). Flat timing, the scan
+SIGNOFF PASS for the ECO lane and the top with it (run 012, commit d78b7da). `make signoff` on a
+clean clone of commit 7544ee5 passed all 20 steps, base and ECO, and rebuilt the ECO byte for byte. Flat timing, the scan
 shift and the four-state reset simulations pass for both.
 
 Closed:
@@ -66,7 +67,6 @@ Closed:
   every level and the floorplan checks.
 
 Open:
-- `make signoff` with the ECO steps had not yet completed on a clean clone at this commit.
 - DRC was run on two of the sign-off command's samples of windows (240 of the top's 600 in all), not on
   the whole of any die.
 - Thin margins: the reset bound in flat timing at SS passes by +2.9 ps in the base and +0.4 ps in
