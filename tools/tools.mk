@@ -59,6 +59,11 @@ flow_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 flow_stage = env $(call flow_environment,$(1)) laypnr -exit -no_init -no_splash -threads $(THREADS) \
   -log $(BUILD)/$(1)/$(or $(3),$(2)).log flow/$(2).tcl
 
+# $(call layout_script,LEVEL,SCRIPT,LOG,SETTINGS) runs any layout script with the level's settings and
+# extra VARIABLE=VALUE settings in the environment
+layout_script = env $(call flow_environment,$(1)) $(4) laypnr -exit -no_init -no_splash -threads $(THREADS) \
+  -log $(3) $(2)
+
 # $(call check_command,LEVEL,CHECK,STAGE) runs checks/CHECK.tcl on build/LEVEL/STAGE.odb
 check_command = env $(call flow_environment,$(1)) STAGE=$(3) laypnr -exit -no_init -no_splash -threads $(THREADS) \
   checks/$(2).tcl
