@@ -44,8 +44,8 @@ $(ECO_LANE)/6_final.md5: $(BUILD)/asof_lane/6_final.odb FORCE
 
 $(ECO_LANE)/6_final.odb: $(ECO_LANE)/6_final.md5
 	@echo "exclusive-compare ECO of asof_lane"
-	@env $(call flow_environment,asof_lane) ECO_DIR=$(ECO_LANE) laypnr -exit -no_init -no_splash -threads $(THREADS) \
-	  -log $(ECO_LANE)/eco.log eco/exclusive_compare.tcl > /dev/null 2>&1 || { tail -n 30 $(ECO_LANE)/eco.log; exit 1; }
+	@$(call layout_script,asof_lane,eco/exclusive_compare.tcl,$(ECO_LANE)/eco.log,ECO_DIR=$(ECO_LANE)) \
+	  > /dev/null 2>&1 || { tail -n 30 $(ECO_LANE)/eco.log; exit 1; }
 	@test -s $@ && touch $@
 
 eco-layout: eco-synth
@@ -59,9 +59,8 @@ $(ECO_LANE)/views/views.md5: $(ECO_LANE)/6_final.odb FORCE
 $(ECO_LANE_VIEWS) &: $(ECO_LANE)/views/views.md5
 	@echo "views of the exclusive-compare asof_lane"
 	@for corner in $(foreach corner,$(VIEW_CORNERS),$(word 1,$(subst :, ,$(corner)))); do \
-	  env $(call flow_environment,asof_lane) BUILD_DIR=$(ECO_LANE) ABSTRACT_CORNER=$$corner laypnr -exit -no_init -no_splash \
-	    -threads $(THREADS) -log $(ECO_LANE)/abstract_$$corner.log flow/abstract.tcl > /dev/null 2>&1 \
-	    || { tail -n 30 $(ECO_LANE)/abstract_$$corner.log; exit 1; }; \
+	  $(call layout_script,asof_lane,flow/abstract.tcl,$(ECO_LANE)/abstract_$$corner.log,BUILD_DIR=$(ECO_LANE) ABSTRACT_CORNER=$$corner) \
+	    > /dev/null 2>&1 || { tail -n 30 $(ECO_LANE)/abstract_$$corner.log; exit 1; }; \
 	done
 	@touch $(ECO_LANE_VIEWS)
 
@@ -75,9 +74,8 @@ $(ECO_TOP)/6_final.md5: FORCE
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.md5
 	@echo "top with the exclusive-compare lane"
-	@env $(call flow_environment,asof_engine) ECO_DIR=$(ECO_TOP) ECO_LANE_GDS=$(ECO_LANE)/6_final.gds laypnr -exit -no_init \
-	  -no_splash -threads $(THREADS) -log $(ECO_TOP)/top_gds.log eco/top_gds.tcl > /dev/null 2>&1 \
-	  || { tail -n 30 $(ECO_TOP)/top_gds.log; exit 1; }
+	@$(call layout_script,asof_engine,eco/top_gds.tcl,$(ECO_TOP)/top_gds.log,ECO_DIR=$(ECO_TOP) ECO_LANE_GDS=$(ECO_LANE)/6_final.gds) \
+	  > /dev/null 2>&1 || { tail -n 30 $(ECO_TOP)/top_gds.log; exit 1; }
 	@test -s $@ && touch $@
 
 eco-top: eco-views
