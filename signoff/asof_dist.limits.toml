@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 19.55 x 273.24 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5342

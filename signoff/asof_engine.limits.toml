@@ -69,3 +69,8 @@ min = 7920
 [[goal]]
 figure = "bench_latency_cycles"    # acceptance to result valid, the same for every result
 max = 13
+
+# Outline at RTL freeze: 199.96 x 299.97 um, 3:2 with the long side north-south
+[[goal]]
+figure = "die_area_um2"
+max = 59983

@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 155.57 x 65.88 um, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10250
