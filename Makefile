@@ -141,6 +141,11 @@ checks:
 	done; \
 	exit $$status
 
+# Cell counts of one level, synthesized and placed, into build/LEVEL/cell_counts.txt
+cell-counts:
+	@$(call check_command,$(LEVEL),cell_counts,$(CHECK_STAGE)) > $(BUILD)/$(LEVEL)/cell_counts.txt 2>&1; \
+	  status=$$?; grep -v "^\[\|^read \|generated-by" $(BUILD)/$(LEVEL)/cell_counts.txt; exit $$status
+
 # Equivalence of a netlist with the RTL
 NETLIST ?= $(BUILD)/$(LEVEL)/1_synth.v
 EQUIVALENCE_DIR := $(BUILD)/$(LEVEL)/equivalence
@@ -165,3 +170,4 @@ include tests/tests.mk
 include signoff.mk
 include flat.mk
 include eco.mk
+include handoff.mk
