@@ -90,6 +90,7 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make model` | the ring and lane models (outside CI; needs the rumur package) |
 | `make eco` | the exclusive-compare ECO on the base databases: patched sources, the lane's ECO, its views and the top's GDS |
 | `make eco-cells` | the ECO's changed cells in the lane against the limit of 200 |
+| `make handoff` | the views for chip integration, base and ECO: GDS, LEF, Liberty, routed netlist, SPEF and standalone SDC of every level, in `build/handoff/REVISION` with a `README.txt` |
 | `make signoff` | every level to GDS, the sign-off command at each level, the scripts above, then the ECO and its runs |
 
 A stage reruns only when the content of its inputs changes. Build output goes to `build/`.
