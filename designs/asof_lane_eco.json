@@ -56,7 +56,8 @@
       "+test=core_reset +seed=7",
       "+test=ring_reset +seed=8",
       "+test=both_reset +seed=9",
-      "+test=exclusive +seed=10"
+      "+test=exclusive +seed=10",
+      "+test=drain +seed=11"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

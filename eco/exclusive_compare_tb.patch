@@ -114,7 +114,7 @@
  
 --- a/tb/asof_tb.sv
 +++ b/tb/asof_tb.sv
-@@ -1735,21 +1735,29 @@
+@@ -1786,21 +1786,29 @@
          stimulus.expect_probe(lane, lane_key[lane], model.base + 64'd60, 0, STATUS_HIT, lane_row[lane], 10);
      drain();
  
@@ -148,7 +148,7 @@
      stimulus.expect_probe(3, key, model.base + 64'd60, 0, STATUS_NO_SERIES, 0, 0);
      drain();
  
-@@ -2053,6 +2061,152 @@
+@@ -2169,6 +2177,152 @@
      quiet_counters();
    endtask
  
@@ -301,10 +301,10 @@
    task automatic finish_run();
      drain();
      wait_ring_quiet();
-@@ -2109,6 +2263,7 @@
-       "core_reset": test_core_reset();
+@@ -2226,6 +2380,7 @@
        "ring_reset": test_ring_reset();
        "both_reset": test_both_reset();
+       "drain": test_drain();
 +      "exclusive": test_exclusive();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

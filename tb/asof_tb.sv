@@ -207,6 +207,10 @@ module asof_tb;
   bit [31:0] write_data;
   bit hold_seen;
   bit hold_done;
+  bit drain_timed;
+  bit idle_before;
+  bit release_known;
+  longint release_cycle;
   longint unsigned counter_history [HISTORY_DEPTH][COUNTERS];
   bit [15:0] counter_snapshot;
 
@@ -294,6 +298,10 @@ module asof_tb;
     write_data = '0;
     hold_seen = 0;
     hold_done = 0;
+    drain_timed = 0;
+    idle_before = 0;
+    release_known = 0;
+    release_cycle = 0;
     counter_snapshot = '0;
     for (int i = 0; i < HISTORY_DEPTH; i++)
       for (int k = 0; k < COUNTERS; k++)
@@ -524,9 +532,29 @@ module asof_tb;
     end
   endfunction
 
+  // A probe, or an insert inside the window, in some port's offset stage this cycle
+  function automatic bit lane_requested();
+    for (int port = 0; port < PORTS; port++) begin
+      if (model.probe_queue[port].size() != 0 && model.probe_queue[port][0].accept_edge <= cycle - 1)
+        return 1;
+      if (model.insert_queue[port].size() != 0 && model.insert_queue[port][0].accept_edge <= cycle - 1 &&
+          !model.insert_queue[port][0].outside)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit distributor_empty();
+    for (int port = 0; port < PORTS; port++)
+      if (model.probe_queue[port].size() != 0 || model.insert_queue[port].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
   // Sample just before the next edge: readies, results, transfers, then this cycle's arbitration
   function automatic void sample_core();
     bit core_active;
+    bit idle_now;
     bit expect_probe_ready [PORTS];
     bit expect_insert_ready [PORTS];
     bit any_expected;
@@ -561,12 +589,25 @@ module asof_tb;
       if (!hold_seen && all_low && any_expected) begin
         hold_seen = 1;
         model.register_write(write_address, write_data);
+        release_known = idle_before;
+        release_cycle = cycle + 13;
       end
       if (hold_seen && !hold_done) begin
-        if (all_low)
+        if (drain_timed) begin
+          // readies rise exactly 14 cycles after the first idle cycle from the one before they fell
+          if (!release_known || cycle < release_cycle) begin
+            check_exact = 0;
+            if (!all_low)
+              fail($sformatf("readies rose during the drain for the write to 0x%04h, expected %s", write_address,
+                             release_known ? $sformatf("in cycle %0d", release_cycle) :
+                                             "14 cycles after the distributor is idle"));
+          end
+          hold_done = !all_low;
+        end else if (all_low) begin
           check_exact = 0;
-        else
+        end else begin
           hold_done = 1;
+        end
       end
     end
 
@@ -597,8 +638,18 @@ module asof_tb;
       end
     end
 
-    if (rst_n === 1'b1)
+    // idle as cfg_idle takes it: nothing held after the coming edge and no lane request in this cycle
+    idle_now = 0;
+    if (rst_n === 1'b1) begin
+      idle_now = !lane_requested();
       model.arbitrate(cycle);
+      idle_now &= distributor_empty();
+    end
+    if (drain_timed && hold_seen && !hold_done && !release_known && idle_now) begin
+      release_known = 1;
+      release_cycle = cycle + 14;
+    end
+    idle_before = idle_now;
 
     for (int k = 0; k < COUNTERS; k++)
       counter_history[cycle % HISTORY_DEPTH][k] = model.counter[k];
@@ -2053,6 +2104,71 @@ module asof_tb;
     quiet_counters();
   endtask
 
+  // Stop and drain, timed to the cycle: empty, behind twelve probes for one lane, beside inserts that a port
+  // holds while no offset stage requests a lane, and under random traffic
+  task automatic test_drain();
+    bit [63:0] lane_key [LANES];
+    bit [63:0] stream_key [PORTS];
+    longint start;
+
+    start_resets(100.0);
+    drain_timed = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_key[lane] = stimulus.fresh_key(lane, 8);
+      void'(stimulus.push_insert(lane, lane_key[lane], 64'd1000, 0));
+    end
+    drain();
+    register_write(REG_TOLERANCE, 32'd100);
+
+    // probes 50 after the entry, so that a tolerance of 100 gives HIT and one of 20 gives STALE
+    for (int round = 0; round < 4; round++) begin
+      start = cycle + 4;
+      for (int i = 0; i < 40; i++)
+        for (int port = 0; port < PORTS; port++)
+          void'(stimulus.push_probe(port, lane_key[2], 64'd1050, start + i));
+      wait_cycles(12 + 5 * round);
+      register_write(REG_TOLERANCE, (round % 2 == 0) ? 32'd20 : 32'd100);
+      drain();
+    end
+
+    // inserts alone, every other cycle on each port to its own lane, so that in every second cycle the
+    // ports hold entries but no offset stage requests a lane
+    for (int round = 0; round < 4; round++) begin
+      for (int port = 0; port < PORTS; port++)
+        stream_key[port] = stimulus.fresh_key(port, 16 + round);
+      start = cycle + 4;
+      for (int i = 0; i < 24; i++)
+        for (int port = 0; port < PORTS; port++)
+          void'(stimulus.push_insert(port, stream_key[port], 64'(2000 + 10 * i), start + 2 * i));
+      wait_cycles(10 + 3 * round);
+      if (round % 2 == 0)
+        register_write(REG_TOLERANCE, 32'(30 + round));
+      else
+        register_write(REG_LANE_CONTROL + 16'(round), 32'd1);
+      drain();
+      for (int port = 0; port < PORTS; port++)
+        void'(stimulus.push_probe(port, stream_key[port], 64'd2500, 0));
+      drain();
+    end
+
+    // random traffic on every port
+    repeat (24)
+      key_pool.push_back(stimulus.fresh_key(stimulus.random_below(LANES), stimulus.random_below(SETS)));
+    traffic_mode = TRAFFIC_RANDOM;
+    valid_percent = 100;
+    request_percent = 100;
+    probe_lag = 60;
+    wait_cycles(50);
+    register_write(REG_TOLERANCE, 32'd8);
+    register_write(REG_LANE_CONTROL + 16'd1, 32'd1);
+    valid_percent = 50;
+    register_write(REG_WINDOW_BASE_HI, 32'd0);
+    register_write(REG_TOLERANCE, 32'd40);
+    traffic_mode = TRAFFIC_NONE;
+    drain_timed = 0;
+    quiet_counters();
+  endtask
+
   task automatic finish_run();
     drain();
     wait_ring_quiet();
@@ -2109,6 +2225,7 @@ module asof_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "both_reset": test_both_reset();
+      "drain": test_drain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
