@@ -103,6 +103,14 @@ set place_density 0.55
 # ready outputs, within one core cycle. The cells that drive the
 # distributor's reset pin go to the north end of the channel, under rst_n.
 set placed_cones {u_dist/rst_n {24.5 279.0}}
+# The lanes' reset pins sit on the east column, some 390 um of wire from the
+# synchronizer, and shared the synchronizer's net with the top's own
+# registers, whose loads slowed it. They take a spine of their own from the
+# synchronizer's corner, on the layers above the partitions.
+set reset_spine {u_lane0/rst_n u_lane1/rst_n u_lane2/rst_n u_lane3/rst_n}
+set reset_spine_source {24.5 279.0}
+set reset_spine_buffer BUFx16f_ASAP7_75t_SL
+set reset_spine_layers M6-M7
 set setup_margin 0
 
 # scan: chain, clock, partition pin that the chain continues from.
