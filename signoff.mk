@@ -1,8 +1,8 @@
 # Whole sign-off: make signoff builds every level to GDS from the checkout, runs the sign-off command on
 # each level (partitions first, since the top's levels check reads their runs), and then the project's
 # own scripts. The exclusive-compare ECO follows on the base databases, with its lane's and top's runs,
-# its scan shift, its flat timing and its cell count. Each step runs in its own make and log, and prints
-# a line; a step that can't run fails.
+# its scan shift, its flat timing and its cell count, and last the hand-off views of both revisions. Each
+# step runs in its own make and log, and prints a line; a step that can't run fails.
 
 SIGNOFF_RUN_DIR := $(BUILD)/signoff-steps
 SIGNOFF_LEVEL_ORDER := asof_lane asof_dist asof_engine
@@ -12,7 +12,7 @@ SIGNOFF_STEPS := $(foreach level,$(SIGNOFF_LEVEL_ORDER),build-$(level)) \
   $(foreach level,$(SIGNOFF_LEVEL_ORDER),scan-$(level)) \
   reset flat \
   $(foreach level,$(SIGNOFF_LEVEL_ORDER),checks-$(level)) \
-  build-eco run-asof_lane_eco run-asof_engine_eco scan-eco flat-eco eco-cells
+  build-eco run-asof_lane_eco run-asof_engine_eco scan-eco flat-eco eco-cells handoff
 
 # Layout to the final database and GDS; a partition also writes its views for the top
 signoff-build-%:
@@ -20,9 +20,10 @@ signoff-build-%:
 	$(if $(filter $*,$(PARTITIONS)),$(MAKE) --no-print-directory views LEVEL=$*)
 
 # The sign-off command, whole, into its own folder under build/signoff. Only SIGNOFF PASS passes the step:
-# an open verdict exits 0 but is not signed off.
+# an open verdict exits 0 but is not signed off. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 signoff-run-%:
-	@signoff run signoff/$*.toml -j $(THREADS) > $(SIGNOFF_RUN_DIR)/verdict_$*.txt 2>&1; \
+	@signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_RUN_DIR)/verdict_$*.txt 2>&1; \
 	status=$$?; cat $(SIGNOFF_RUN_DIR)/verdict_$*.txt; \
 	test $$status -eq 0 && grep -q '^SIGNOFF PASS' $(SIGNOFF_RUN_DIR)/verdict_$*.txt
 
@@ -43,6 +44,10 @@ signoff-flat-eco:
 signoff-eco-cells:
 	$(MAKE) --no-print-directory eco-cells
 
+# The hand-off views of both revisions, from the databases above
+signoff-handoff:
+	$(MAKE) --no-print-directory handoff
+
 signoff-reset:
 	$(MAKE) --no-print-directory reset-sim
 
@@ -52,7 +57,7 @@ signoff-flat:
 signoff-checks-%:
 	$(MAKE) --no-print-directory checks LEVEL=$* CHECK_STAGE=6_final
 
-.PHONY: signoff signoff-reset signoff-flat signoff-build-eco signoff-scan-eco signoff-flat-eco signoff-eco-cells
+.PHONY: signoff signoff-reset signoff-flat signoff-build-eco signoff-scan-eco signoff-flat-eco signoff-eco-cells signoff-handoff
 
 signoff:
 	@rm -rf $(SIGNOFF_RUN_DIR) && mkdir -p $(SIGNOFF_RUN_DIR)
