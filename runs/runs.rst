@@ -241,3 +241,25 @@ give that figure.
      - 0
      - see signoff.csv
      - 199.96 x 299.97
+   * - 013
+     - 21efa74
+     - asof_engine
+     - sign-off (whole, recorded): SIGNOFF PASS, lanes' reset spine
+     - +40.6 (+4.8 flat, func SS; reset bound +113.0)
+     - 0
+     - +12.4 (+10.0 flat, FF)
+     - 0
+     - 0
+     - see signoff.csv
+     - 199.96 x 299.97
+   * - 013
+     - 21efa74
+     - asof_engine (ECO)
+     - sign-off (whole, recorded): SIGNOFF PASS
+     - +40.6 (+4.8 flat, func SS; reset bound +113.0)
+     - 0
+     - +10.1 (+10.0 flat, FF)
+     - 0
+     - 0
+     - see signoff.csv
+     - 199.96 x 299.97

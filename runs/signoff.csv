@@ -15,34 +15,34 @@ asof_dist,timed_endpoints,21080
 asof_dist,wire_length_um,182969
 asof_engine,bench_latency_cycles,10
 asof_engine,bench_ops_per_kcycle,8000
-asof_engine,cell_area_um2,1177.55
+asof_engine,cell_area_um2,1228.58
 asof_engine,core_area_um2,59443.8
 asof_engine,die_area_um2,59982.6
 asof_engine,excepted_endpoints,2738
 asof_engine,exceptions,10
-asof_engine,hold_slack_ns,0.011902
+asof_engine,hold_slack_ns,0.012414
 asof_engine,max_delays_ns,16.111
 asof_engine,period_ns,1.111
-asof_engine,power_mw,563.961
-asof_engine,setup_slack_ns,0.033223
+asof_engine,power_mw,564.1
+asof_engine,setup_slack_ns,0.040603
 asof_engine,synth_cells,5279
 asof_engine,timed_endpoints,11197
-asof_engine,wire_length_um,117838
+asof_engine,wire_length_um,120993
 asof_engine_eco,bench_latency_cycles,10
 asof_engine_eco,bench_ops_per_kcycle,8000
-asof_engine_eco,cell_area_um2,1177.55
+asof_engine_eco,cell_area_um2,1228.58
 asof_engine_eco,core_area_um2,59443.8
 asof_engine_eco,die_area_um2,59982.6
 asof_engine_eco,excepted_endpoints,2738
 asof_engine_eco,exceptions,10
-asof_engine_eco,hold_slack_ns,0.011334
+asof_engine_eco,hold_slack_ns,0.010067
 asof_engine_eco,max_delays_ns,16.111
 asof_engine_eco,period_ns,1.111
-asof_engine_eco,power_mw,563.969
-asof_engine_eco,setup_slack_ns,0.033223
+asof_engine_eco,power_mw,564.108
+asof_engine_eco,setup_slack_ns,0.040603
 asof_engine_eco,synth_cells,5279
 asof_engine_eco,timed_endpoints,11213
-asof_engine_eco,wire_length_um,117838
+asof_engine_eco,wire_length_um,120993
 asof_lane,bench_latency_cycles,10
 asof_lane,bench_ops_per_kcycle,8000
 asof_lane,cell_area_um2,3926.1
