@@ -5,8 +5,9 @@ Design review
 The plan was reviewed before design work, independently of its authors, by working concrete
 cases through it. Each finding below came with a failing case, and the
 specification was changed as the fix column says. Findings R15 to R17 came from a second
-review of the same kind. The last row records the check that R12 requires for the move to
-three ways. Tests are the testbench's (``+test=NAME``), and runs are recorded in *Runs*.
+review of the same kind. The row after R17 records the check that R12 requires for the move to
+three ways. Findings R18 to R22 came from a closure review of the signed-off design, in which the
+built design was read as its owner would hand it over. Tests are the testbench's (``+test=NAME``), and runs are recorded in *Runs*.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +152,41 @@ three ways. Tests are the testbench's (``+test=NAME``), and runs are recorded in
        are resized by the specification's rules to keep 54% and 52%, the 3:2 outline and
        channels of at most 12 um.
      - *Run 003: ways per set*, and the resized floorplan's runs in *Runs*
+   * - R18
+     - The limits at RTL freeze bound each level's outline (die area), but the project's
+       limits files did not carry those goals, so no run checked them.
+     - minor
+     - The locked limits files are taken unchanged. The built outlines are within each goal.
+     - the goals and lock checks in the whole runs of all five configurations (*Run 013:
+       closure review*)
+   * - R19
+     - The reset bound passed flat by +2.9 ps (+0.4 ps in the ECO revision). The lanes' reset
+       pins hung at the far end of the tree that resets the top's own registers, about 390 um
+       from the synchronizer.
+     - serious
+     - The lanes' reset pins take a buffer spine of their own on M6 and M7, built before
+       placement and kept from repairs. The bound now passes by +113.0 ps in both revisions.
+     - ``make flat-timing`` and its ECO run (*Run 013: closure review*)
+   * - R20
+     - Mutants of the distributor's idle logic survived, since the bench accepted any length of
+       the ready hold around a register write. Five others survived with no written reason.
+     - minor
+     - The bench times the hold to the cycle in a new run. The five that stay cannot change a
+       port under the interface's rules, each for a reason given in the run record.
+     - ``+test=drain``, the mutant scores in *Run 013: closure review*
+   * - R21
+     - A make include outside the tools' folder named the layout tool and its options.
+     - minor
+     - It calls the tools' make include, which now runs any layout script.
+     - a search of the repository outside ``tools/`` for the tools' names (*Run 013: closure
+       review*)
+   * - R22
+     - The specification gave the plan's cell counts as the design's, and they matched no count
+       of the built design.
+     - minor
+     - The size table gives the plan beside the built design, counted in one way by
+       ``make cell-counts``, with the reason for each difference.
+     - *As-of join probe engine specification*, section Sizes and margins
 
 Checked and found to hold
 =========================

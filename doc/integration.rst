@@ -12,16 +12,17 @@ which share one register ring. Functions, ports and registers are described in
 *Interface*, and the design in *As-of join probe engine specification*.
 
 Two revisions ship. The base revision compares inclusively, and the revision with the
-exclusive compare adds one register bit per lane through a functional ECO. Macros, clock
-tree and power grid are the same in both. Both have the same footprint, pins and power
-connections, and the chip can take either without changing its floorplan.
+exclusive compare adds one register bit per lane through a functional ECO. `Two revisions`_
+gives what differs.
 
 
 Hand-off views
 ==============
 
-The Makefile builds the views below from a clean checkout, for both revisions. The README
-names the target.
+``make handoff`` builds every view below from a clean checkout, for both revisions, into
+``build/handoff/base`` and ``build/handoff/exclusive_compare``. It builds the layouts and the
+ECO first through their own rules, and each folder ends with a generated ``README.txt`` that
+lists the files and gives the figures of this section for that build.
 
 .. list-table::
    :header-rows: 1
@@ -32,26 +33,45 @@ names the target.
    * - GDS
      - ``asof_engine`` with the partitions merged in, and each partition alone
    * - LEF
-     - abstract of ``asof_engine`` for the chip, and of each partition for the top
+     - abstract of ``asof_engine`` for the chip (pins on the edges as placed, ``VDD`` and
+       ``VSS`` on the M7 straps, obstructions on M1 to M7), and of each partition for the top
    * - Liberty
-     - timing view of ``asof_engine`` and of each partition, one file per corner: slow (SS,
-       0.63 V, 100 C), typical and fast, as the kit defines them
+     - timing model of ``asof_engine`` and of each partition at the slow (SS, 0.63 V, 100 C),
+       typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C) corners
    * - netlist
      - Verilog of each level after routing, partitions as instances in the top
    * - SPEF
      - extracted parasitics of each level, one file per corner
    * - SDC
-     - constraints of each level, one file per mode (``func`` and ``shift``)
+     - constraints of each level by mode (``func``, ``shift``) and corner, standing alone
 
-The ``fakeregfile`` macros come with typical timing only. Each arc that passes through a
-macro in the lane's slow and fast views therefore rests on typical macro timing, and the
-figures derived from those arcs are estimates. Each timing view is written in a session with
-only its own corner loaded, to avoid a view taking another corner's clock-to-output.
+Each timing model is written in a session with only its own corner loaded, so that no view
+takes another corner's clock-to-output, and from constraints without driving cells, which
+would otherwise be counted into every arc. The engine's model is written at the top with the
+revision's partition models and the top's parasitics. Its checks carry the 5% derates and its
+delay arcs carry none, so that the chip's own derate scales them. It holds the checks of both
+modes, since ``scan_en`` and ``test_mode`` are left free, and its arcs from ``rst_n`` include
+the reset synchronizers' asynchronous clear. The reset and crossing bounds are exceptions and
+stand only in the SDC.
 
-The top's timing view covers only paths that reach its ports. Paths inside the partitions
-are signed off in the partitions. A flat timing run with every level's netlist and SPEF
-is the check of choice where the chip needs more than the views give.
+The ``fakeregfile`` macros come with typical timing only, which every corner uses, derated by
+10% each way. Every arc through a macro, in the lane's model and so in the engine's, is
+therefore an estimate at the slow and the fast corner. The kit has one set of extraction
+rules, so the three SPEF files of a level hold one extraction under three names.
 
+The project's constraints count each port delay from the register pin nearest the mean clock
+arrival, which they find in the session. The hand-off SDC writes each of those delays out as
+a number for its corner, so that the files read without this installation. A number cannot
+carry the common-path credit between an output's register and the reference pin, so outputs
+read worse under the standalone SDC than under the project's constraints: at SS by up to
+19 ps at the top, 9 ps in a lane and 11 ps in the distributor, whose outputs then show
+-6.2 ps against +5.0 ps. Inputs read the same. Each SDC and the engine's model are read back
+alone by the target and held to the project's figures, and the target fails on any path of
+this machine in an SDC.
+
+The top's timing model covers only paths that reach its ports. Paths inside the partitions
+are signed off in the partitions. Flat timing with every level's netlist and SPEF
+(``make flat-timing``) is the check of choice where the chip needs more than the models give.
 
 Pins and layers
 ===============
@@ -114,6 +134,78 @@ engine within one cycle, counted from the mean clock arrival at the engine's reg
 The probe and insert readies come from registers. The sender can use them without a
 combinational path back through the engine.
 
+Clock reference
+---------------
+
+The budgets count from the mean clock arrival at the top's own registers (1,156 on ``clk``,
+201 on ``ring_clk``), as the top's sign-off and flat timing read them. The partitions'
+registers sit behind their models and are not counted. For the budgets to hold, the chip's
+registers at the other end of each port path must be clocked as late as the engine's port
+registers. The chip's tree should therefore balance the engine's ``clk`` pin as a sink with the
+insertion delay below (295.6 ps at SS). Timing with the engine's Liberty accounts for this by
+itself, since its arcs count from the ``clk`` pin.
+
+.. list-table:: Clock arrival inside the engine (ps, run 013)
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, mean at the top's registers
+     - ``clk``, every register, no derate
+     - ``ring_clk``, mean at the top's registers
+   * - SS
+     - 295.6
+     - 270.9 to 385.1
+     - 62.1
+   * - TT
+     - 225.7
+     - 208.2 to 302.9
+     - 46.8
+   * - FF
+     - 187.2
+     - 172.7 to 258.4
+     - 38.6
+
+The means are taken with the constraints' driving cell on the clock pin, as the sign-off
+reads them. The mean over every register, the partitions' included, is later (345.7 ps at SS
+and 227.6 ps at FF). Held to that reference instead, the same layout misses by -10.9 ps of
+setup at SS and -8.0 ps of hold at FF in flat timing, so a chip that balances its tree to the
+engine's average register rather than to its port registers must take that into account.
+
+The engine's model carries the same reference. At SS its figures and the top's own paths in
+the same session agree to 0.6 ps, for example:
+
+.. list-table:: Engine model against the top, SS, no driving cells (ps, run 013)
+   :header-rows: 1
+
+   * - port
+     - figure
+     - model
+     - top
+   * - ``probe0_valid``
+     - setup, hold
+     - 198.6, 175.4
+     - 198.6, 175.4
+   * - ``insert0_key[0]``
+     - setup, hold
+     - -15.2, 133.5
+     - -15.2, 133.5
+   * - ``ring_in_valid``
+     - setup, hold
+     - 431.5, 0.8
+     - 431.5, 0.8
+   * - ``result0_valid``
+     - clock to output, late and early
+     - 576.9, 483.6
+     - 576.3, 484.1
+   * - ``ring_out_valid``
+     - clock to output, late and early
+     - 498.2, 359.2
+     - 498.2, 359.6
+
+Timed alone with the standalone SDC of its corner, the model gives the top's port slacks under
+the project's constraints to 0.2 ps on inputs (``probe0_valid`` setup +61.8 ps against +61.9 ps
+at SS), and outputs lose the common-path credit described under `Hand-off views`_.
+
 
 Clocks and resets
 =================
@@ -140,18 +232,36 @@ Both clocks enter at the north edge. The chip's constraints must treat ``clk`` a
 synchronizers. Timing uses 30 ps of setup and 8 ps of hold uncertainty.
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring controller. Both are active low, may be
-asserted at any time and are synchronized inside the engine. The chip needs no
-synchronizer of its own. Each must be held low for at least the minimum reset length given
-in *Interface*, section Resets, alone or together. What each reset does alone is described
-in the same section. A ring reset leaves the registers as they were, so the chip can recover
-a hung ring without losing the engine's settings.
+asserted at any phase of their clock and are synchronized inside the engine, so the chip needs
+no synchronizer of its own. What each does alone and together is given in *Interface*,
+section Resets. For the chip:
 
-Each reset's assertion is bounded from its port alone. Once ``rst_n`` falls, every ready and
-result output is low within 666 ps (the 1.111 ns cycle less the 445 ps output budget), and every
-core register has the reset at its D input within 1.111 ns, so it resets at the next ``clk``
-edge after that. ``ring_rst_n`` has the same bound of one ``ring_clk`` cycle (5 ns). These
-bounds count from the clock's edge without the tree's latency, and the release of each reset
-goes through its synchronizers, so the chip needs no timing of its own on either reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 32 30
+
+   * - reset
+     - minimum length
+     - assertion
+     - release
+   * - ``rst_n``
+     - 80 ns (16 ``ring_clk`` cycles), alone or with ``ring_rst_n``
+     - readies and results low within 666 ps of the port, every core register reset at the
+       next ``clk`` edge after 1.111 ns
+     - readies rise after the third ``clk`` edge after ``rst_n`` rises (the fourth within the
+       synchronizer's window)
+   * - ``ring_rst_n``
+     - 80 ns, alone or with ``rst_n``
+     - ``ring_out_*`` low within one ``ring_clk`` cycle (5 ns)
+     - flits are taken from the third ``ring_clk`` edge after it rises (the fourth within the
+       window)
+
+The order of release of the two is free. A ring reset leaves the registers as they were, so
+the chip can recover a hung ring without losing the engine's settings. The assertion bounds
+count from the port alone, without the clock tree's latency, and the release goes through the
+synchronizers, so the chip needs no timing of its own on either reset. In flat timing of run
+013 the core reset's bound passes by +113.0 ps at SS in both revisions, on the path through the
+distributor to the ready outputs.
 
 
 Scan and test
@@ -161,20 +271,28 @@ The engine has nine scan chains, shifted at 10 ns on both clocks with ``scan_en`
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 50
+   :widths: 10 12 50 12
 
    * - chain
      - clock
-     - contents
+     - contents, from ``scan_in`` to ``scan_out``
+     - flops
    * - 0, 1
      - ``clk``
-     - one chain of the distributor, then one chain of lane 0
+     - one chain of the distributor (2,366), then one chain of lane 0 (3,003)
+     - 5,369
    * - 2 to 7
      - ``clk``
-     - one chain of lane 1, 2 or 3 each, with the top's own ``clk`` flops
+     - one chain of lane 1, 2 or 3 (3,003), then 192 or 193 of the top's own ``clk`` flops
+     - 3,195 or 3,196
    * - 8
      - ``ring_clk``
      - the top's ``ring_clk`` flops
+     - 197
+
+In the exclusive-compare revision the new register joins the second chain of each lane, which
+then holds 3,004 flops, so chain 1 has 5,370 and chains 3, 5 and 7 one flop more. The kit's scan
+flop has only an inverted output, so the data inverts at every flop along a chain.
 
 ``test_mode`` makes each reset synchronizer pass its raw reset, and the tester then drives
 the resets directly. In functional mode ``scan_en`` and ``test_mode`` must both be 0. The clock
@@ -222,12 +340,50 @@ Power
 =====
 
 The supply nets are ``VDD`` and ``VSS``. Cells take power from M1 and M2 rails, the
-partitions have M5 and M6 straps, and the top has M7 straps, which are where the chip's grid
-connects. The static IR-drop limit of 3% per rail is shared as 2% inside a partition and 1%
-at the top, measured from the top's M7 straps. The chip's own drop above M7 comes on top
-of it. The macro power assumed in that analysis is 1.5 mW for each ``fakeregfile_128x64``
-and 0.6 mW for each ``fakeregfile_32x46``, which is 20.4 mW a lane and 81.6 mW an engine. The
-engine's total power comes from the testbench's workload run and is listed in the README.
+partitions have M5 and M6 straps, and the top has M7 straps. The engine's LEF gives each
+supply as its 21 M7 straps (0.544 um wide, running north to south over the die), which is where
+the chip's grid connects. The static IR-drop limit of 3% per rail is shared as 2% inside a
+partition and 1% at the top, measured from the top's M7 straps. The chip's own drop above M7
+comes on top of it.
+
+.. list-table:: Power and static IR drop by level, workload run at TT
+   :header-rows: 1
+
+   * - level
+     - power
+     - IR drop
+     - run
+   * - ``asof_lane``, each
+     - 137.6 mW
+     - 0.53% of 2%
+     - 007
+   * - ``asof_dist``
+     - 11.2 mW
+     - 0.87% of 2%
+     - 008
+   * - ``asof_engine``, with four lanes and the distributor
+     - 564.1 mW
+     - 0.87% of 1%
+     - 013
+
+The register files' power is assumed, since their models carry none: 1.5 mW for each
+``fakeregfile_128x64`` and 0.6 mW for each ``fakeregfile_32x46``, which is 20.4 mW a lane and
+81.6 mW an engine. Power comes from the testbench's workload run, without glitch power.
+
+
+Two revisions
+=============
+
+The base revision and the exclusive-compare revision have the same footprint, pins, supply
+straps and clock tree, and the top's own database is the same file in both. The exclusive
+compare adds, in each lane, the register behind LANE_CONTROL bit 1 with its write enable and
+read-back (10 cells added and 14 removed a lane, none moved). Nothing else differs at the
+ports. In the base revision the bit reads 0 and every lane compares inclusively. In the
+exclusive-compare revision it resets to 0, and a lane with the bit set returns the latest entry
+strictly before the probe's timestamp (*Interface*, section Exclusive compare revision). The
+two revisions' power agrees to 0.1 mW, their hold margin at the top differs by 2.3 ps (+12.4 ps
+and +10.1 ps, run 013), and their reset bound and port figures are the same. The chip can take
+either revision without changing its floorplan, constraints or grid.
 
 
 Open items

@@ -27,32 +27,39 @@ What the ports and registers show, and the outcome wherever two requests meet, i
 Levels and names
 ================
 
-The design is hardened at three levels. With the lane placed four times, the engine has
-an estimated 52,000 unique and 112,000 placed cells, and 88 SRAM macros.
+The design is hardened at three levels. The plan estimated 52,000 unique and 112,000 placed
+cells. As built, with three ways per set and 88 register-file macros, the engine synthesizes
+to 36,809 unique and 87,149 instantiated cells and places 123,821, of which 103,530 are
+neither hold, clock nor tie cells (*Sizes and margins* gives the counts by level and the
+reasons).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 12 18 14
+   :widths: 14 14 12 18 18 14
 
    * - level
      - module
      - placed
-     - estimated cells
+     - planned cells
+     - synthesized, placed
      - macros
    * - top
      - ``asof_engine``
      - once
      - 10,000 of its own
+     - 5,279, 9,288
      - none of its own
    * - distributor
      - ``asof_dist``
      - once
      - 22,000
+     - 14,750, 21,621
      - none
    * - lane
      - ``asof_lane``
      - four times
      - 20,000 each
+     - 16,780, 23,228 each
      - 22 each
 
 The top instantiates ``u_dist`` and ``u_lane0`` to ``u_lane3``, and holds the result
@@ -854,7 +861,12 @@ from the east column (9.396 um), so that the outline stays as derived. The stack
 and 0.192 um up, which keeps the partitions' pins on the top's tracks. ``rst_n`` and
 ``test_mode`` enter the north edge between x 22 and 27.5 um, above the west channel that the
 reset runs down, and the cells that drive the distributor's reset pin are placed at the north
-end of that channel.
+end of that channel. The lanes' reset pins, on their east edges, take a buffer chain of their
+own (the reset spine). It starts at the synchronizer's last gate beside a separate buffer for
+the top's own reset loads, runs east along the north strip and down the east column, with one
+buffer at each end of the north run and one at the pins' centroid, and keeps to M6 and M7. The
+flow builds it before placement and keeps later repairs off it, since repairs had hung the
+lanes' pins at the end of the tree that resets the top's own registers (run 013 of *Runs*).
 
 Lanes are placed R0 or MX. Each lane's west pins face the distributor's output pins for that
 lane, and its east pins face the result column.
@@ -1014,7 +1026,7 @@ top 200.0 x 300.0 um.
 
 For estimates we take about 0.123 um2 a cell on average, scan flops included, which is about
 8.4 placement sites of 0.054 x 0.27 um. The estimated rows below are the plan's, with the
-macro area of three ways. The measured rows come from *Runs*.
+macro area of three ways.
 
 .. list-table::
    :header-rows: 1
@@ -1036,27 +1048,81 @@ macro area of three ways. The measured rows come from *Runs*.
      - 10,000 of its own
      - 1,230 um2
      - in the east column and the north strip
-   * - lane, measured
-     - 12,183 synthesized and 14,323 placed at two ways (runs 001 and 002), 16,802
-       synthesized and 20,228 placed at three ways (run 003)
-     -
-     - trial placements only, die sizes in *Runs*
-   * - distributor, measured
-     - 14,778 synthesized (run 001)
-     -
-     - trial placement only, die size in *Runs*
-   * - top, measured
-     - 5,284 of its own, synthesized (run 001)
-     -
-     - trial placement only, die size in *Runs*
-   * - all levels, resized for three ways
-     - see *Runs*
-     - see *Runs*
-     - see *Runs*
 
-**Built sizes.** The dimensions of the lane, the distributor and the top, as resized for
-three ways by the rules above, are not repeated in this document. They are recorded in the
-README and under runs/.
+**Built sizes.** The lane, the distributor and the top are 155.57 x 65.88 um, 19.55 x
+273.24 um and 199.96 x 299.97 um, as resized for three ways by the rules above. Cells are
+counted by ``make cell-counts`` in one way at every level. Synthesized cells are the kit
+cells of the synthesized netlist. Placed cells are the kit cells of the final database
+without taps and fill. Hold cells are those that hold repair adds, clock cells the clock
+tree's and the flow's clock buffers, and tie cells the kit's TIEHI and TIELO. The table
+gives the base revision as built for run 013 of *Runs*. The exclusive-compare revision
+differs by 10 added and 14 removed cells in each lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - level
+     - planned
+     - synthesized
+     - placed
+     - hold
+     - clock
+     - tie
+     - placed without hold, clock and tie
+   * - lane
+     - 20,000
+     - 16,780
+     - 23,228
+     - 2,055
+     - 606
+     - 1,236
+     - 19,331
+   * - distributor
+     - 22,000
+     - 14,750
+     - 21,621
+     - 3,161
+     - 259
+     - 0
+     - 18,201
+   * - top, own cells
+     - 10,000
+     - 5,279
+     - 9,288
+     - 1,171
+     - 103
+     - 9
+     - 8,005
+   * - engine, four lanes
+     - 112,000
+     - 87,149
+     - 123,821
+     - 12,552
+     - 2,786
+     - 4,953
+     - 103,530
+
+The plan's figures were estimates made before any RTL. The differences have these causes.
+
+* Lane. The plan's 20,000 was the target for the way count, which went to three ways because
+  that came nearest 20,000 placed cells at the trial placement (run 003). Without hold, clock
+  and tie cells the lane places 19,331. Hold cells come mostly from the register files'
+  inputs, which need 50 ps of hold at every corner. Tie cells are 1,236 because the layout
+  gives each tied register-file pin a tie cell of its own: 1,156 write-mask bits and 68 unused
+  write-data bits.
+* Distributor. It synthesizes to 14,750 cells, a third below the estimate: 4,732 registers,
+  4,800 inverters (the kit's scan-capable register has only an inverted output) and about
+  4,000 AO32 and AO221 gates, each of which selects one bit from the four ports. It places
+  near the estimate only because of 3,161 hold cells, mostly on inputs whose minimum delay
+  outside the distributor is zero.
+* Top. Its own logic (result crossbar, counters, registers, ring controller and the
+  synchronizers) synthesizes to 5,279 cells, about half the estimate. Placement adds a buffer
+  on each switching port (1,709) and about 1,000 buffers for slew, fan-out and setup, and
+  hold repair adds 1,171, mostly on inputs with zero minimum outside delay.
+* Engine. Four lanes at 23,228 placed instead of 20,000 and the hold cells above bring the
+  placed count to 123,821, 11% over the plan. Without hold, clock and tie cells it is
+  103,530, 8% under. The 88 macros follow from three ways instead of two (56).
 
 **Pins.** The top's west edge carries 1,232 pins (584 for probes, 648 for inserts), and the
 distributor's west edge the same. With one pin every four M4 tracks and every three M6
