@@ -263,3 +263,14 @@ give that figure.
      - 0
      - see signoff.csv
      - 199.96 x 299.97
+   * - 014
+     - 1e56451
+     - all five configurations
+     - release 1.0: make signoff with the release bars, clean clone, 21 of 21 steps
+     - as run 013
+     - 0
+     - as run 013
+     - 0
+     - 0
+     - as run 013
+     - as run 013

@@ -12,6 +12,22 @@ levels: a distributor (`asof_dist`), a lane placed four times (`asof_lane`, thre
 
 ![The engine routed: distributor column, four lanes, east column and north strip](runs/images/asof_engine_routed.png)
 
+## Release 1.0
+
+Release 1.0 is commit 1e56451: the base revision and the exclusive-compare revision, both signed
+off, with their hand-off views (`make handoff`) and the integration notes
+([doc/integration.rst](doc/integration.rst)). From a clean clone of that commit,
+`make signoff SIGNOFF_FLAGS=--release` passed all 21 steps in 42 minutes (run 014). The sign-off
+command gave SIGNOFF PASS with the release bars for the lane, the distributor and the top of the
+base, and for the ECO lane and the ECO top. The scan shift, four-state reset, flat timing, ECO cell
+count and layout checks passed. The hand-off views of both revisions were built. Every netlist,
+layout and view was byte for byte that of run 013, whose figures the table below gives.
+
+Open at the release: DRC ran on the sign-off command's sample of windows, not on whole dies. The
+margins of lane hold (+8.6 ps) and of the distributor's own worst path in flat timing (+4.8 ps)
+are thin. The mutants listed under Status survive with written reasons. The hand-off SDC reads
+outputs more pessimistically than the project's constraints.
+
 ## Targets and measured results
 
 Figures are the base revision's unless a row says ECO. The sign-off figures come from the sign-off
@@ -44,7 +60,7 @@ listed in [runs/](runs/runs.rst).
 
 ## Status
 
-Both revisions are signed off. Every configuration (lane, distributor and top of the base, ECO
+Both revisions are signed off and released as 1.0 (run 014). Every configuration (lane, distributor and top of the base, ECO
 lane and ECO top) gives SIGNOFF PASS in a whole run on the layouts of commit 21efa74 (run 013).
 Flat timing, the scan shift and the four-state reset simulations pass for both revisions, and the
 hand-off views build for both (`make handoff`).
