@@ -146,6 +146,11 @@ cell-counts:
 	@$(call check_command,$(LEVEL),cell_counts,$(CHECK_STAGE)) > $(BUILD)/$(LEVEL)/cell_counts.txt 2>&1; \
 	  status=$$?; grep -v "^\[\|^read \|generated-by" $(BUILD)/$(LEVEL)/cell_counts.txt; exit $$status
 
+# Hold cells by source at the fast corner, into build/LEVEL/hold_sources.{txt,tsv}
+hold-sources:
+	@$(call check_command,$(LEVEL),hold_sources,$(or $(HOLD_STAGE),6_final)) > $(BUILD)/$(LEVEL)/hold_sources.txt 2>&1; \
+	  status=$$?; grep -v "^\[\|^read \|generated-by" $(BUILD)/$(LEVEL)/hold_sources.txt; exit $$status
+
 # Equivalence of a netlist with the RTL
 NETLIST ?= $(BUILD)/$(LEVEL)/1_synth.v
 EQUIVALENCE_DIR := $(BUILD)/$(LEVEL)/equivalence
