@@ -59,15 +59,33 @@ The ``fakeregfile`` macros come with typical timing only, which every corner use
 therefore an estimate at the slow and the fast corner. The kit has one set of extraction
 rules, so the three SPEF files of a level hold one extraction under three names.
 
-The project's constraints count each port delay from the register pin nearest the mean clock
-arrival, which they find in the session. The hand-off SDC writes each of those delays out as
-a number for its corner, so that the files read without this installation. A number cannot
-carry the common-path credit between an output's register and the reference pin, so outputs
-read worse under the standalone SDC than under the project's constraints: at SS by up to
-19 ps at the top, 9 ps in a lane and 11 ps in the distributor, whose outputs then show
--6.2 ps against +5.0 ps. Inputs read the same. Each SDC and the engine's model are read back
-alone by the target and held to the project's figures, and the target fails on any path of
-this machine in an SDC.
+The project's constraints count each port delay from the register clock pin nearest the mean
+clock arrival, which they find in the session. Timing against that pin gives every path from a
+register to an output the common-path credit between the register's clock path and the pin's,
+while paths from input ports get none. The hand-off SDC writes each port delay out as a plain
+number for its corner, with no reference pin, so that the files read without this installation
+and with the engine's model as well as with a netlist. An input's number is its budget plus the
+pin's late arrival (the early one for hold). An output's number is its budget less the pin's
+early arrival (the late one for hold) and less the credit of the registers behind the port. This
+is exact wherever those registers share one credit, as at every output of the lane and the
+distributor. Where they differ, the smallest credit is taken, so that no path reads better than
+under the project's constraints. Paths from an input port to an output port, and the reset
+bounds into output ports, which count from the port alone, are restated in the SDC as path
+delays between the two ports with the required time that each path had.
+
+Each SDC is read back alone by the target and compared with the project's constraints. The
+worst setup and hold slack from every input port, and from every startpoint to every output
+port, must agree to 0.15 ps after the credit left out, and no slack may be negative. The engine's
+model is read back in the same way, and the target fails on any path of this machine in an SDC.
+The lane and the distributor agree on every path, so the distributor's outputs read +5.0 ps at
+SS under both. Credit is left out only at the top, at outputs that registers of different
+credit reach. The ready outputs are reached both from the core reset synchronizer and through
+the distributor's clock pin, and the synchronizer's paths lose up to 14.7 ps at SS
+(``probe0_ready`` setup +250.2 ps against +264.9 ps). At FF the result outputs lose up to
+13.6 ps on their paths from the result crossbar, and at SS a few ``ring_out_data`` bits lose up
+to 6.0 ps on the ring node's own register. Every path that loses credit keeps at least +45 ps.
+The figures are those of ``make handoff`` on the release 1.0 layouts (run 014), and both
+revisions give the same at the top.
 
 The top's timing model covers only paths that reach its ports. Paths inside the partitions
 are signed off in the partitions. Flat timing with every level's netlist and SPEF
@@ -204,7 +222,9 @@ the same session agree to 0.6 ps, for example:
 
 Timed alone with the standalone SDC of its corner, the model gives the top's port slacks under
 the project's constraints to 0.2 ps on inputs (``probe0_valid`` setup +61.8 ps against +61.9 ps
-at SS), and outputs lose the common-path credit described under `Hand-off views`_.
+at SS). Its outputs read up to 3.3 ps worse at SS (``ring_out_valid`` setup +2247.9 ps against
++2251.2 ps), which is what the model's arcs add. Outputs whose registers differ in credit also
+lose what the SDC leaves out, as described under `Hand-off views`_.
 
 
 Clocks and resets

@@ -41,8 +41,8 @@ set expected [read $channel]
 close $channel
 
 # Inputs must match the top's slacks to within the model's table steps.
-# Outputs lose the common-path credit of the reference pin, as in the
-# constraints read back on the top.
+# Outputs may read worse, by what the model's arcs add and by any credit that
+# the written file leaves out, never by more than the reference pin's spread.
 set spread [dict get $expected spread]
 set misses {}
 set table {}

@@ -82,31 +82,43 @@ puts $notes ""
 puts $notes "Standalone constraints"
 puts $notes ""
 puts $notes "Each SDC file holds one mode at one corner, with every port delay written out as a number for"
-puts $notes "that corner. Each was read back alone on its level, and the worst slacks compared with those of"
-puts $notes "the project's constraints. Inputs match. Outputs lose the common-path credit between their"
-puts $notes "register and the reference pin, so they read worse by the loss below (ps). The files need the"
-puts $notes "kit's Liberty of the same corner, for the driving cell and the register files' derates."
+puts $notes "that corner and no reference pin, so that the file reads with the level's netlist or its Liberty"
+puts $notes "model alike. The project's constraints count port delays from the register clock pin nearest the"
+puts $notes "mean clock arrival, and timing against that pin gives each path from a register to an output the"
+puts $notes "common-path credit between the two clock paths. Each output's number takes that credit, the"
+puts $notes "smallest one where the registers behind a port differ. Paths from input ports to output ports get"
+puts $notes "no credit, and the reset bounds count from the port alone, so these are restated as path delays"
+puts $notes "between the ports with the required time that each had. The files need the kit's Liberty of the"
+puts $notes "same corner, for the driving cell and the register files' derates."
 puts $notes ""
-puts $notes [format "  %-12s %-6s %-8s %9s %9s %9s %9s" level mode corner "out setup" loss "out hold" loss]
+puts $notes "Each file was read back alone on its level. The worst setup and hold slack from every input port,"
+puts $notes "and from every startpoint to every output port, agree with the project's constraints to 0.15 ps,"
+puts $notes "less the credit that the file leaves out where a port's registers differ, and none is negative."
+puts $notes "The table gives the worst output slacks under the constraints and under the file, the output"
+puts $notes "paths compared and the most credit left out (ps)."
+puts $notes ""
+puts $notes [format "  %-12s %-6s %-8s %17s %17s %6s %9s" level mode corner "out setup" "out hold" paths "left out"]
 foreach checked [lsort [glob -directory $work *_func_*.checked *_shift_*.checked]] {
   set lines [split [string trim [read_file $checked]] \n]
   lassign [lindex $lines 0] level mode corner
   set figures {}
   foreach line [lrange $lines 1 end] {
-    dict set figures "[lindex $line 0] [lindex $line 1]" [lrange $line 3 4]
+    dict set figures "[lindex $line 0] [lindex $line 1]" [lrange $line 2 end]
   }
-  lassign [dict get $figures "outputs max"] setup setup_loss
-  lassign [dict get $figures "outputs min"] hold hold_loss
-  puts $notes [format "  %-12s %-6s %-8s %9s %9s %9s %9s" $level $mode $corner $setup $setup_loss $hold $hold_loss]
+  lassign [dict get $figures "outputs max"] setup setup_alone
+  lassign [dict get $figures "outputs min"] hold hold_alone
+  lassign [dict get $figures "paths compared"] paths - left_out
+  puts $notes [format "  %-12s %-6s %-8s %8s %8s %8s %8s %6s %9s" $level $mode $corner $setup $setup_alone $hold $hold_alone \
+    $paths $left_out]
 }
-
 puts $notes ""
 
 puts $notes "The model in a harness"
 puts $notes ""
 puts $notes "The engine's Liberty alone, wired to ports of the same names and timed with the engine's"
 puts $notes "standalone functional SDC of the same corner, against the top's own worst port slacks under"
-puts $notes "the project's constraints (ps). Inputs agree; outputs lose the common-path credit as above."
+puts $notes "the project's constraints (ps). Inputs agree to the model's table steps. Outputs can read worse by"
+puts $notes "what the model's arcs add and by any credit left out of the file."
 puts $notes ""
 puts $notes [format "  %-8s %-16s %-5s %9s %9s %6s" corner port check top model loss]
 foreach role {slow typical fast} {

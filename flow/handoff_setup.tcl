@@ -108,3 +108,37 @@ proc port_slacks {ports} {
   }
   return $slacks
 }
+
+# The worst setup and hold path from each startpoint to each output port, with
+# its common-path credit and whether a path delay (the reset bounds) times it
+proc output_paths {} {
+  set paths {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach start [get_fanin -to $port -startpoints_only -flat] {
+      foreach delay {max min} {
+        foreach end [find_timing_paths -from $start -to $port -path_delay $delay -group_path_count 1] {
+          set key [list $name [get_full_name $start] $delay]
+          set slack [get_property $end slack]
+          if {[dict exists $paths $key] && [dict get $paths $key slack] <= $slack} continue
+          dict set paths $key [dict create slack $slack credit [expr {abs([sta::time_sta_ui [$end check_crpr]])}] \
+            bound [$end is_path_delay] required [sta::time_sta_ui [$end required]]]
+        }
+      }
+    }
+  }
+  return $paths
+}
+
+proc input_slacks {} {
+  set slacks {}
+  foreach port [all_inputs -no_clocks] {
+    foreach delay {max min} {
+      set slack [worst_slack $delay [list -from $port]]
+      if {$slack ne ""} {
+        dict set slacks [list [get_full_name $port] $delay] $slack
+      }
+    }
+  }
+  return $slacks
+}
