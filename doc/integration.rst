@@ -366,29 +366,74 @@ the chip's grid connects. The static IR-drop limit of 3% per rail is shared as 2
 partition and 1% at the top, measured from the top's M7 straps. The chip's own drop above M7
 comes on top of it.
 
-.. list-table:: Power and static IR drop by level, workload run at TT
+Power is taken from the testbench's workload run on each level's routed netlist with its
+parasitics, at TT and the 1.111 ns period, without glitch power. It splits into standard cells,
+the register files at the power of their Liberty, and the specification's assumed figure for
+each register file (1.5 mW for each ``fakeregfile_128x64`` and 0.6 mW for each
+``fakeregfile_32x46``). The sign-off adds the assumed figure to every instance on top of its
+Liberty power, which is 20.4 mW for the 22 register files of a lane. The top counts each
+partition at the power of the partition's own run.
+
+.. list-table:: Power by level, release 1.0, workload run at TT (mW)
    :header-rows: 1
 
    * - level
-     - power
+     - total
+     - standard cells
+     - register files, Liberty (estimate)
+     - register files, assumed (estimate)
+   * - ``asof_lane``, each
+     - 137.6
+     - 7.6
+     - 109.6
+     - 20.4
+   * - ``asof_dist``
+     - 11.2
+     - 11.2
+     - none
+     - none
+   * - ``asof_engine``, the top's own cells
+     - 2.4
+     - 2.4
+     - none
+     - none
+   * - ``asof_engine``, with four lanes and the distributor
+     - 564.1
+     - 44.1
+     - 438.4
+     - 81.6
+
+Both register-file figures are estimates. The ``fakeregfile`` macros are the kit's stand-ins
+and not real memories, so their Liberty power is that of a stand-in model. At the workload's
+activity each macro draws about 5.0 mW from that Liberty, nearly all of it internal power that
+hardly changes with activity (4.84 mW for either size). With the assumed figure on top, the
+register files make up 130.0 mW of the lane's 137.6 mW. Note that the power check's instance
+table holds each register file at its Liberty power alone, while the level's macro power and
+total include the assumed figure. Real memories would bring figures of their own in place of
+both.
+
+.. list-table:: Static IR drop by level, workload run at TT
+   :header-rows: 1
+
+   * - level
      - IR drop
      - run
-   * - ``asof_lane``, each
-     - 137.6 mW
+   * - ``asof_lane``
      - 0.53% of 2%
      - 007
    * - ``asof_dist``
-     - 11.2 mW
      - 0.87% of 2%
      - 008
-   * - ``asof_engine``, with four lanes and the distributor
-     - 564.1 mW
+   * - ``asof_engine``
      - 0.87% of 1%
      - 013
 
-The register files' power is assumed, since their models carry none: 1.5 mW for each
-``fakeregfile_128x64`` and 0.6 mW for each ``fakeregfile_32x46``, which is 20.4 mW a lane and
-81.6 mW an engine. Power comes from the testbench's workload run, without glitch power.
+The IR-drop analysis draws each register file at its Liberty power with the assumed figure
+added, so it sees a lane at 137.6 mW. At the top it draws each partition at its own run's
+total, which is 564.1 mW in all. The drops are therefore estimates as well. The split above was
+read from the power checks' instance tables and figures in a repeat of the sign-off's power and
+IR-drop checks on the release-1.0 build, whose totals and drops equal those of the runs listed.
+``runs/power_split.py`` prints the split from a run folder.
 
 
 Two revisions
