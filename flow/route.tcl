@@ -31,7 +31,7 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $early_hold_margin
 global_route -start_incremental
 detailed_placement
-tee -variable route_messages {global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_repaired.rpt}
+tee -variable route_messages [list global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_repaired.rpt]
 check_placement
 set overflow 0
 regexp {exceed the adjusted capacity by ([0-9]+) tracks} $route_messages -> overflow
