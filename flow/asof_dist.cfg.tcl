@@ -87,6 +87,21 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 25
+# Scan chains ordered again on the tree. A link costs its wire (um) and the
+# weight (um/ps) for each ps beyond the tolerance (ps) by which the capture
+# flop's late clock, less the common path's pessimism, follows the launch
+# flop's early clock at the fast corner. About 38 ps of early clock-to-QN
+# cover the hold time (6 to 9 ps), the uncertainty (8 ps) and the margin
+# (10 ps) with some 12 ps to spare, and the tolerance leaves 3 ps of that
+# for the placement estimate. A weight of 2.5 gives roughly 15 um of scan
+# wire for each delay cell saved. Flops go in beside one of their nearest
+# insert candidates and then move beside one of their nearest move
+# candidates in a few passes.
+set scan_clock_tolerance 9
+set scan_clock_weight 2.5
+set scan_insert_candidates 16
+set scan_move_candidates 12
+set scan_move_passes 2
 # Hold margin on extracted wires, and the smaller one on estimates, which
 # are met again after every step
 set hold_margin 10
