@@ -13,6 +13,10 @@ FLAT_LEVELS = $(FLAT_TOP) $(PARTITIONS)
 FLAT_LIBS_SS = $(SLOW_LIBS) $(MACRO_LIBS)
 FLAT_LIBS_FF = $(FAST_LIBS) $(MACRO_LIBS)
 flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(BUILD)/$(1)/6_final.v)
+
+# The partitions' minimum input delays above 0 (LEVEL:PINS:PS), each checked against the earliest change
+# at those pins in every mode and corner
+export FLAT_BUDGETS := asof_lane:cfg_tolerance*:30
 flat_spef = $(or $(FLAT_SPEF_$(1)),$(BUILD)/$(1)/6_final.spef)
 
 # One run: its summary, then the last line of its log

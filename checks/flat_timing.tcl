@@ -183,13 +183,67 @@ dict for {from from_level} $placements {
   }
 }
 
+# Minimum-delay budgets at partition inputs: the earliest change at the pins,
+# counted from the mean clock arrival at the registers of the partition's own
+# placement, against the budget that the partition's constraints assume
+proc placement_reference {clock placement} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[string match $placement/* [get_full_name $pin]]} {
+      lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "no register of $clock in $placement"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set budget_lines {}
+set budget_failures {}
+foreach budget $::env(FLAT_BUDGETS) {
+  lassign [split $budget :] level patterns minimum
+  set earliest {}
+  dict for {placement placement_level} $placements {
+    if {$placement_level ne $level} continue
+    set reference [placement_reference [get_clocks clk] $placement]
+    foreach pattern [split $patterns ,] {
+      set pins [get_pins -quiet $placement/$pattern]
+      if {[llength $pins] == 0} {
+        error "budget $budget: no pin $placement/$pattern"
+      }
+      foreach pin $pins {
+        foreach property {arrival_min_rise arrival_min_fall} {
+          set arrival [get_property $pin $property]
+          if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "budget $budget: no minimum arrival at [get_full_name $pin]"
+          }
+          if {$earliest eq {} || $arrival - $reference < [lindex $earliest 0]} {
+            set earliest [list [expr {$arrival - $reference}] [get_full_name $pin]]
+          }
+        }
+      }
+    }
+  }
+  if {$earliest eq {}} {
+    error "budget $budget: no placement of $level"
+  }
+  lassign $earliest change pin
+  set margin [expr {$change - $minimum}]
+  lappend budget_lines [format "budget %-30s minimum %5.1f, earliest %6.1f at %s, margin %6.1f" \
+    "$level $patterns" $minimum $change $pin $margin]
+  if {$margin < 0} {
+    lappend budget_failures "budget $level $patterns missed by [format %.1f [expr {-$margin}]] ps"
+  }
+}
+
 set summary [open $report_dir/$name.txt w]
 puts $summary "# flat timing, mode $mode, corner $corner: worst slack in ps (- where no path)"
 foreach note $reference_notes {
   puts $summary "# port reference, $note"
 }
 puts $summary [format "%-24s %10s %10s" group setup hold]
-set failures {}
+set failures $budget_failures
 foreach {group options} $groups {
   set slacks {}
   foreach delay {max min} {
@@ -200,6 +254,9 @@ foreach {group options} $groups {
     lappend slacks [expr {$slack eq {} ? "-" : [format %.1f $slack]}]
   }
   puts $summary [format "%-24s %10s %10s" $group {*}$slacks]
+}
+foreach line $budget_lines {
+  puts $summary $line
 }
 puts $summary "drivers of loaded nets without parasitics: [llength $unannotated], with them in part: $partial"
 puts $summary "drivers of unloaded nets without parasitics: $unloaded"

@@ -6,6 +6,7 @@
 #   distributor outputs to a lane      250 distributor + 150 channel and tree offset + 681 lane = 1081
 #   partition outputs to the top       250 partition (clock to output) + 831 top (wires, crossbar, setup)
 #   top registers to partition inputs  350 top (clock to output, wire across the top) + 731 partition
+#   earliest change of cfg_tolerance   30 after the lane's mean clock arrival
 # The lane's results and events come straight from registers, so 250 ps covers clock to output and the
 # output buffer.
 
@@ -45,6 +46,11 @@ set_input_delay {*}$outside -min 0 $request_inputs
 set top_inputs [get_ports {cfg_tolerance* cfg_flush cfg_control_we cfg_control_wdata rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max $from_top $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
+
+# The tolerance comes from top registers far enough away that it changes no
+# earlier than this after the lane's registers see the clock
+set tolerance_inputs [get_ports cfg_tolerance*]
+set_input_delay {*}$outside -min $tolerance_hold $tolerance_inputs
 
 # Results, events and read-back to the top
 set top_outputs [all_outputs]
