@@ -7,7 +7,10 @@ cases through it. Each finding below came with a failing case, and the
 specification was changed as the fix column says. Findings R15 to R17 came from a second
 review of the same kind. The row after R17 records the check that R12 requires for the move to
 three ways. Findings R18 to R22 came from a closure review of the signed-off design, in which the
-built design was read as its owner would hand it over. Tests are the testbench's (``+test=NAME``), and runs are recorded in *Runs*.
+built design was read as its owner would hand it over. Findings R23 to R31 came from a review of
+the plan for release 1.1 (the register files' clock ahead of the registers and the minimum-delay
+budgets at the partition boundaries), given only the requirements and the changed
+specification. Tests are the testbench's (``+test=NAME``), and runs are recorded in *Runs*.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +190,78 @@ built design was read as its owner would hand it over. Tests are the testbench's
      - The size table gives the plan beside the built design, counted in one way by
        ``make cell-counts``, with the reason for each difference.
      - *As-of join probe engine specification*, section Sizes and margins
+
+   * - R23
+     - The minimum-delay budgets were taken from flat timing at the fast corner and apply at both.
+       Scaled by the trees' slow-to-fast ratio, the plan's own figures put the earliest change of
+       ``cfg_base`` at about 31 ps and of ``cfg_tolerance`` at about 27 ps at the slow corner,
+       under budgets of 35 and 30 ps.
+     - serious
+     - The budget is taken over both corners, both modes and every placement. Measured, the
+       slow corner is far later (``cfg_tolerance`` 152.4 ps against 54.7 ps at the fast one),
+       because the relative arrival grows with the delays. ``make flat-timing`` now checks each
+       budget at both corners in both modes and fails below it. The distributor's budget was
+       dropped for another reason (R24).
+     - ``make flat-timing`` (*Run 019: partition budgets*)
+   * - R24
+     - The rule only raises minimum delays. Applied the other way, it gives about -20 ps at the
+       lanes' probe and insert inputs and -25 ps at the distributor's west inputs, so those
+       constraints, which keep 0, are optimistic. The text also said that the distributor buys
+       the west inputs' hold, which a minimum of 0 does not make it do.
+     - moderate
+     - Kept at 0, since the partitions' own hold margin covers the difference and flat timing
+       checks every such path at both corners (62 ps or more into the lanes and 15 ps or more into
+       the distributor at the fast corner). The text now says which level buys which hold.
+     - ``make flat-timing`` (*Run 019: partition budgets*)
+   * - R25
+     - The plan did not say whether the 43.0 and 45.2 ps came from a run with the 5% derates and
+       extracted parasitics. Without them the derates alone would take about 18 ps.
+     - moderate
+     - They came from flat timing with the engine's constraints, derates included, and every
+       level's extracted parasitics. The specification now says so and names the run.
+     - ``make flat-timing`` (*Run 019: partition budgets*)
+   * - R26
+     - The gain of the register files' lead was not shown: write-data bits with less than 50 ps
+       from clock to pin still need a cell, and the move must come before hold repair.
+     - minor
+     - The move comes before any hold repair. Hold cells on register-file inputs fell from 372 to
+       101 a lane, with the worst hold at the register files' pins +22.6 ps at FF.
+     - ``make hold-sources`` (*Run 017: register-file clocks*)
+   * - R27
+     - Setup was argued for the writes only. Read addresses and enables are sampled on the early
+       clock too, and the lead was stated only at the fast corner.
+     - minor
+     - Every register-file input keeps 444 ps or more of setup at the slow corner, where the lead
+       is 38 to 54 ps. The figures rest on the typical-only models with their 10% derate.
+     - the lane's sign-off timing and the report in *Run 017: register-file clocks*
+   * - R28
+     - One 18 ps figure stood for 22 register files, whose buffers hang on nodes that may lie far
+       away, and the move changes the load and skew of the registers left on those nodes.
+     - minor
+     - The spread is given, 16 to 35 ps at the fast corner. The lane's sign-off clock check
+       (slew at clock pins, skew at port registers) passes, and the registers' skew is in the run.
+     - the sign-off clock check (*Run 017: register-file clocks*)
+   * - R29
+     - The section on the lane still said that the register-file clock pins join the tree after
+       clock tree synthesis, while the new text said that they are its sinks.
+     - minor
+     - The lane section now points to the clock distribution text.
+     - *As-of join probe engine specification*, section Lane
+   * - R30
+     - Holding the top's tree 11 ps later at the fast corner would cost about 16.5 ps of the west
+       valid inputs' 41.8 ps, which looks affordable, so the reason for keeping the plan was not
+       shown.
+     - minor
+     - The reason now given is the distributor's share of the west hold, about 32 ps a path,
+       which would need the tree some 40 ps later at the fast corner and 60 ps at the slow one.
+       A partial move, which would spare only the top's share, was not tried and stays open.
+     - *As-of join probe engine specification*, section Partition port budgets
+   * - R31
+     - The new figures named no run, and the non-zero minimum stood only in prose.
+     - minor
+     - Each figure names its run.
+     - *As-of join probe engine specification*, sections Clock distribution and Partition port
+       budgets
 
 Checked and found to hold
 =========================

@@ -908,10 +908,10 @@ north and south edges, so that the rows between them run through the whole lane.
 height sets how many macros a column holds, and so how much of the lane's width the macro
 columns take.
 
-Macro inputs need hold buffers (50 ps of hold at each corner). To keep their number down,
-the run-memory write masks are tied, and the macro clock pins are connected to the register
-clock tree after clock tree synthesis. The remaining hold buffers count in the lane's cells
-and area.
+Macro inputs need 50 ps of hold at each corner. To keep their hold buffers few, the write
+masks are tied, with one tie cell for up to eight pins of a register file, and the register
+files take their clock ahead of the registers (section Clock distribution). The remaining
+hold buffers count in the lane's cells and area.
 
 Pins and layers
 ---------------
@@ -971,9 +971,20 @@ arrival, and the distributor's views ask for about 130 ps of hold behind its clo
 the register tree is delayed until its mean arrival follows the distributor's pin by 180 ps
 at the slow corner and 140 ps at the fast one. The distributor's outputs reach the lanes
 unbuffered, which holds only while the lanes' clock pins lie within about 90 ps of the
-distributor's. Inside a lane the macro clock pins join the register tree after clock tree
-synthesis. ``ring_clk`` drives only the ring side of the ring controller in the north strip,
+distributor's. ``ring_clk`` drives only the ring side of the ring controller in the north strip,
 and its tree is small. Clock gates sit at the root of the register groups they enable.
+
+Inside a lane the register files are sinks of the register tree. After clock tree synthesis,
+and before any hold repair, each register file's clock pins move to a buffer of their own, hung
+three buffers nearer the root than the leaf that the tree gave them. A register file holds its
+inputs for 50 ps after the clock, and its write data comes from registers on gated branches,
+which the tree makes about 10 ps early. Balanced with the registers, the register files needed
+a delay cell on almost every write-data bit (372 a lane). Ahead of the registers, they need 101
+(run 017). In the routed lane of run 017 the register files see the clock 16 to 35 ps before the
+registers' mean arrival at the fast corner and 38 to 54 ps before it at the slow one. Writes
+into the register files keep 444 ps of setup at the slow corner, and the reads out of them start
+earlier by the same amount. Both figures rest on the register files' typical-only models, with
+their 10% derate.
 
 Power grid
 ----------
@@ -1162,7 +1173,45 @@ Each partition's constraints split each path that crosses its boundary between t
 partition, the channel and the level above. Budgets count from the mean clock arrival at the
 registers. In ``func`` a register-to-register path has 1,081 ps (the 1,111 ps period less
 30 ps of setup uncertainty). Each partition's outputs come straight from registers, so 250 ps
-covers clock to output and the output buffer. All minimum delays are 0.
+covers clock to output and the output buffer.
+
+Minimum delays are 0, except where flat timing of the engine shows that the data changes
+later. There the minimum is the earliest change at the partition's pins in flat timing, with
+the sign-off's derates and extracted parasitics, counted from the mean clock arrival at the
+registers of the same placement, taken over both corners, both modes and every placement of
+the partition, less a margin of 10 ps and rounded down to 5 ps. The fast corner always binds.
+One such budget stands: ``cfg_tolerance`` comes from the top's registers and changed no earlier
+than 43.0 ps after a lane's mean arrival in release 1.0, so a lane takes 30 ps as its minimum
+input delay in both modes. Flat timing checks it in every run (``make flat-timing``), and the
+top's timing against the lane's views holds the top's side of it. In run 019 the earliest
+change is 54.7 ps at the fast corner and 152.4 ps at the slow one.
+
+The other boundaries keep 0, for these reasons.
+
+* The distributor's ``cfg_base`` and ``cfg_hold`` change 45.2 ps or more after its mean
+  arrival, which would give 35 ps. With that budget the distributor's repaired global route
+  overflowed twice (221 and 116 tracks against an allowance of 10, run 019), so the
+  distributor keeps 0 and its 64 hold cells there.
+* The distributor's outputs change 33 ps or more after its mean arrival, but the lanes' trees
+  end about 40 ps later than the distributor's, so at the fast corner the data reaches a lane's
+  pins up to 7 ps before the lane's mean arrival. The lane's constraints, which count from 0,
+  are therefore optimistic by up to 7 ps at that corner. The lane's own hold margin covers it,
+  and flat timing checks these paths directly (62 ps of hold or more at the fast corner in
+  run 019).
+* The engine's west inputs, whose minimum of 0 is the engine's own, reach the distributor up
+  to 11 ps before its registers' mean arrival at the fast corner, since the clock plan puts the
+  top's registers about 22 ps before the distributor's. The top's hold repair delays each west
+  path until it meets the hold that the distributor's views ask for, and the distributor's
+  repair delays the paths inside it to meet its own constraints, which count from 0. Removing
+  the distributor's share (about 32 ps a path) would need the top's tree about 40 ps later at
+  the fast corner and 60 ps at the slow one, which is more than the 41.8 ps of setup that the
+  west valid inputs keep at the slow corner. The plan therefore stays.
+
+A lane pays for its inputs at the slow corner as well. Paths from input ports get no
+common-path credit against the reference pin, so the lane's constraints time its inputs
+against the reference's early arrival and the capturing register's late one, 5% of a 240 ps
+tree each way. That is why a lane's data inputs keep hold cells with 45 ps or more of slack
+at the fast corner.
 
 .. list-table::
    :header-rows: 1
