@@ -84,7 +84,7 @@ the distributor's clock pin, and the synchronizer's paths lose up to 14.7 ps at 
 (``probe0_ready`` setup +250.2 ps against +264.9 ps). At FF the result outputs lose up to
 13.6 ps on their paths from the result crossbar, and at SS a few ``ring_out_data`` bits lose up
 to 6.0 ps on the ring node's own register. Every path that loses credit keeps at least +45 ps.
-The figures are those of ``make handoff`` on the release 1.0 layouts (run 014), and both
+The figures are those of ``make handoff`` on the release 1.0 layouts (run 015), and both
 revisions give the same at the top.
 
 The top's timing model covers only paths that reach its ports. Paths inside the partitions
@@ -374,7 +374,7 @@ each register file (1.5 mW for each ``fakeregfile_128x64`` and 0.6 mW for each
 Liberty power, which is 20.4 mW for the 22 register files of a lane. The top counts each
 partition at the power of the partition's own run.
 
-.. list-table:: Power by level, release 1.0, workload run at TT (mW)
+.. list-table:: Power by level, release 1.1 (run 020), release 1.0 in parentheses, workload run at TT (mW)
    :header-rows: 1
 
    * - level
@@ -383,31 +383,36 @@ partition at the power of the partition's own run.
      - register files, Liberty (estimate)
      - register files, assumed (estimate)
    * - ``asof_lane``, each
-     - 137.6
-     - 7.6
-     - 109.6
-     - 20.4
+     - 137.9 (137.6)
+     - 7.9 (7.6)
+     - 109.6 (109.6)
+     - 20.4 (20.4)
    * - ``asof_dist``
-     - 11.2
-     - 11.2
+     - 11.2 (11.2)
+     - 11.2 (11.2)
      - none
      - none
    * - ``asof_engine``, the top's own cells
-     - 2.4
-     - 2.4
+     - 2.3 (2.4)
+     - 2.3 (2.4)
      - none
      - none
    * - ``asof_engine``, with four lanes and the distributor
-     - 564.1
-     - 44.1
-     - 438.4
-     - 81.6
+     - 565.1 (564.1)
+     - 45.2 (44.1)
+     - 438.4 (438.4)
+     - 81.6 (81.6)
+
+In release 1.1 a lane's standard cells draw 0.3 mW more than in release 1.0, although it places
+1,679 fewer cells. The tie and scan hold cells that went carried almost no activity, while the
+register files' clock buffers (section Clock distribution of the specification) draw 0.6 mW, of
+which the leaf buffers that fed those pins before gave back 0.3 mW.
 
 Both register-file figures are estimates. The ``fakeregfile`` macros are the kit's stand-ins
 and not real memories, so their Liberty power is that of a stand-in model. At the workload's
 activity each macro draws about 5.0 mW from that Liberty, nearly all of it internal power that
 hardly changes with activity (4.84 mW for either size). With the assumed figure on top, the
-register files make up 130.0 mW of the lane's 137.6 mW. Note that the power check's instance
+register files make up 130.0 mW of the lane's 137.9 mW. Note that the power check's instance
 table holds each register file at its Liberty power alone, while the level's macro power and
 total include the assumed figure. Real memories would bring figures of their own in place of
 both.
@@ -416,23 +421,22 @@ both.
    :header-rows: 1
 
    * - level
-     - IR drop
-     - run
+     - release 1.1 (run 020)
+     - release 1.0 (runs 007, 008, 013)
    * - ``asof_lane``
-     - 0.53% of 2%
-     - 007
+     - 0.61% of 2%
+     - 0.53%
    * - ``asof_dist``
-     - 0.87% of 2%
-     - 008
+     - 0.84% of 2%
+     - 0.87%
    * - ``asof_engine``
      - 0.87% of 1%
-     - 013
+     - 0.87%
 
 The IR-drop analysis draws each register file at its Liberty power with the assumed figure
-added, so it sees a lane at 137.6 mW. At the top it draws each partition at its own run's
-total, which is 564.1 mW in all. The drops are therefore estimates as well. The split above was
-read from the power checks' instance tables and figures in a repeat of the sign-off's power and
-IR-drop checks on the release-1.0 build, whose totals and drops equal those of the runs listed.
+added, so it sees a lane at 137.9 mW. At the top it draws each partition at its own run's
+total, which is 565.1 mW in all. The drops are therefore estimates as well. The split was read
+from the power checks' instance tables and figures of the sign-off runs of each release.
 ``runs/power_split.py`` prints the split from a run folder.
 
 

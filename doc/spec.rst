@@ -1066,8 +1066,9 @@ counted by ``make cell-counts`` in one way at every level. Synthesized cells are
 cells of the synthesized netlist. Placed cells are the kit cells of the final database
 without taps and fill. Hold cells are those that hold repair adds, clock cells the clock
 tree's and the flow's clock buffers, and tie cells the kit's TIEHI and TIELO. The table
-gives the base revision as built for run 013 of *Runs*. The exclusive-compare revision
-differs by 10 added and 14 removed cells in each lane.
+gives the base revision of release 1.1 as built for run 020 of *Runs*, with release 1.0 (run
+013) in parentheses. The exclusive-compare revision differs by 10 added and 14 removed cells in
+each lane.
 
 .. list-table::
    :header-rows: 1
@@ -1084,56 +1085,57 @@ differs by 10 added and 14 removed cells in each lane.
    * - lane
      - 20,000
      - 16,780
-     - 23,228
-     - 2,055
-     - 606
-     - 1,236
-     - 19,331
+     - 21,549 (23,228)
+     - 1,391 (2,055)
+     - 656 (606)
+     - 170 (1,236)
+     - 19,332 (19,331)
    * - distributor
      - 22,000
      - 14,750
-     - 21,621
-     - 3,161
-     - 259
-     - 0
-     - 18,201
+     - 21,339 (21,621)
+     - 2,840 (3,161)
+     - 259 (259)
+     - 0 (0)
+     - 18,240 (18,201)
    * - top, own cells
      - 10,000
      - 5,279
-     - 9,288
-     - 1,171
-     - 103
-     - 9
-     - 8,005
+     - 8,963 (9,288)
+     - 849 (1,171)
+     - 86 (103)
+     - 9 (9)
+     - 8,019 (8,005)
    * - engine, four lanes
      - 112,000
      - 87,149
-     - 123,821
-     - 12,552
-     - 2,786
-     - 4,953
-     - 103,530
+     - 116,498 (123,821)
+     - 9,253 (12,552)
+     - 2,969 (2,786)
+     - 689 (4,953)
+     - 103,587 (103,530)
 
 The plan's figures were estimates made before any RTL. The differences have these causes.
 
 * Lane. The plan's 20,000 was the target for the way count, which went to three ways because
   that came nearest 20,000 placed cells at the trial placement (run 003). Without hold, clock
-  and tie cells the lane places 19,331. Hold cells come mostly from the register files'
-  inputs, which need 50 ps of hold at every corner. Tie cells are 1,236 because the layout
-  gives each tied register-file pin a tie cell of its own: 1,156 write-mask bits and 68 unused
-  write-data bits.
+  and tie cells the lane places 19,332. Of its 1,391 hold cells, 566 sit on the data inputs,
+  which the lane's constraints time at the slow corner without common-path credit (section
+  Partition port budgets), 478 on scan links and 101 on register-file inputs. The tied
+  register-file pins share 158 tie cells, up to eight 5 fF pins each, which is as many as the
+  smallest inverter's load limit in the kit allows a tie (run 016).
 * Distributor. It synthesizes to 14,750 cells, a third below the estimate: 4,732 registers,
   4,800 inverters (the kit's scan-capable register has only an inverted output) and about
   4,000 AO32 and AO221 gates, each of which selects one bit from the four ports. It places
-  near the estimate only because of 3,161 hold cells, mostly on inputs whose minimum delay
-  outside the distributor is zero.
+  near the estimate only because of 2,840 hold cells, 2,673 of them on the west inputs, whose
+  hold the clock plan leaves to the distributor.
 * Top. Its own logic (result crossbar, counters, registers, ring controller and the
   synchronizers) synthesizes to 5,279 cells, about half the estimate. Placement adds a buffer
-  on each switching port (1,709) and about 1,000 buffers for slew, fan-out and setup, and
-  hold repair adds 1,171, mostly on inputs with zero minimum outside delay.
-* Engine. Four lanes at 23,228 placed instead of 20,000 and the hold cells above bring the
-  placed count to 123,821, 11% over the plan. Without hold, clock and tie cells it is
-  103,530, 8% under. The 88 macros follow from three ways instead of two (56).
+  on each switching port and about 1,000 buffers for slew, fan-out and setup, and hold repair
+  adds 849, 691 of them between the west ports and the distributor.
+* Engine. Four lanes at 21,549 placed instead of 20,000 and the hold cells above bring the
+  placed count to 116,498, 4% over the plan. Without hold, clock and tie cells it is
+  103,587, 8% under. The 88 macros follow from three ways instead of two (56).
 
 **Pins.** The top's west edge carries 1,232 pins (584 for probes, 648 for inserts), and the
 distributor's west edge the same. With one pin every four M4 tracks and every three M6
@@ -1181,7 +1183,7 @@ the sign-off's derates and extracted parasitics, counted from the mean clock arr
 registers of the same placement, taken over both corners, both modes and every placement of
 the partition, less a margin of 10 ps and rounded down to 5 ps. The fast corner always binds.
 One such budget stands: ``cfg_tolerance`` comes from the top's registers and changed no earlier
-than 43.0 ps after a lane's mean arrival in release 1.0, so a lane takes 30 ps as its minimum
+than 44.0 ps after a lane's mean arrival in release 1.0, so a lane takes 30 ps as its minimum
 input delay in both modes. Flat timing checks it in every run (``make flat-timing``), and the
 top's timing against the lane's views holds the top's side of it. In run 019 the earliest
 change is 54.7 ps at the fast corner and 152.4 ps at the slow one.
@@ -1194,8 +1196,8 @@ The other boundaries keep 0, for these reasons.
   distributor keeps 0 and its 64 hold cells there.
 * The distributor's outputs change 33 ps or more after its mean arrival, but the lanes' trees
   end about 40 ps later than the distributor's, so at the fast corner the data reaches a lane's
-  pins up to 7 ps before the lane's mean arrival. The lane's constraints, which count from 0,
-  are therefore optimistic by up to 7 ps at that corner. The lane's own hold margin covers it,
+  pins up to 6 ps before the lane's mean arrival. The lane's constraints, which count from 0,
+  are therefore optimistic by up to 6 ps at that corner. The lane's own hold margin covers it,
   and flat timing checks these paths directly (62 ps of hold or more at the fast corner in
   run 019).
 * The engine's west inputs, whose minimum of 0 is the engine's own, reach the distributor up
@@ -1210,7 +1212,7 @@ The other boundaries keep 0, for these reasons.
 A lane pays for its inputs at the slow corner as well. Paths from input ports get no
 common-path credit against the reference pin, so the lane's constraints time its inputs
 against the reference's early arrival and the capturing register's late one, 5% of a 240 ps
-tree each way. That is why a lane's data inputs keep hold cells with 45 ps or more of slack
+tree each way. That is why a lane's data inputs keep hold cells with 44 ps or more of slack
 at the fast corner.
 
 .. list-table::

@@ -274,3 +274,58 @@ give that figure.
      - 0
      - as run 013
      - as run 013
+   * - 015
+     - ab8271d
+     - all three levels, both revisions
+     - hand-off SDC with common-path credit, on the release 1.0 layouts
+     - as run 013
+     - 0
+     - as run 013
+     - 0
+     - 0
+     - as run 013
+     - as run 013
+   * - 016
+     - 5406b2a
+     - asof_lane
+     - shared tie cells: 170 ties (1,236)
+     - +67.5 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 21,549 placed kit cells
+     - 155.57 x 65.88
+   * - 017
+     - 5406b2a
+     - asof_lane
+     - register-file clocks three buffers nearer the root: 101 hold cells on their inputs (360)
+     - +67.5 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 21,549 placed kit cells
+     - 155.57 x 65.88
+   * - 018
+     - 5406b2a
+     - all three levels
+     - scan chains ordered on the tree: 478, 96 and 33 hold cells on scan links (1,363, 399, 178)
+     - lane +67.5, distributor +19.6, top +42.6 (sign-off)
+     - 0
+     - lane +10.2, distributor +9.2, top +13.6
+     - 0
+     - 0
+     - 21,549, 21,339 and 8,963 placed kit cells
+     - as run 013
+   * - 019
+     - 5406b2a
+     - engine, flat
+     - partition minimum delays: cfg_tolerance 30 ps into the lanes, margin +24.7 at FF; distributor budget dropped after route overflow
+     - +14.7 flat (func SS)
+     - 0
+     - +10.1 flat (FF)
+     - 0
+     - 0
+     - 116,498 placed kit cells
+     - 199.96 x 299.97

@@ -38,6 +38,22 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = ["cfg_tolerance*"]          # from top registers, changing 30 ps or more after the lane's clock
+modes = ["func"]
+input_ns = [0.030, 0.350]
+output_ns = [0.0, 0.831]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["cfg_tolerance*"]
+modes = ["shift"]
+input_pct = [0.3, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = ["*"]                       # register bus and reset from the top; results and events to the top
 modes = ["func"]
 input_ns = [0.0, 0.350]
