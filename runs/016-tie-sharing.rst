@@ -35,7 +35,7 @@ which hold the exclusive-compare constant that the ECO traces, are left alone::
 Results
 -------
 
-.. list-table:: One lane, routed (base revision, commit of run 020)
+.. list-table:: One lane, routed (base revision, commit 32d3044)
    :header-rows: 1
 
    * - figure

@@ -52,7 +52,7 @@ in the lane's settings)::
 
     cts: 44 register-file clock nets hung 3 buffers nearer the root
 
-.. list-table:: One lane, routed (base revision, commit of run 020)
+.. list-table:: One lane, routed (base revision, commit 32d3044)
    :header-rows: 1
 
    * - figure

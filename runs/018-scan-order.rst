@@ -35,7 +35,7 @@ a lane chain, and ``scan_chains.txt`` is written again in the same form::
 Results
 -------
 
-.. list-table:: Hold cells on scan links, routed (base revision, commit of run 020)
+.. list-table:: Hold cells on scan links, routed (base revision, commit 32d3044)
    :header-rows: 1
 
    * - level

@@ -62,7 +62,7 @@ Budgets
 A budget is the earliest change less 10 ps, rounded down to 5 ps. ``cfg_tolerance`` takes 30 ps
 in both of the lane's modes (constraints and the sign-off's port budget). ``make flat-timing``
 now checks every such budget in each mode and corner, and fails below it. On the layouts of
-release 1.1 (commit of run 020)::
+release 1.1 (commit 32d3044)::
 
     budget asof_lane cfg_tolerance*       minimum  30.0, earliest   54.7 at u_lane0/cfg_tolerance[17], margin   24.7
     budget asof_lane cfg_tolerance*       minimum  30.0, earliest  152.4 at u_lane0/cfg_tolerance[31], margin  122.4

@@ -329,3 +329,14 @@ give that figure.
      - 0
      - 116,498 placed kit cells
      - 199.96 x 299.97
+   * - 020
+     - 32d3044
+     - all five configurations
+     - release 1.1: make signoff with the release bars, clean clone, 21 of 21 steps
+     - lane +67.5, distributor +19.6, top +42.6 (+14.7 flat, +14.3 ECO)
+     - 0
+     - lane +10.2, distributor +9.2, top +13.6 (+10.1 flat, FF)
+     - 0
+     - 0
+     - see signoff.csv
+     - 199.96 x 299.97

@@ -15,8 +15,8 @@ levels: a distributor (`asof_dist`), a lane placed four times (`asof_lane`, thre
 ## Release 1.1
 
 Release 1.1 recovers area from release 1.0 on the frozen RTL and ships both revisions again. It
-is the commit that run 020 names, and its release run, `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone, is recorded there. The engine places 116,498 cells against 123,821 in
+is commit 32d3044. From a clean clone of it, `make signoff SIGNOFF_FLAGS=--release` passed all 21
+steps with SIGNOFF PASS for all five configurations (run 020). The engine places 116,498 cells against 123,821 in
 release 1.0 (the specification's estimate is 112,000, and the target 117,600 at most):
 
 - shared tie cells on the register files' tied pins, 170 a lane instead of 1,236 (run 016)
@@ -42,15 +42,15 @@ same command; the build folder must start empty, since stages rerun only on chan
 ## Targets and measured results
 
 Figures are the base revision's unless a row says ECO. The sign-off figures come from the sign-off
-command's whole runs recorded for release 1.1 (`runs/signoff.csv`, commit of run 020) and from
+command's whole runs recorded for release 1.1 (`runs/signoff.csv`, commit 32d3044, run 020) and from
 flat timing of the same layouts; earlier runs are named where a row rests on them. Release 1.0's
 figures are in run 013. The runs are listed in [runs/](runs/runs.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
 | setup at SS, extracted, 30 ps uncertainty, 5% OCV | 1.111 ns (900 MHz) | lane +67.5 ps, distributor +19.6 ps, top +42.6 ps against the partition views; flat timing of the whole hierarchy +14.7 ps (inside the distributor) | run 020 |
-| reset assertion bound | one core cycle from `rst_n` | +18.4 ps flat at SS, into lane 0 (release 1.0: +113.0 ps, the ready outputs, and +168 ps into the lanes); ECO RESET_ECO | run 020 |
-| hold, every corner | no negative slack | lane +10.2 ps, distributor +9.2 ps, top +13.6 ps (ECO: ECO_HOLD); flat +10.1 ps at FF | run 020 |
+| reset assertion bound | one core cycle from `rst_n` | +18.4 ps flat at SS, into lane 0 (release 1.0: +113.0 ps, the ready outputs, and +168 ps into the lanes); ECO +14.3 ps into lane 0 | run 020 |
+| hold, every corner | no negative slack | lane +10.2 ps, distributor +9.2 ps, top +13.6 ps (ECO lane +10.2 ps, ECO top +13.6 ps); flat +10.1 ps at FF | run 020 |
 | minimum-delay budgets | none set | `cfg_tolerance` into a lane, 30 ps: earliest change 54.7 ps at FF, margin +24.7 ps | run 019 |
 | insert loop | one cycle, no added stage | closed; +65 ps at placement | run 004 |
 | latency | constant, at most 13 cycles | 10 cycles | bench, run 020 |
@@ -71,8 +71,8 @@ figures are in run 013. The runs are listed in [runs/](runs/runs.rst).
 
 ## Status
 
-Both revisions are signed off and released as 1.1 (run 020), on the layouts of the commit that
-run 020 names. Every configuration gives SIGNOFF PASS with the release bars, flat timing, the
+Both revisions are signed off and released as 1.1 (run 020), on the layouts of commit 32d3044, which
+rebuilds them byte for byte. Every configuration gives SIGNOFF PASS with the release bars, flat timing, the
 scan shift and the four-state reset simulations pass for both revisions, and the hand-off views
 build and pass their checks for both.
 
@@ -91,7 +91,8 @@ Closed:
   as its constraints do (run 015), and the integration notes ([doc/integration.rst](doc/integration.rst)).
 - CI (`make ci`): the sign-off function checks with coverage and mutants at every level, the
   lane's placement with its gates, equivalence of the placed lane with the RTL, early sign-off at
-  every level and the floorplan checks. CI_LINE
+  every level and the floorplan checks. It passed on a clean clone of commit 32d3044 with an
+  empty HOME in 10 minutes (run 020).
 
 Open:
 - Missed targets of release 1.1. Power: the lane's standard cells draw 7.9 mW against 7.6 mW in
