@@ -1,0 +1,28 @@
+# Distributor partition, 1 GHz grade: the specification's limits.
+kind = "block"
+kit = "asap7"
+cells = 44000                      # twice the 22,000-cell estimate
+
+[limits]
+ir_drop_pct = 2.0                  # the partition's share of 3% per rail; the top has 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0                    # 1 GHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0                   # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.030]
+
+# Outline of the 900 MHz grade, kept: 19.55 x 273.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 5342
