@@ -53,9 +53,9 @@ flow_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   TECH_LEF=$(TECH_LEF) SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' SETRC_FILE=$(SETRC_FILE) \
   SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
   BLOCK_LIBS='$(BLOCK_LIBS_$(1))' BLOCK_LEFS='$(BLOCK_LEFS_$(1))' \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)' SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc \
-  SDC_FUNC=$(CURDIR)/constraints/$(1)_func.sdc SDC_SHIFT=$(CURDIR)/constraints/$(1)_shift.sdc \
-  CELL_GDS='$(CELL_GDS)' LAYOUT_TECH=$(LAYOUT_TECH)
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' SDC_FILE=$(CURDIR)/constraints/$(1)$(GRADE_SUFFIX)_func.sdc \
+  SDC_FUNC=$(CURDIR)/constraints/$(1)$(GRADE_SUFFIX)_func.sdc SDC_SHIFT=$(CURDIR)/constraints/$(1)$(GRADE_SUFFIX)_shift.sdc \
+  CELL_GDS='$(CELL_GDS)' LAYOUT_TECH=$(LAYOUT_TECH)$(if $(GRADE_SUFFIX), GRADE_SETTINGS=$(call grade_settings,$(1)))
 flow_stage = env $(call flow_environment,$(1)) laypnr -exit -no_init -no_splash -threads $(THREADS) \
   -log $(BUILD)/$(1)/$(or $(3),$(2)).log flow/$(2).tcl
 
