@@ -4,13 +4,29 @@
 #   make equivalence LEVEL=asof_lane [NETLIST=file]   equivalence of a netlist with the RTL
 #   make synth-all                      all three levels
 #   make layout LEVEL=asof_lane         the layout stages of flow/ up to LAYOUT_FINAL
+#   GRADE=1ghz                          any of these for the 1 GHz grade, in build/1ghz
 #
 # A stage runs again only when the content of its inputs changes: each stage keeps an MD5 stamp of its inputs
 # and settings under build/, because a fresh checkout gives every file a new date.
 
 LEVELS := asof_lane asof_dist asof_engine
 LEVEL ?= asof_lane
+
+# Speed grades: the same RTL and floorplan at 900 MHz (build/) and at 1 GHz (build/1ghz), each with its
+# own constraints (constraints/LEVEL_1ghz_MODE.sdc) and flow settings (flow/LEVEL_1ghz.cfg.tcl, read after
+# the level's own)
+GRADES := 900mhz 1ghz
+GRADE ?= 900mhz
+ifeq ($(GRADE),900mhz)
 BUILD := build
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),1ghz)
+BUILD := build/1ghz
+GRADE_SUFFIX := _1ghz
+else
+$(error GRADE must be one of $(GRADES))
+endif
+grade_settings = $(if $(GRADE_SUFFIX),flow/$(1)$(GRADE_SUFFIX).cfg.tcl)
 
 .DEFAULT_GOAL := synth
 .PHONY: synth synth-all layout views images checks equivalence FORCE
@@ -40,8 +56,8 @@ KEEP_MODULES_asof_lane := asof_tie_low
 KEEP_INSTANCES_asof_lane := u_exclusive_tie
 
 # Constraints: synthesis times the functional mode
-$(foreach level,$(LEVELS),$(eval SYNTH_SDC_$(level) := constraints/$(level)_func.sdc))
-sdc_files = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1)_common.sdc
+$(foreach level,$(LEVELS),$(eval SYNTH_SDC_$(level) := constraints/$(level)$(GRADE_SUFFIX)_func.sdc))
+sdc_files = constraints/$(1)$(GRADE_SUFFIX)_func.sdc constraints/$(1)$(GRADE_SUFFIX)_shift.sdc constraints/$(1)_common.sdc
 
 # Content stamps
 # $(call stamp,FILE,INPUTS,SETTINGS): FILE holds the MD5 sums of INPUTS and SETTINGS and is rewritten only when
@@ -73,7 +89,8 @@ LAYOUT_STAGES ?= floorplan:1_synth.v:2_floorplan.odb pdn:2_floorplan.odb:3_pdn.o
   scan_stitch:4_place.odb:4_stitch.odb detail:4_stitch.odb:5_detail.odb \
   cts:5_detail.odb:5_cts.odb route:5_cts.odb:5_route.odb finish:5_route.odb:6_final.odb
 LAYOUT_FINAL ?= $(lastword $(subst :, ,$(lastword $(LAYOUT_STAGES))))
-layout_inputs = flow/setup.tcl flow/gates.tcl flow/$(1).cfg.tcl $(call sdc_files,$(1)) tools/tools.mk $(BLOCK_VIEWS_$(1))
+layout_inputs = flow/setup.tcl flow/gates.tcl flow/$(1).cfg.tcl $(call grade_settings,$(1)) $(call sdc_files,$(1)) \
+  tools/tools.mk $(BLOCK_VIEWS_$(1))
 
 define layout_stage
 $$(BUILD)/%/$(3).md5: $$(BUILD)/%/$(2) FORCE

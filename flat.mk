@@ -14,9 +14,11 @@ FLAT_LIBS_SS = $(SLOW_LIBS) $(MACRO_LIBS)
 FLAT_LIBS_FF = $(FAST_LIBS) $(MACRO_LIBS)
 flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(BUILD)/$(1)/6_final.v)
 
-# The partitions' minimum input delays above 0 (LEVEL:PINS:PS), each checked against the earliest change
-# at those pins in every mode and corner
-export FLAT_BUDGETS := asof_lane:cfg_tolerance*:30
+# The partitions' minimum input delays above 0 (LEVEL:PINS:PS) by grade, each checked against the earliest
+# change at those pins in every mode and corner
+FLAT_BUDGETS_900mhz := asof_lane:cfg_tolerance*:30
+FLAT_BUDGETS_1ghz := asof_lane:cfg_tolerance*:30
+export FLAT_BUDGETS := $(FLAT_BUDGETS_$(GRADE))
 flat_spef = $(or $(FLAT_SPEF_$(1)),$(BUILD)/$(1)/6_final.spef)
 
 # One run: its summary, then the last line of its log

@@ -8,11 +8,11 @@ SIGNOFF_RUN_DIR := $(BUILD)/signoff-steps
 SIGNOFF_LEVEL_ORDER := asof_lane asof_dist asof_engine
 
 SIGNOFF_STEPS := $(foreach level,$(SIGNOFF_LEVEL_ORDER),build-$(level)) \
-  $(foreach level,$(SIGNOFF_LEVEL_ORDER),run-$(level)) \
+  $(foreach level,$(SIGNOFF_LEVEL_ORDER),run-$(level)$(GRADE_SUFFIX)) \
   $(foreach level,$(SIGNOFF_LEVEL_ORDER),scan-$(level)) \
   reset flat \
   $(foreach level,$(SIGNOFF_LEVEL_ORDER),checks-$(level)) \
-  build-eco run-asof_lane_eco run-asof_engine_eco scan-eco flat-eco eco-cells handoff
+  build-eco run-asof_lane$(GRADE_SUFFIX)_eco run-asof_engine$(GRADE_SUFFIX)_eco scan-eco flat-eco eco-cells handoff
 
 # Layout to the final database and GDS; a partition also writes its views for the top
 signoff-build-%:
@@ -57,9 +57,20 @@ signoff-flat:
 signoff-checks-%:
 	$(MAKE) --no-print-directory checks LEVEL=$* CHECK_STAGE=6_final
 
-.PHONY: signoff signoff-reset signoff-flat signoff-build-eco signoff-scan-eco signoff-flat-eco signoff-eco-cells signoff-handoff
+.PHONY: signoff signoff-grade signoff-reset signoff-flat signoff-build-eco signoff-scan-eco signoff-flat-eco signoff-eco-cells signoff-handoff
 
+# Both grades, side by side, each into build/signoff-GRADE.txt; SIGNOFF_GRADES=1ghz runs one
+SIGNOFF_GRADES ?= $(GRADES)
 signoff:
+	@mkdir -p build; \
+	pids=; for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade > build/signoff-$$grade.txt 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(SIGNOFF_GRADES); do echo "grade $$grade"; cat build/signoff-$$grade.txt; done; \
+	exit $$status
+
+signoff-grade:
 	@rm -rf $(SIGNOFF_RUN_DIR) && mkdir -p $(SIGNOFF_RUN_DIR)
 	@for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \

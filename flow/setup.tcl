@@ -4,6 +4,9 @@ set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 source [file join [file dirname [info script]] $level.cfg.tcl]
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}
 
 # Views: the kit's cells and register files, and each partition's own
 set corner_roles {SS slow TT typical FF fast}

@@ -1,0 +1,1 @@
+# Distributor partition, 1 GHz grade: settings that differ from the 900 MHz grade

@@ -1,0 +1,1 @@
+# Lane partition, 1 GHz grade: settings that differ from the 900 MHz grade

@@ -1,0 +1,67 @@
+include = "signoff/asof_dist_1ghz.limits.toml"
+design = "designs/asof_dist.json"
+
+[vars]
+build = "build/1ghz"                # the 1 GHz grade's build
+
+[files]
+synth = "$build/asof_dist/1_synth.v"
+def = "$build/asof_dist/6_final.def"
+gds = "$build/asof_dist/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/asof_dist_1ghz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asof_dist_1ghz_shift.sdc"]
+
+# Partition port budgets, derived in the specification (Floorplan, partition budgets): time
+# outside the distributor, from the mean clock arrival at its registers
+[[timing.port]]
+name = ["probe*", "insert*"]       # west ports: 450 ps outside the engine and 50 ps from its pins
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["lane*"]                   # to the lanes' input registers across a channel
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]                       # register bus and reset from the top; events and idle to the top
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The engine's bench, which tests the distributor where it stands, needs the lanes' register files
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]

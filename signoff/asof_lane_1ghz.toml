@@ -1,0 +1,84 @@
+include = "signoff/asof_lane_1ghz.limits.toml"
+design = "designs/asof_lane.json"
+
+[vars]
+build = "build/1ghz"                # the 1 GHz grade's build
+
+[files]
+synth = "$build/asof_lane/1_synth.v"
+def = "$build/asof_lane/6_final.def"
+gds = "$build/asof_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/asof_lane_1ghz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asof_lane_1ghz_shift.sdc"]
+
+# Partition port budgets, derived in the specification (Floorplan, partition budgets): time
+# outside the lane, from the mean clock arrival at its registers
+[[timing.port]]
+name = ["probe_*", "insert_*"]     # from the distributor's output registers across a channel
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["cfg_tolerance*"]          # from top registers, changing 30 ps or more after the lane's clock
+modes = ["func"]
+input_ns = [0.030, 0.350]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["cfg_tolerance*"]
+modes = ["shift"]
+input_pct = [0.3, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]                       # register bus and reset from the top; results and events to the top
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_control_rdata"]
+reason = "the exclusive-compare bit reads back its tie cell until the pending revision adds its register"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_control_we", "cfg_control_wdata"]
+reason = "the write strobe and data of the exclusive-compare bit, which only the pending revision's register reads"

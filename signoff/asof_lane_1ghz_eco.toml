@@ -1,0 +1,87 @@
+include = "signoff/asof_lane_1ghz.limits.toml"
+design = "designs/asof_lane_eco.json"
+
+[vars]
+build = "build/1ghz"                # the 1 GHz grade's build
+
+[files]
+synth = "$build/eco/asof_lane/1_synth.v"
+def = "$build/eco/asof_lane/6_final.def"
+gds = "$build/eco/asof_lane/6_final.gds"
+
+# The exclusive-compare revision is an ECO on the frozen lane
+[frozen]
+start = "$build/asof_lane/6_final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = [
+  "compare_exclusive$_SDFFE_PP0P_",
+  "u_exclusive_tie.u_cell",
+  "_18667_", "_18667__4163", "_18668_", "_18668__4166",
+  "_18669__4158", "_18761__4160", "_18836__4159", "_18924__4157",
+  "_20310__4167", "_21512__4162", "_22232__4164", "_22952__4161", "_28542__4165",
+]
+reason = "the ECO adds the LANE_CONTROL bit 1 register on an existing clock leaf, and removes the tie cells that held compare_exclusive and its complement at each compare pin, with the two inverters that the layout had tied off"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/asof_lane_1ghz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asof_lane_1ghz_shift.sdc"]
+
+# Partition port budgets, derived in the specification (Floorplan, partition budgets): time
+# outside the lane, from the mean clock arrival at its registers
+[[timing.port]]
+name = ["probe_*", "insert_*"]     # from the distributor's output registers across a channel
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["cfg_tolerance*"]          # from top registers, changing 30 ps or more after the lane's clock
+modes = ["func"]
+input_ns = [0.030, 0.350]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["cfg_tolerance*"]
+modes = ["shift"]
+input_pct = [0.3, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]                       # register bus and reset from the top; results and events to the top
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
