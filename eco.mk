@@ -39,7 +39,7 @@ eco-synth: eco-source
 # The ECO script on the frozen lane
 ECO_LANE := $(ECO_DIR)/asof_lane
 $(ECO_LANE)/6_final.md5: $(BUILD)/asof_lane/6_final.odb FORCE
-	$(call stamp,$@,eco/exclusive_compare.tcl $(BUILD)/asof_lane/6_final.odb $(BUILD)/asof_lane/scan_chains.txt \
+	$(call stamp,$@,eco/exclusive_compare.tcl $(BUILD)/asof_lane/6_final.odb $(BUILD)/asof_lane/6_final_scan_chains.txt \
 	  $(ECO_LANE)/1_synth.v $(call layout_inputs,asof_lane),$(call flow_environment,asof_lane))
 
 $(ECO_LANE)/6_final.odb: $(ECO_LANE)/6_final.md5

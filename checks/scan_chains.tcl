@@ -115,7 +115,7 @@ for {set index 0} {[$block findBTerm scan_in\[$index\]] ne "NULL"} {incr index} 
     }
 
     # The record for the shift simulation lists the same flops in the same order
-    set record $build_dir/scan_chains.txt
+    set record $build_dir/${stage}_scan_chains.txt
     if {![file exists $record]} {
       verdict 0 scan_record "no $record"
     } else {

@@ -346,10 +346,10 @@ write_sdc $eco_dir/6_final.sdc
 write_gds -tech $::env(LAYOUT_TECH) -cells $::env(CELL_GDS) -allow_empty {^fakeregfile_.*} $eco_dir/6_final.gds
 
 # The scan record with the register in its chain
-set record [open $build_dir/scan_chains.txt]
+set record [open $build_dir/6_final_scan_chains.txt]
 set lines [split [string trimright [read $record]] \n]
 close $record
-set chain_file [open $eco_dir/scan_chains.txt w]
+set chain_file [open $eco_dir/6_final_scan_chains.txt w]
 set shift 0
 set chain_of_new {}
 foreach line $lines {
@@ -370,7 +370,7 @@ foreach line $lines {
 }
 close $chain_file
 if {$chain_of_new eq {}} {
-  error "[$nearest getName] is in no scan chain of $build_dir/scan_chains.txt"
+  error "[$nearest getName] is in no scan chain of $build_dir/6_final_scan_chains.txt"
 }
 
 if {$violations > 0 || $wiring_faults > 0 || $antenna_faults > 0} {

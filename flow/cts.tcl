@@ -523,7 +523,7 @@ flow_exceptions
 # cells. Each chain keeps its flops, head and tail and is ordered again on the
 # clock arrivals that hold repair sees.
 estimate_parasitics -placement
-set chain_file [open $build_dir/scan_chains.txt w]
+set chain_file [open $build_dir/5_cts_scan_chains.txt w]
 puts $chain_file "# chain position instance; each flop's QN drives the next scan input, so the data inverts at every flop"
 foreach chain $scan_chains {
   lassign $chain index clock after

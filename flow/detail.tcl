@@ -91,6 +91,8 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 detailed_placement
 check_placement
 
+# Scan record, order as stitched
+file copy -force $build_dir/4_stitch_scan_chains.txt $build_dir/5_detail_scan_chains.txt
 save_checkpoint 5_detail
 
 # Reports: timing at the slow corner and the global route estimate

@@ -63,6 +63,7 @@ puts "finish: $rail_count register-file rails drawn"
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 write_sdc $build_dir/6_final.sdc
+file copy -force $build_dir/5_route_scan_chains.txt $build_dir/6_final_scan_chains.txt
 
 # GDS with the kit's cells and the partitions' own. The register files have
 # no layout of their own and stay empty cells.

@@ -142,6 +142,9 @@ repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
 foreach strip $strips {
   odb::dbObstruction_destroy $strip
 }
+
+# Scan record, order as on the tree
+file copy -force $build_dir/5_cts_scan_chains.txt $build_dir/5_route_scan_chains.txt
 save_checkpoint 5_route
 
 extract_parasitics -for_timing

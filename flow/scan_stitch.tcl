@@ -87,7 +87,7 @@ proc remove_unloaded {net} {
   }
 }
 
-set chain_file [open $build_dir/scan_chains.txt w]
+set chain_file [open $build_dir/4_stitch_scan_chains.txt w]
 puts $chain_file "# chain position instance; each flop's QN drives the next scan input, so the data inverts at every flop"
 foreach clock [dict keys $flops_by_clock] {
   set chains [lsearch -all -inline -index 1 $scan_chains $clock]

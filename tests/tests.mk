@@ -29,10 +29,10 @@ sim_verdict = status=$$?; grep -v "^ *Time:" $(1) | tail -n 12; \
   if ! grep -q "^$(2)" $(1); then echo "FAIL: no '$(2)' in $(1)"; exit 1; fi
 
 # Scan shift
-# The level's netlist is written from its layout database after scan stitching (SCAN_STAGE), and the chain
-# lengths are read from the record that the stitching wrote beside it. At the top, the partitions come in
-# as their own netlists and records. SCAN_INPUTS may point to a copy of build/ (LEVEL/STAGE.odb and
-# LEVEL/scan_chains.txt).
+# The level's netlist is written from its layout database at SCAN_STAGE, from scan stitching on, and the
+# chain lengths are read from the same stage's chain record beside it. At the top, the partitions come in
+# as their own netlists and records of that stage. SCAN_INPUTS may point to a copy of build/ (LEVEL/STAGE.odb
+# and LEVEL/STAGE_scan_chains.txt).
 SCAN_STAGE ?= 4_stitch
 SCAN_INPUTS ?= $(BUILD)
 SCAN_DIR := $(SIM_DIR)/scan_$(LEVEL)
@@ -43,7 +43,7 @@ SCAN_RECORD_OPTION_$(LEVEL) := chains
 SCAN_RECORD_OPTION_asof_lane ?= lane_chains
 SCAN_RECORD_OPTION_asof_dist ?= dist_chains
 scan_database = $(SCAN_INPUTS)/$(1)/$(SCAN_STAGE).odb
-scan_record = $(SCAN_INPUTS)/$(1)/scan_chains.txt
+scan_record = $(SCAN_INPUTS)/$(1)/$(SCAN_STAGE)_scan_chains.txt
 
 scan-sim: $(CELL_COPIES)
 	@$(call sim_inputs,$(foreach level,$(SCAN_LEVELS_$(LEVEL)),$(call scan_database,$(level)) $(call scan_record,$(level))) \
