@@ -124,8 +124,6 @@ Open:
   constraints, where the registers behind one output differ in common-path credit (each such
   path keeps +45 ps or more). No DRC or LVS was run on the hand-off GDS files, which are the
   signed-off ones.
-- After the clock tree stage the scan record holds the new chain order, so the scan check at the
-  stitch stage reports a mismatch in a build that has gone further (run 018).
 
 ## Building and testing
 
@@ -148,6 +146,10 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make signoff [SIGNOFF_FLAGS=--release]` | every level to GDS, the sign-off command at each level, the scripts above, then the ECO and its runs, and the hand-off views; with the flag, the release bars |
 
 A stage reruns only when the content of its inputs changes. Build output goes to `build/`.
+Each stage from scan stitching on writes its chain record beside its database
+(`build/LEVEL/STAGE_scan_chains.txt`). The clock tree stage orders the chains again, so the scan
+check and the scan shift read the record of the stage that they are given, and the ECO reads the
+final one.
 
 ## Tools
 
