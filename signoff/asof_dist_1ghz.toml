@@ -36,6 +36,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = ["rst_n"]                   # from the top's reset synchronizer, its share of the one-cycle bound
+modes = ["func"]
+input_ns = [0.030, 0.330]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = ["*"]                       # register bus and reset from the top; events and idle to the top
 modes = ["func"]
 input_ns = [0.0, 0.350]

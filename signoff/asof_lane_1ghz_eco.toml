@@ -57,6 +57,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = ["rst_n"]                   # from the top's reset synchronizer, its share of the one-cycle bound
+modes = ["func"]
+input_ns = [0.055, 0.550]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = ["*"]                       # register bus and reset from the top; results and events to the top
 modes = ["func"]
 input_ns = [0.0, 0.350]
