@@ -69,9 +69,12 @@ check_command = env $(call flow_environment,$(1)) STAGE=$(3) laypnr -exit -no_in
   checks/$(2).tcl
 
 # Pictures: laypnr draws none, so OpenROAD reads the DEFs with an offscreen display
-# $(call images_command,LEVEL,STAGE) draws build/LEVEL/images/STAGE.png
+# $(call images_command,LEVEL,STAGE[,SCRIPT]) draws build/LEVEL/images/STAGE.png with flow/images.tcl, or runs
+# another picture script of flow/ on that stage, with its log in build/LEVEL/SCRIPT_STAGE.log
+image_script = $(or $(1),flow/images.tcl)
 images_command = env $(call flow_environment,$(1)) STAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
-  -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/images_$(2).log flow/images.tcl
+  -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(basename $(notdir $(call image_script,$(3))))_$(2).log \
+  $(call image_script,$(3))
 
 # Simulation: poppy
 SIMULATOR ?= poppy
