@@ -29,7 +29,7 @@ endif
 grade_settings = $(if $(GRADE_SUFFIX),flow/$(1)$(GRADE_SUFFIX).cfg.tcl)
 
 .DEFAULT_GOAL := synth
-.PHONY: synth synth-all layout views images checks equivalence FORCE
+.PHONY: synth synth-all layout views images placement-image checks equivalence FORCE
 
 include tools/tools.mk
 -include model/model.mk
@@ -143,6 +143,13 @@ images:
 	    echo "$(BUILD)/$(LEVEL)/images/$$stage.png"; \
 	  fi; \
 	done
+
+# Cells of one stage without the wiring, in build/LEVEL/images/STAGE_placement.png
+IMAGE_STAGE ?= 6_final
+placement-image:
+	@$(call images_command,$(LEVEL),$(IMAGE_STAGE),flow/placement_image.tcl) > /dev/null 2>&1 || \
+	  { tail -n 20 $(BUILD)/$(LEVEL)/placement_image_$(IMAGE_STAGE).log; exit 1; }
+	@echo "$(BUILD)/$(LEVEL)/images/$(IMAGE_STAGE)_placement.png"
 
 # Layout checks on one stage, each into build/LEVEL/check_NAME.txt; hold repair is judged after the tree
 LAYOUT_CHECKS := floorplan utilization scan_chains vt_share hold_buffers
