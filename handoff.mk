@@ -136,3 +136,17 @@ handoff:
 	  && echo "hand-off views written in $$(( $$(date +%s) - start )) s"
 
 handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/README.txt)
+
+# Tables of the integration notes for this grade, from the base revision's views, with RUN in their titles.
+# The check keeps the committed file's run label and fails on any other difference or a missing input.
+INTEGRATION_TABLES := doc/integration_tables_$(GRADE).rst
+RUN ?= the current build
+integration_tables = python3 doc/integration_tables.py --grade $(GRADE) --views $(HANDOFF_DIR)/base
+
+.PHONY: integration-tables integration-tables-check
+
+integration-tables:
+	@$(integration_tables) --run '$(RUN)' --output $(INTEGRATION_TABLES)
+
+integration-tables-check:
+	@$(integration_tables) --check $(INTEGRATION_TABLES)
