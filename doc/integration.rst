@@ -155,76 +155,45 @@ combinational path back through the engine.
 Clock reference
 ---------------
 
-The budgets count from the mean clock arrival at the top's own registers (1,156 on ``clk``,
-201 on ``ring_clk``), as the top's sign-off and flat timing read them. The partitions'
-registers sit behind their models and are not counted. For the budgets to hold, the chip's
-registers at the other end of each port path must be clocked as late as the engine's port
-registers. The chip's tree should therefore balance the engine's ``clk`` pin as a sink with the
-insertion delay below (295.6 ps at SS). Timing with the engine's Liberty accounts for this by
-itself, since its arcs count from the ``clk`` pin.
+The budgets count from the mean clock arrival at the top's own registers, as the top's sign-off
+and flat timing read them. The partitions' registers sit behind their models and are not
+counted. For the budgets to hold, the chip's registers at the other end of each port path must
+be clocked as late as the engine's port registers. The chip's tree should therefore balance the
+engine's ``clk`` pin as a sink with the insertion delay in the first column of the clock arrival
+table of its grade, at each corner. Timing with the engine's Liberty accounts for this by itself,
+since its arcs count from the ``clk`` pin.
 
-.. list-table:: Clock arrival inside the engine (ps, run 013)
-   :header-rows: 1
+The means are taken with the constraints' driving cell on the clock pin, as the sign-off reads
+them. The range over every register includes the partitions' registers. It is read from the
+engine's model, which is written without driving cells. The mean over every register is later
+than the top's own. On the layouts of run 013 it was 345.7 ps at SS and 227.6 ps at FF, and held
+to that reference instead, the layout missed by -10.9 ps of setup at SS and -8.0 ps of hold at FF
+in flat timing. A chip that balances its tree to the engine's average register rather than to its
+port registers must take that into account.
 
-   * - corner
-     - ``clk``, mean at the top's registers
-     - ``clk``, every register, no derate
-     - ``ring_clk``, mean at the top's registers
-   * - SS
-     - 295.6
-     - 270.9 to 385.1
-     - 62.1
-   * - TT
-     - 225.7
-     - 208.2 to 302.9
-     - 46.8
-   * - FF
-     - 187.2
-     - 172.7 to 258.4
-     - 38.6
+The engine's model carries the same reference. The second table of each grade compares the
+model's figures at SS with the top's own paths in the same session, for one port of each
+interface. An input's figures are the setup and hold that it needs at the port, and an output's
+are its clock-to-output delay, late and early, all counted from the edge at the ``clk`` or
+``ring_clk`` pin. Setup and hold carry the constraints' derates in both columns, and
+clock-to-output carries them in neither, as in the model.
 
-The means are taken with the constraints' driving cell on the clock pin, as the sign-off
-reads them. The mean over every register, the partitions' included, is later (345.7 ps at SS
-and 227.6 ps at FF). Held to that reference instead, the same layout misses by -10.9 ps of
-setup at SS and -8.0 ps of hold at FF in flat timing, so a chip that balances its tree to the
-engine's average register rather than to its port registers must take that into account.
+Both grades' tables are generated from the hand-off views of the base revision by
+``make integration-tables`` (with ``GRADE=1ghz`` for the 1 GHz grade), and ``RUN`` names the
+run in their titles. ``make integration-tables-check`` writes them again from the build and
+fails on any difference from the committed tables, on a missing input and on a line that it
+does not understand. The hand-off step of ``make signoff`` runs it for each grade.
 
-The engine's model carries the same reference. At SS its figures and the top's own paths in
-the same session agree to 0.6 ps, for example:
+.. include:: integration_tables_900mhz.rst
 
-.. list-table:: Engine model against the top, SS, no driving cells (ps, run 013)
-   :header-rows: 1
+.. include:: integration_tables_1ghz.rst
 
-   * - port
-     - figure
-     - model
-     - top
-   * - ``probe0_valid``
-     - setup, hold
-     - 198.6, 175.4
-     - 198.6, 175.4
-   * - ``insert0_key[0]``
-     - setup, hold
-     - -15.2, 133.5
-     - -15.2, 133.5
-   * - ``ring_in_valid``
-     - setup, hold
-     - 431.5, 0.8
-     - 431.5, 0.8
-   * - ``result0_valid``
-     - clock to output, late and early
-     - 576.9, 483.6
-     - 576.3, 484.1
-   * - ``ring_out_valid``
-     - clock to output, late and early
-     - 498.2, 359.2
-     - 498.2, 359.6
-
-Timed alone with the standalone SDC of its corner, the model gives the top's port slacks under
-the project's constraints to 0.2 ps on inputs (``probe0_valid`` setup +61.8 ps against +61.9 ps
-at SS). Its outputs read up to 3.3 ps worse at SS (``ring_out_valid`` setup +2247.9 ps against
-+2251.2 ps), which is what the model's arcs add. Outputs whose registers differ in credit also
-lose what the SDC leaves out, as described under `Hand-off views`_.
+On the release 1.0 layouts (run 015), the model timed alone with the standalone SDC of its
+corner gave the top's port slacks under the project's constraints to 0.2 ps on inputs
+(``probe0_valid`` setup +61.8 ps against +61.9 ps at SS). Its outputs read up to 3.3 ps worse
+at SS (``ring_out_valid`` setup +2247.9 ps against +2251.2 ps), which is what the model's arcs
+add. Outputs whose registers differ in credit also lose what the SDC leaves out, as described
+under `Hand-off views`_.
 
 
 Clocks and resets
