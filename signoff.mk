@@ -1,8 +1,9 @@
 # Whole sign-off: make signoff builds every level to GDS from the checkout, runs the sign-off command on
 # each level (partitions first, since the top's levels check reads their runs), and then the project's
 # own scripts. The exclusive-compare ECO follows on the base databases, with its lane's and top's runs,
-# its scan shift, its flat timing and its cell count, and last the hand-off views of both revisions. Each
-# step runs in its own make and log, and prints a line; a step that can't run fails.
+# its scan shift, its flat timing and its cell count, and last the hand-off views of both revisions, against
+# which the integration notes' tables are checked. Each step runs in its own make and log, and prints a line;
+# a step that can't run fails.
 
 SIGNOFF_RUN_DIR := $(BUILD)/signoff-steps
 SIGNOFF_LEVEL_ORDER := asof_lane asof_dist asof_engine
@@ -44,9 +45,11 @@ signoff-flat-eco:
 signoff-eco-cells:
 	$(MAKE) --no-print-directory eco-cells
 
-# The hand-off views of both revisions, from the databases above
+# The hand-off views of both revisions, from the databases above, and the integration notes' tables of
+# this grade against them
 signoff-handoff:
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory integration-tables-check
 
 signoff-reset:
 	$(MAKE) --no-print-directory reset-sim
