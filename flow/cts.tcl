@@ -441,6 +441,51 @@ if {[info exists macro_clock_lead]} {
   detailed_placement
 }
 
+# Registers clocked ahead of their leaf
+# Where a level names registers here, their clock pins move to a buffer of
+# their own, hung that many buffers nearer the root, as for the register
+# files above.
+if {[info exists register_clock_lead]} {
+  lassign $register_clock_lead lead_patterns lead_levels lead_buffer
+  set block [ord::get_db_block]
+  set pins_by_net {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set matched 0
+    foreach pattern $lead_patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "register_clock_lead: $name has no clock pin"
+    }
+    dict lappend pins_by_net [[$iterm getNet] getName] $iterm
+  }
+  if {![dict size $pins_by_net]} {
+    error "register_clock_lead: no register matches $lead_patterns"
+  }
+  dict for {name iterms} $pins_by_net {
+    set net [[lindex $iterms 0] getNet]
+    for {set level 0} {$level < $lead_levels} {incr level} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+    lassign [pin_location [lindex $iterms 0]] x y
+    set buffer [insert_buffer -buffer_cell $lead_buffer \
+      -load_pins [get_pins [lmap iterm $iterms {pin_name $iterm}]] -location [list $x $y] \
+      -buffer_name clkbuf_lead -net_name clk_lead]
+    set input [[$block findInst [get_full_name $buffer]] findITerm A]
+    $input disconnect
+    $input connect $net
+    puts "cts: [llength $iterms] clock pins of [$net getName]'s leaf hung $level buffers nearer the root"
+  }
+  detailed_placement
+}
+
 # Partition clocks
 # A clock input buffer beside the port feeds the tree's root and the
 # partitions, so that the port's own net stays short. The pins of
