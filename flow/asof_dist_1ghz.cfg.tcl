@@ -1,1 +1,8 @@
 # Distributor partition, 1 GHz grade: settings that differ from the 900 MHz grade
+
+# routing
+# The repairs at global route add some 500 buffers, and with 15% of M3 and
+# M5 held back the incremental route overflowed by 158 tracks in the middle
+# of the column. With 5% held back the repaired route had no overflow, and
+# the detailed router finished without violations.
+set route_adjustments {M3 0.05 M5 0.05}
