@@ -19,6 +19,12 @@ flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(BUILD)/$(1)/6_final.v)
 FLAT_BUDGETS_900mhz := asof_lane:cfg_tolerance*:30
 FLAT_BUDGETS_1ghz := asof_lane:cfg_tolerance*:30
 export FLAT_BUDGETS := $(FLAT_BUDGETS_$(GRADE))
+# Classes of paths for the summary (NAME:FROM:TO, as in checks/flat_timing.tcl)
+export FLAT_CLASSES := insert_loop::u_lane*/u_insert_loop.* \
+  run_memory_to_entry_search:master/fakeregfile_128x64:u_lane*/u_entry_search.* \
+  lane_result::u_lane*/u_result.* distributor_ports::u_dist/g_port* \
+  distributor_crossbar::u_dist/g_lane* reset_bound:port/rst_n: result_crossbar::u_result_xbar.* \
+  input_ports:port/*: output_ports::port/* register_file_inputs::master/fakeregfile*
 flat_spef = $(or $(FLAT_SPEF_$(1)),$(BUILD)/$(1)/6_final.spef)
 
 # One run: its summary, then the last line of its log

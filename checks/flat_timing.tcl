@@ -183,6 +183,40 @@ dict for {from from_level} $placements {
   }
 }
 
+# Classes of paths, each as NAME:FROM:TO, where FROM and TO are cell patterns,
+# port/PATTERN for ports or master/PATTERN for the cells of a master, and an
+# empty one is any, and commas join patterns; the rows show where a shorter period would bite
+proc class_objects {patterns} {
+  set objects {}
+  foreach pattern [split $patterns ,] {
+    if {[string match port/* $pattern]} {
+      set matched [get_ports -quiet [string range $pattern 5 end]]
+    } elseif {[string match master/* $pattern]} {
+      set matched [get_cells -quiet -hierarchical -filter "ref_name =~ [string range $pattern 7 end]" *]
+    } else {
+      set matched [get_cells -quiet $pattern]
+    }
+    if {[llength $matched] == 0} {
+      error "path class: nothing matches $pattern"
+    }
+    lappend objects {*}$matched
+  }
+  return $objects
+}
+if {[info exists ::env(FLAT_CLASSES)]} {
+  foreach class $::env(FLAT_CLASSES) {
+    lassign [split $class :] class_name from to
+    set options {}
+    if {$from ne {}} {
+      lappend options -from [class_objects $from]
+    }
+    if {$to ne {}} {
+      lappend options -to [class_objects $to]
+    }
+    lappend groups "class $class_name" $options
+  }
+}
+
 # Minimum-delay budgets at partition inputs: the earliest change at the pins,
 # counted from the mean clock arrival at the registers of the partition's own
 # placement, against the budget that the partition's constraints assume
