@@ -89,6 +89,11 @@ proc flow_exceptions {} {
       set_false_path -hold -from [get_ports $port] -to [get_clocks $others]
     }
   }
+  # Hold at these pins is repaired only on extracted wires, after detailed
+  # routing, where a level finds the estimates too far off for them
+  if {[info exists ::routed_hold_pins]} {
+    set_false_path -hold -to [get_pins $::routed_hold_pins]
+  }
 }
 
 proc load_checkpoint {name} {
