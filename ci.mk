@@ -23,11 +23,24 @@ CI_EARLY_INPUT_asof_dist := $(BUILD)/asof_dist/1_synth.v
 CI_EARLY_BUILD_asof_engine := synth LEVEL=asof_engine
 CI_EARLY_INPUT_asof_engine := $(BUILD)/asof_engine/1_synth.v
 
+# The 1 GHz grade: its configurations' lock check, and early sign-off as for the 900 MHz grade
+CI_EARLY_BUILD_asof_lane_1ghz := layout LEVEL=asof_lane LAYOUT_FINAL=$(CI_STAGE).odb GRADE=1ghz
+CI_EARLY_INPUT_asof_lane_1ghz := build/1ghz/asof_lane/$(CI_STAGE).def
+CI_EARLY_BUILD_asof_dist_1ghz := synth LEVEL=asof_dist GRADE=1ghz
+CI_EARLY_INPUT_asof_dist_1ghz := build/1ghz/asof_dist/1_synth.v
+CI_EARLY_BUILD_asof_engine_1ghz := synth LEVEL=asof_engine GRADE=1ghz
+CI_EARLY_INPUT_asof_engine_1ghz := build/1ghz/asof_engine/1_synth.v
+CI_GRADE_LEVELS := $(foreach level,$(LEVELS),$(level)_1ghz)
+
 CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) layout equivalence $(foreach level,$(LEVELS),early-$(level)) \
-  check-floorplan check-utilization check-scan_chains
+  check-floorplan check-utilization check-scan_chains \
+  $(foreach level,$(CI_GRADE_LEVELS),lock-$(level)) $(foreach level,$(CI_GRADE_LEVELS),early-$(level))
 
 # Steps with a pattern can't be phony, since make searches no rule for a phony target
 .PHONY: ci ci-layout ci-equivalence
+
+ci-lock-%:
+	signoff run signoff/$*.toml --only lock -j $(THREADS) --out $(CI_DIR)/lock_$*
 
 ci-function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function_$*

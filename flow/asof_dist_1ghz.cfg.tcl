@@ -6,3 +6,7 @@
 # of the column. With 5% held back the repaired route had no overflow, and
 # the detailed router finished without violations.
 set route_adjustments {M3 0.05 M5 0.05}
+
+# floorplan
+# The 900 MHz grade's outline
+set kept_die_width 19.548

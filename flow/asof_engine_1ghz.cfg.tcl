@@ -8,3 +8,10 @@
 # repair added 233 ps at SS to the bound in the 900 MHz grade. Their hold is
 # repaired after detailed routing only.
 set routed_hold_pins {u_core_reset_sync.*/RESETN}
+
+# Constraints of the repairs
+# The repairs count each reset from the registers' mean arrival, for its
+# removal. The assertion bounds, which count from the clock's edge, then get
+# the mean arrival's late clock at the reference pin added, so that at 1 GHz
+# the reset's paths to the ready outputs are not short by the tree's 375 ps.
+set reset_bounds {rst_n 1000 ring_rst_n 5000}

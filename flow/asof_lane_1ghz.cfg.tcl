@@ -5,3 +5,8 @@
 # than at global route in the 1 GHz grade's first layout (probe lookup
 # paths), so detailed routing starts from a miss of up to 30 ps
 set route_slack_allowance 30
+
+# floorplan
+# The 900 MHz grade's outline. Synthesis at 1 GHz gives 0.1% more cell area,
+# which would widen the lane by one site.
+set kept_die_width 155.574

@@ -67,6 +67,10 @@ if {[llength $partition_levels] == 0} {
   puts [format "floorplan: outline ratio %.4f, north strip %.2f um" [expr {$die_height / $die_width}] \
     [expr {$die_height - 2 * $core_margin - $stack_height - $partition_channel}]]
 }
+# A grade that keeps another grade's outline names its width
+if {[info exists kept_die_width]} {
+  set die_width $kept_die_width
+}
 set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -83,8 +83,13 @@ proc flow_exceptions {} {
   if {[info exists ::hold_reset_ports]} {
     foreach {port clock} $::hold_reset_ports {
       unset_input_delay -clock [get_clocks $clock] [get_ports $port]
-      set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $port]
+      set reference [at_mean_arrival $clock]
+      set_input_delay {*}$reference 0 [get_ports $port]
       set_multicycle_path -hold 0 -reset_path -from [get_ports $port]
+      if {[info exists ::reset_bounds] && [dict exists $::reset_bounds $port]} {
+        set latency [get_property [lindex $reference end] arrival_max_rise]
+        set_max_delay [expr {[dict get $::reset_bounds $port] + $latency}] -ignore_clock_latency -from [get_ports $port]
+      }
       set others [lsearch -all -inline -not -exact [lmap other [all_clocks] {get_name $other}] $clock]
       set_false_path -hold -from [get_ports $port] -to [get_clocks $others]
     }

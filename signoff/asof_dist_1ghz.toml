@@ -4,6 +4,10 @@ design = "designs/asof_dist.json"
 [vars]
 build = "build/1ghz"                # the 1 GHz grade's build
 
+# The bench runs the core clock at the grade's period
+[power]
+workload = "test=workload,seed=1 +period_ns=1.0"
+
 [files]
 synth = "$build/asof_dist/1_synth.v"
 def = "$build/asof_dist/6_final.def"
