@@ -87,7 +87,11 @@ proc flow_exceptions {} {
       set_input_delay {*}$reference 0 [get_ports $port]
       set_multicycle_path -hold 0 -reset_path -from [get_ports $port]
       if {[info exists ::reset_bounds] && [dict exists $::reset_bounds $port]} {
-        set latency [get_property [lindex $reference end] arrival_max_rise]
+        set latency 0.0
+        set at [lsearch -exact $reference -reference_pin]
+        if {$at >= 0} {
+          set latency [get_property [lindex $reference $at+1] arrival_max_rise]
+        }
         set_max_delay [expr {[dict get $::reset_bounds $port] + $latency}] -ignore_clock_latency -from [get_ports $port]
       }
       set others [lsearch -all -inline -not -exact [lmap other [all_clocks] {get_name $other}] $clock]
