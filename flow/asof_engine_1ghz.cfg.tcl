@@ -15,3 +15,10 @@ set routed_hold_pins {u_core_reset_sync.*/RESETN}
 # the mean arrival's late clock at the reference pin added, so that at 1 GHz
 # the reset's paths to the ready outputs are not short by the tree's 375 ps.
 set reset_bounds {rst_n 1000 ring_rst_n 5000}
+
+# The core reset synchronizer's flops hang two buffers nearer the root, so
+# that rst_n needs little delay for their removal at the slow corner, where
+# a port path gets no common-path credit. Its release then reaches the
+# partitions some 20 ps earlier at the fast corner, within their minimum
+# delays.
+set register_clock_lead {{u_core_reset_sync.*} 2 BUFx4_ASAP7_75t_SL}
