@@ -459,9 +459,7 @@ if {[info exists register_clock_lead]} {
     }
     if {!$matched} continue
     set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "register_clock_lead: $name has no clock pin"
-    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     dict lappend pins_by_net [[$iterm getNet] getName] $iterm
   }
   if {![dict size $pins_by_net]} {
