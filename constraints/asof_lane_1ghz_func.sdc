@@ -8,7 +8,7 @@ set to_top 720
 source [file join [file dirname [info script]] asof_lane_common.sdc]
 
 # Reset from the top's synchronizer, with a budget of its own: the top's share of the one-cycle
-# assertion bound is 550 ps to this pin, and the release changes at least 55 ps after the lane's clock
+# assertion bound is 550 ps to this pin, and the release changes at least 45 ps after the lane's clock
 set reset_input [get_ports rst_n]
 set_input_delay {*}$outside -max 550 $reset_input
-set_input_delay {*}$outside -min 55 $reset_input
+set_input_delay {*}$outside -min 45 $reset_input

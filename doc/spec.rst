@@ -1263,6 +1263,146 @@ at the fast corner.
 The top's own port budgets are listed in *Integration notes*, section Port timing.
 
 
+1 GHz grade
+===========
+
+The engine is built in two speed grades from the same RTL, macros, outline, pin sides and
+latency. The 900 MHz grade is described above. The 1 GHz grade runs ``clk`` at 1.000 ns at the
+slow corner (SS, 0.63 V, 100 C), with the same 30 ps of setup and 8 ps of hold uncertainty,
+5% derates and 10% on the register files. ``ring_clk`` stays at 200 MHz and scan shift at
+100 MHz. Every cycle of behaviour is the same, so the testbench runs unchanged, with its
+clock at 1.0 ns for the grade's power (``+period_ns=1.0``).
+
+The grade builds in ``build/1ghz`` (``make GRADE=1ghz``). Its constraints are
+``constraints/LEVEL_1ghz_MODE.sdc``, which set the grade's budgets and source the level's
+shared file, and its flow settings are ``flow/LEVEL_1ghz.cfg.tcl``, read after the level's own.
+Its sign-off configurations are ``asof_lane_1ghz``, ``asof_dist_1ghz``, ``asof_engine_1ghz``,
+``asof_lane_1ghz_eco`` and ``asof_engine_1ghz_eco``. The 900 MHz grade's files are not
+changed by the grade, and its netlists, DEF, GDS and SPEF rebuild byte for byte as release
+1.1's.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40
+
+   * - target
+     - 1 GHz grade
+   * - engine port budgets (outside, from the mean clock arrival)
+     - 450 ps on the west inputs and the ready outputs, 401 ps on the east outputs, 2.25 ns
+       on the ring ports, 30% of the period in scan shift
+   * - placed cells (``make cell-counts``)
+     - at most 5% over the 900 MHz grade: lane 22,600, distributor 22,400, top 9,400 of its
+       own, engine 122,200
+   * - SLVT cells
+     - at most 28% at every level
+   * - standard-cell energy per cycle at TT
+     - at most 10% over the 900 MHz grade at every level (power over frequency)
+   * - register files, assumed power
+     - 1.667 mW for each ``fakeregfile_128x64`` and 0.667 mW for each ``fakeregfile_32x46``
+       (the 900 MHz figures scaled with the clock)
+   * - static IR drop
+     - 2% a partition, 1% at the top, as in the 900 MHz grade
+   * - the exclusive-compare ECO
+     - by its script on the 1 GHz base lane, at most 200 cells added or moved a lane
+
+Outline, macro placement, channels, layers and the starting utilization are the 900 MHz
+grade's. Synthesis at 1.000 ns gives the lane 0.1% more cell area, which would widen it by
+one site, so the grade's settings name the 900 MHz die widths.
+
+Partition budgets
+-----------------
+
+A register-to-register path has 970 ps (1,000 ps less 30 ps of setup uncertainty). The
+neighbours keep their share in time, not in proportion: a partition's clock to output and
+its output buffer still take 250 ps, the channel and the clock tree offset between the
+distributor and the lanes 150 ps, and the top's clock to output and wire 350 ps. Each
+partition gives up the 111 ps inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 14
+
+   * - partition
+     - interface
+     - port delay (ps)
+     - inside (ps)
+   * - distributor
+     - probe and insert inputs, ready outputs
+     - 500 (450 outside the engine and 50 to the pin)
+     - 470
+   * - distributor
+     - ``lane<N>_*``, ``cfg_idle`` and ``event_*`` outputs
+     - 720
+     - 250
+   * - distributor
+     - ``cfg_*`` inputs
+     - 350
+     - 620
+   * - lane
+     - probe and insert inputs
+     - 400
+     - 570
+   * - lane
+     - ``cfg_*`` inputs
+     - 350 (``cfg_tolerance`` at least 30 after the clock)
+     - 620
+   * - lane
+     - result, ``event_replace`` and ``cfg_control_rdata`` outputs
+     - 720
+     - 250
+   * - distributor
+     - ``rst_n``
+     - 330, and at least 30 after the clock
+     - see below
+   * - lane
+     - ``rst_n``
+     - 550, and at least 45 after the clock
+     - see below
+
+Reset assertion bound
+---------------------
+
+The reset's assertion must reach every register and the ready outputs within one core cycle
+of ``rst_n`` falling. It runs from ``rst_n`` through the core reset synchronizer's clear and
+output gate, down the west channel to the distributor and along the spine to the lanes.
+Flat timing of the whole engine checks the bound, but in release 1.1 the partitions' own
+constraints counted ``rst_n`` as any top input (350 ps outside), and the lanes' hold repair
+put some 290 ps of delay cells on it, which only flat timing saw (+18.4 ps at 900 MHz and
+-92.7 ps at 1 GHz on the released layouts, run 021).
+
+So each partition's ``rst_n`` has a budget of its own, ahead of the general entry in its
+constraints and its sign-off configuration. The maximum is the top's part of the bound up to
+the partition's pin: 330 ps to the distributor, whose reset reaches the ready outputs through
+one gate within 1,000 - 330 - 500 - 30 = 140 ps, and 550 ps to a lane, whose reset logic then
+has about 400 ps. The minimum is the earliest release at the pin in flat timing, by the rule
+of `Partition port budgets`_: the lanes' ``rst_n`` changed 68.8 ps or more after their mean
+clock arrival in the released layouts and the distributor's 40.8 ps (shift mode, FF, run 021),
+which gave 55 and 30 ps. The lanes' minimum came down to 45 ps once the top clocked its
+synchronizer earlier (below).
+
+The top keeps its part short in three ways. The synchronizer's two flops hang three buffers
+nearer the root of the top's tree, so that ``rst_n`` needs no delay cells for their removal
+(with two, the repair still put 140 ps ahead of the clear at SS). Their removal is repaired
+on extracted wires only, because the estimates after the tree put them 29 ps too late at the
+fast corner. And the top's repairs time the assertion through the synchronizer's clear, as
+sign-off does, against the bound counted from the clock's edge.
+
+Closure
+-------
+
+The grade closes by synthesis at 1.000 ns and by placement and routing settings, with the RTL
+frozen. On the released layouts the adders of the distributor's head compares, the insert
+loop and the lane's result stage were 52 to 96 ps short at 1 GHz (run 021). Synthesized for
+1.000 ns they met the period after placement. The lane starts detailed routing from a miss of
+up to 30 ps at global route, since routing and its repair gained some 30 ps. The distributor
+keeps back 5% of M3 and M5 at global route instead of 15%, which cleared the repaired route's
+overflow in the middle of the column (158 tracks). SLVT is left to synthesis and the repairs,
+which price it by leakage, so it goes only to paths that need it.
+
+
 Verification
 ============
 

@@ -12,13 +12,15 @@ set routed_hold_pins {u_core_reset_sync.*/RESETN}
 # Constraints of the repairs
 # The repairs count each reset from the registers' mean arrival, for its
 # removal. The assertion bounds, which count from the clock's edge, then get
-# the mean arrival's late clock at the reference pin added, so that at 1 GHz
-# the reset's paths to the ready outputs are not short by the tree's 375 ps.
+# the port's late arrival added, so that at 1 GHz the reset's paths to the
+# ready outputs are not short by the tree's 315 ps. The repairs also time
+# the assertion through the synchronizers' clears, which they otherwise
+# leave out and see only the bypass gate.
 set reset_bounds {rst_n 1000 ring_rst_n 5000}
+set timed_reset_clears {rst_n {u_core_reset_sync.*/QN} ring_rst_n {u_ring_reset_sync.*/QN}}
 
 # The core reset synchronizer's flops hang two buffers nearer the root, so
-# that rst_n needs little delay for their removal at the slow corner, where
-# a port path gets no common-path credit. Its release then reaches the
-# partitions some 20 ps earlier at the fast corner, within their minimum
-# delays.
+# that rst_n needs little delay for their removal. With three, the release
+# reached the partitions 37 ps earlier at the fast corner, inside their
+# minimum delays.
 set register_clock_lead {{u_core_reset_sync.*} 2 BUFx4_ASAP7_75t_SL}

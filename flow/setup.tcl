@@ -88,14 +88,22 @@ proc flow_exceptions {} {
       set_multicycle_path -hold 0 -reset_path -from [get_ports $port]
       if {[info exists ::reset_bounds] && [dict exists $::reset_bounds $port]} {
         set latency 0.0
-        set at [lsearch -exact $reference -reference_pin]
-        if {$at >= 0} {
-          set latency [get_property [lindex $reference $at+1] arrival_max_rise]
+        if {[lsearch -exact $reference -reference_pin] >= 0} {
+          set loads [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+          set latency [get_property [lindex $loads 0] arrival_max_rise]
         }
         set_max_delay [expr {[dict get $::reset_bounds $port] + $latency}] -ignore_clock_latency -from [get_ports $port]
       }
       set others [lsearch -all -inline -not -exact [lmap other [all_clocks] {get_name $other}] $clock]
       set_false_path -hold -from [get_ports $port] -to [get_clocks $others]
+    }
+  }
+  # Where a level asks for it, a reset's assertion is timed through its
+  # synchronizer's asynchronous clear, as sign-off times it, for its bound only
+  if {[info exists ::timed_reset_clears]} {
+    set ::sta_preset_clear_arcs_enabled 1
+    foreach {port pins} $::timed_reset_clears {
+      set_false_path -hold -from [get_ports $port] -through [get_pins $pins]
     }
   }
   # Hold at these pins is repaired only on extracted wires, after detailed

@@ -50,7 +50,7 @@ load_ff = 10
 [[timing.port]]
 name = ["rst_n"]                   # from the top's reset synchronizer, its share of the one-cycle bound
 modes = ["func"]
-input_ns = [0.055, 0.550]
+input_ns = [0.045, 0.550]
 output_ns = [0.0, 0.720]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
