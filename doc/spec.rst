@@ -1403,6 +1403,165 @@ overflow in the middle of the column (158 tracks). SLVT is left to synthesis and
 which price it by leakage, so it goes only to paths that need it.
 
 
+Synchronizer MTBF (estimate)
+----------------------------
+
+The engine has five two-flop synchronizers: ``u_request_sync`` takes the ring side's ``req``
+into ``clk``, ``u_ack_sync`` takes the core side's ``ack`` into ``ring_clk``, and the three
+reset synchronizers release ``rst_n`` and ``ring_rst_n`` into their clocks. The first flop of
+each can go metastable when its input changes near the clock edge. A failure needs it to
+stay unresolved for the whole cycle until the second flop samples it. We estimate the mean
+time between such failures as::
+
+   MTBF = exp(t_r / tau) / (T0 * f_clk * f_data)
+
+Here ``t_r`` is the time the first flop has to resolve, ``tau`` and ``T0`` are its resolution
+time constant and metastability window, ``f_clk`` is the receiving clock and ``f_data`` the
+rate at which the input changes. Every figure below is an estimate at the slow corner (SS,
+0.63 V, 100 C), printed by ``python3 runs/mtbf.py``. The same ``tau`` and ``T0`` are used at
+both grades, and only ``t_r`` changes with the ``clk`` period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 17 9 9 9 7 7 12 14 14
+
+   * - crossing
+     - synchronizer flop cell
+     - clock
+     - t_r at 900 MHz
+     - t_r at 1 GHz
+     - tau
+     - T0
+     - data rate
+     - MTBF at 900 MHz
+     - MTBF at 1 GHz
+   * - ``req`` into ``clk`` (``u_request_sync``)
+     - SDFHx1_ASAP7_75t_R, both stages
+     - ``clk``
+     - 929.5 ps
+     - 818.5 ps
+     - 20.5 ps
+     - 9.5 ps
+     - 57.1 M/s
+     - 3.2e6 years
+     - 1.3e4 years
+   * - ``ack`` into ``ring_clk`` (``u_ack_sync``)
+     - SDFHx1_ASAP7_75t_R, both stages
+     - ``ring_clk``
+     - 4817 ps
+     - 4817 ps
+     - 20.5 ps
+     - 9.5 ps
+     - 57.1 M/s
+     - 3.1e89 years
+     - 3.1e89 years
+   * - ``rst_n`` release (``u_core_reset_sync``)
+     - DFFASRHQNx1_ASAP7_75t_R, then DFFASRHQNx1_ASAP7_75t_SL
+     - ``clk``
+     - 911.7 ps
+     - 800.7 ps
+     - 20.4 ps
+     - 16.5 ps
+     - per release
+     - 5.8e-22 per release
+     - 1.5e-19 per release
+   * - ``ring_rst_n`` release (``u_ring_reset_sync``)
+     - DFFASRHQNx1_ASAP7_75t_R, both stages
+     - ``ring_clk``
+     - 4822 ps
+     - 4822 ps
+     - 20.4 ps
+     - 16.5 ps
+     - per release
+     - 7e-106 per release
+     - 7e-106 per release
+   * - ``rst_n`` release (``u_core_state_sync``)
+     - DFFASRHQNx1_ASAP7_75t_R, both stages
+     - ``ring_clk``
+     - 4822 ps
+     - 4822 ps
+     - 20.4 ps
+     - 16.5 ps
+     - per release
+     - 7e-106 per release
+     - 7e-106 per release
+
+For a reset the table gives the chance that one release leaves the first flop unresolved,
+``T0 * f_clk * exp(-t_r / tau)``. At a pessimistic one release a second, the core reset
+synchronizer's MTBF is 5.5e13 years at 900 MHz and 2.1e11 years at 1 GHz.
+
+**Resolution time.** ``t_r`` is the clock period less the first flop's clock-to-output, the
+inverter and wire between the stages, the second flop's setup time and the 30 ps of setup
+uncertainty, plus the skew between the two clock pins after the common path's credit. We
+keep the uncertainty because it stands for clock jitter. Slews, loads, the path between the
+stages and the skew come from the 900 MHz grade's final layout, timed by OpenSTA with the
+extracted parasitics (``runs/mtbf_paths.tcl``, output in ``runs/mtbf_paths.txt``).
+Clock-to-output and setup are then looked up in the kit's slow-corner Liberty views at those
+slews and loads. For clock-to-output we take the largest of three values: the Liberty table,
+the timer (which sees the extracted wire and comes out about 5 ps higher), and the simulated
+``t_cq0`` that ``T0`` is counted from (see below). For ``u_request_sync`` at 900 MHz this gives
+1111 - 97.6 - 21.7 - 32.2 - 30 + 0.0 = 929.5 ps, which equals the timer's slack on that path.
+For the reset synchronizers the simulated 104.1 ps is the largest, and their ``t_r`` is about
+12 ps below the timer's slack. The 1 GHz grade has no layout yet, so its ``t_r`` takes the same
+cells, wires and skew with the 1.000 ns period.
+
+**Resolution constant and window.** The kit ships transistor netlists of its cells (with
+their internal parasitics) and BSIM-CMG models, so ``tau`` and ``T0`` come from simulation
+rather than from the Liberty tables. ``runs/mtbf_tau.py`` runs each first-stage cell in
+ngspice with the SS models at 0.63 V and 100 C, 20 ps slews (10 to 90%) on clock and input,
+and an INVx1 plus 1.1 fF on QN, as on ``u_request_sync``. It finds by bisection the offset
+between input and clock at which the flop just fails to capture (for the reset cells, the
+offset between the rise of RESETN and the clock), to within 1e-17 s. It then measures
+clock-to-output at 1 ps, 0.1 ps, 10 fs and 1 fs above that point, where the delay grows as
+``a - tau * ln(offset)``. For the scan flop the delay grows by 44, 48 and 49 ps per decade,
+and a least-squares fit gives ``tau`` = 20.5 ps (worst residual 1.9 ps). The window ``T0`` is
+twice the offset at which the delay first exceeds the clock-to-output ``t_cq0`` that the
+cell shows with its input 100 ps ahead of the clock (93 ps for the scan flop), so
+``T0 = 2 * exp((a - t_cq0) / tau)``. The resolution constants are written to
+``runs/mtbf_tau.txt``.
+
+**Data rates.** The quickest access on the ring is a read without error. Its request rises
+on one ``ring_clk`` edge, and ``ack`` follows four to five ``clk`` cycles later, which can
+be before the next ``ring_clk`` edge at both grades. The ring side then takes two edges to
+pass ``ack`` through ``u_ack_sync`` and one to drop ``req``. The core drops ``ack`` within
+three ``clk`` cycles, which takes two more edges through ``u_ack_sync`` and one to return to
+idle. The next request can thus rise on the seventh edge, 35 ns after the first. Both
+``req`` and ``ack`` change twice in that time, so ``f_data`` = 2 / 35 ns = 57.1 M/s for
+both handshake lines. This is a bound that back-to-back reads from the host could reach,
+and real ring traffic is far lower. A reset release is a single event, and the table rates
+it per release.
+
+**Sensitivity.** ``t_r / tau`` is about 45 for the ``clk`` crossings at 900 MHz, so a small
+change of ``tau`` moves the MTBF by orders of magnitude. With ``tau`` 20% higher
+``u_request_sync`` falls to 1.7e3 years at 900 MHz and 16 years at 1 GHz, and the core reset
+synchronizer to 3.2e10 and 3.1e8 years at one release a second. With ``tau`` 20% lower they
+rise to 2.6e11 and 2.7e8 years, and 3.9e18 and 3.9e15 years. The ``ring_clk`` crossings stay
+above 1e72 years in every case. ``u_request_sync`` at the 1 GHz grade is the one crossing
+whose margin is not overwhelming, and a third stage on ``clk`` (one more cycle of latency per
+access) would multiply its MTBF by about exp(1000 / 20.5), or 1e21.
+
+**Limits of the estimate.**
+
+* The simulations cover a rising input (D or RESETN) only. A falling D on the scan flop was
+  not simulated, and ``T0`` assumes the miss side of the metastable point is as wide as the
+  capture side.
+* The simulated clock slew is 20 ps, while the layout's clock pins see 27 to 35 ps. The
+  simulated load fits ``u_request_sync`` and is about 1 fF more than the reset
+  synchronizers' first stages drive.
+* The reset cell's metastable point lies 35 ps after the clock edge (RESETN released after
+  the edge is still captured). Its Liberty recovery and removal arcs were not compared
+  with this point.
+* The simulator ran with a relative tolerance of 1e-4 and its other tolerances at their
+  defaults, with a 1 ps step limit. The last decade of
+  the reset cell (1 fs) grew by 44 ps against 48 ps before it, which suggests that numerical
+  error is starting to show there.
+* Only the SS models at one temperature were run, with no mismatch or Monte Carlo. A slower
+  device corner or a lower supply would raise ``tau``.
+* The seven-cycle handshake was counted from the RTL and not measured in simulation.
+* The 1 GHz figures reuse the 900 MHz layout. They must be checked again once the 1 GHz
+  grade has a layout of its own.
+
+
 Verification
 ============
 
