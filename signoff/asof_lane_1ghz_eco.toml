@@ -20,11 +20,11 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   "compare_exclusive$_SDFFE_PP0P_",
   "u_exclusive_tie.u_cell",
-  "_18667_", "_18667__4163", "_18668_", "_18668__4166",
-  "_18669__4158", "_18761__4160", "_18836__4159", "_18924__4157",
-  "_20310__4167", "_21512__4162", "_22232__4164", "_22952__4161", "_28542__4165",
+  "_18888_", "_18888__4844", "_18889__4841", "_18945__4842", "_19102__4843",
+  "_20872__4834", "_21124__4835", "_22055__4840", "_22145__4836", "_22670__4833",
+  "_23102__4839", "_28546__4837", "_28546__4838",
 ]
-reason = "the ECO adds the LANE_CONTROL bit 1 register on an existing clock leaf, and removes the tie cells that held compare_exclusive and its complement at each compare pin, with the two inverters that the layout had tied off"
+reason = "the ECO adds the LANE_CONTROL bit 1 register on an existing clock leaf, and removes the tie cells that held compare_exclusive and its complement at each compare pin, with the inverter that the layout had tied off"
 
 [[mode]]
 name = "func"
