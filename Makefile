@@ -175,6 +175,11 @@ hold-sources:
 	@$(call check_command,$(LEVEL),hold_sources,$(or $(HOLD_STAGE),6_final)) > $(BUILD)/$(LEVEL)/hold_sources.txt 2>&1; \
 	  status=$$?; grep -v "^\[\|^read \|generated-by" $(BUILD)/$(LEVEL)/hold_sources.txt; exit $$status
 
+# SLVT cells of one level by the worst setup slack through them, into build/LEVEL/vt_slack.txt
+vt-slack:
+	@$(call check_command,$(LEVEL),vt_slack,$(or $(VT_STAGE),6_final)) > $(BUILD)/$(LEVEL)/vt_slack.txt 2>&1; \
+	  status=$$?; grep "^slvt_slack\|rror" $(BUILD)/$(LEVEL)/vt_slack.txt; exit $$status
+
 # Equivalence of a netlist with the RTL
 NETLIST ?= $(BUILD)/$(LEVEL)/1_synth.v
 EQUIVALENCE_DIR := $(BUILD)/$(LEVEL)/equivalence

@@ -138,7 +138,10 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 if {[info exists routed_hold_pins]} {
   unset_path_exceptions -hold -to [get_pins $routed_hold_pins]
 }
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
+if {![info exists routed_setup_margin]} {
+  set routed_setup_margin 0
+}
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
   -repair_args {-skip_pin_swap} -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin] \
   -route_args [list -output_drc $build_dir/reports/5_route_drc.rpt]
 

@@ -35,7 +35,7 @@ load_ff = 10
 name = ["lane*"]                   # to the lanes' input registers across a channel
 modes = ["func"]
 input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.720]
+output_ns = [0.0, 0.700]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
