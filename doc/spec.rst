@@ -1403,6 +1403,27 @@ overflow in the middle of the column (158 tracks). SLVT is left to synthesis and
 which price it by leakage, so it goes only to paths that need it.
 
 
+Clock and power plan
+--------------------
+
+The clock trees are built as in the 900 MHz grade, with the same skew bound, the register
+files three buffers ahead of their leaves in the lanes, and the top's register tree held
+180 ps behind the distributor's clock pin at SS and 140 ps at FF. The one addition is the
+core reset synchronizer's pair of flops at the top, two buffers nearer the root (`Reset
+assertion bound`_).
+
+The power grid is the 900 MHz grade's at every level. With the register files at 1.667 and
+0.667 mW, the static drop is 0.84% of the supply in a lane, 0.91% in the distributor and 0.97%
+at the top, against shares of 2%, 2% and 1% (run 024). The top's drop is nearly all between
+the lanes' M6 supply pins, where the analysis draws each lane's current, and the M7 pair
+centred on the lanes. It is within its share, so the grid was not changed; a wider pair over
+the lanes' middle is the remedy if the share is ever exceeded.
+
+SLVT is not assigned by level. Synthesis prices it by leakage and the repairs choose it per
+cell, so it goes to the paths that miss without it, and the clock tree's buffers are SLVT by
+choice in both grades. Standard-cell energy per cycle at TT is the standard cells' power over
+the clock frequency, with leakage given apart (run 024).
+
 Synchronizer MTBF (estimate)
 ----------------------------
 
