@@ -1419,7 +1419,8 @@ Here ``t_r`` is the time the first flop has to resolve, ``tau`` and ``T0`` are i
 time constant and metastability window, ``f_clk`` is the receiving clock and ``f_data`` the
 rate at which the input changes. Every figure below is an estimate at the slow corner (SS,
 0.63 V, 100 C), printed by ``python3 runs/mtbf.py``. The same ``tau`` and ``T0`` are used at
-both grades, and only ``t_r`` changes with the ``clk`` period.
+both grades. Each grade's ``t_r`` comes from that grade's own final layout, so it changes with
+the ``clk`` period and by a few picoseconds with the layout, on ``ring_clk`` too.
 
 .. list-table::
    :header-rows: 1
@@ -1439,71 +1440,82 @@ both grades, and only ``t_r`` changes with the ``clk`` period.
      - SDFHx1_ASAP7_75t_R, both stages
      - ``clk``
      - 929.5 ps
-     - 818.5 ps
+     - 822.3 ps
      - 20.5 ps
      - 9.5 ps
      - 57.1 M/s
      - 3.2e6 years
-     - 1.3e4 years
+     - 1.5e4 years
    * - ``ack`` into ``ring_clk`` (``u_ack_sync``)
      - SDFHx1_ASAP7_75t_R, both stages
      - ``ring_clk``
      - 4817 ps
-     - 4817 ps
+     - 4820 ps
      - 20.5 ps
      - 9.5 ps
      - 57.1 M/s
      - 3.1e89 years
-     - 3.1e89 years
+     - 3.6e89 years
    * - ``rst_n`` release (``u_core_reset_sync``)
      - DFFASRHQNx1_ASAP7_75t_R, then DFFASRHQNx1_ASAP7_75t_SL
      - ``clk``
      - 911.7 ps
-     - 800.7 ps
+     - 771.5 ps
      - 20.4 ps
      - 16.5 ps
      - per release
      - 5.8e-22 per release
-     - 1.5e-19 per release
+     - 6.2e-19 per release
    * - ``ring_rst_n`` release (``u_ring_reset_sync``)
      - DFFASRHQNx1_ASAP7_75t_R, both stages
      - ``ring_clk``
      - 4822 ps
-     - 4822 ps
+     - 4819 ps
      - 20.4 ps
      - 16.5 ps
      - per release
-     - 7e-106 per release
-     - 7e-106 per release
+     - 7.1e-106 per release
+     - 8.3e-106 per release
    * - ``rst_n`` release (``u_core_state_sync``)
      - DFFASRHQNx1_ASAP7_75t_R, both stages
      - ``ring_clk``
      - 4822 ps
-     - 4822 ps
+     - 4824 ps
      - 20.4 ps
      - 16.5 ps
      - per release
-     - 7e-106 per release
-     - 7e-106 per release
+     - 7.2e-106 per release
+     - 6.5e-106 per release
 
 For a reset the table gives the chance that one release leaves the first flop unresolved,
 ``T0 * f_clk * exp(-t_r / tau)``. At a pessimistic one release a second, the core reset
-synchronizer's MTBF is 5.5e13 years at 900 MHz and 2.1e11 years at 1 GHz.
+synchronizer's MTBF is 5.5e13 years at 900 MHz and 5.1e10 years at 1 GHz.
 
 **Resolution time.** ``t_r`` is the clock period less the first flop's clock-to-output, the
 inverter and wire between the stages, the second flop's setup time and the 30 ps of setup
 uncertainty, plus the skew between the two clock pins after the common path's credit. We
 keep the uncertainty because it stands for clock jitter. Slews, loads, the path between the
-stages and the skew come from the 900 MHz grade's final layout, timed by OpenSTA with the
-extracted parasitics (``runs/mtbf_paths.tcl``, output in ``runs/mtbf_paths.txt``).
-Clock-to-output and setup are then looked up in the kit's slow-corner Liberty views at those
-slews and loads. For clock-to-output we take the largest of three values: the Liberty table,
-the timer (which sees the extracted wire and comes out about 5 ps higher), and the simulated
-``t_cq0`` that ``T0`` is counted from (see below). For ``u_request_sync`` at 900 MHz this gives
-1111 - 97.6 - 21.7 - 32.2 - 30 + 0.0 = 929.5 ps, which equals the timer's slack on that path.
-For the reset synchronizers the simulated 104.1 ps is the largest, and their ``t_r`` is about
-12 ps below the timer's slack. The 1 GHz grade has no layout yet, so its ``t_r`` takes the same
-cells, wires and skew with the 1.000 ns period.
+stages and the skew come from each grade's final engine layout, timed by OpenSTA with the
+extracted parasitics and the SDC that the flow wrote for that layout. ``runs/mtbf_paths.tcl``
+writes one path report per grade, and it stops if the layout's ``clk`` period differs from
+the grade's constraints (``constraints/asof_engine_func.sdc`` or
+``constraints/asof_engine_1ghz_func.sdc``). The figures come from these three commands, run
+from a checkout whose ``build`` holds both layouts::
+
+   GRADE=900mhz BUILD_DIR=build/asof_engine sta -no_init -no_splash -exit runs/mtbf_paths.tcl | grep -v '^Warning' > runs/mtbf_paths_900mhz.txt
+   GRADE=1ghz BUILD_DIR=build/1ghz/asof_engine sta -no_init -no_splash -exit runs/mtbf_paths.tcl | grep -v '^Warning' > runs/mtbf_paths_1ghz.txt
+   python3 runs/mtbf.py
+
+The script stops with an error if a report, a crossing's path or a line of it is missing, or
+if a path was timed at another grade's period. Clock-to-output and setup are then looked up in
+the kit's slow-corner Liberty views at the layout's slews and loads. For clock-to-output we
+take the largest of three values: the Liberty table, the timer (which sees the extracted wire
+and comes out about 5 ps higher), and the simulated ``t_cq0`` that ``T0`` is counted from (see
+below). For ``u_request_sync`` this gives 1111 - 97.6 - 21.7 - 32.2 - 30 + 0.0 = 929.5 ps at
+900 MHz and 822.3 ps at 1 GHz, each equal to the timer's slack on that path. For most reset
+synchronizers the simulated 104.1 ps is the largest, and their ``t_r`` is 9 to 13 ps below the
+timer's slack. At 1 GHz the first stage of ``u_core_reset_sync`` drives 2.7 fF instead of
+0.6 fF, so the timer's 110.1 ps is the largest and its ``t_r`` equals the slack.
 
 **Resolution constant and window.** The kit ships transistor netlists of its cells (with
 their internal parasitics) and BSIM-CMG models, so ``tau`` and ``T0`` come from simulation
@@ -1531,23 +1543,35 @@ both handshake lines. This is a bound that back-to-back reads from the host coul
 and real ring traffic is far lower. A reset release is a single event, and the table rates
 it per release.
 
-**Sensitivity.** ``t_r / tau`` is about 45 for the ``clk`` crossings at 900 MHz, so a small
-change of ``tau`` moves the MTBF by orders of magnitude. With ``tau`` 20% higher
-``u_request_sync`` falls to 1.7e3 years at 900 MHz and 16 years at 1 GHz, and the core reset
-synchronizer to 3.2e10 and 3.1e8 years at one release a second. With ``tau`` 20% lower they
-rise to 2.6e11 and 2.7e8 years, and 3.9e18 and 3.9e15 years. The ``ring_clk`` crossings stay
-above 1e72 years in every case. ``u_request_sync`` at the 1 GHz grade is the one crossing
+**Sensitivity.** ``t_r / tau`` is about 45 for the ``clk`` crossings at 900 MHz and 40 at
+1 GHz, so a small change of ``tau`` moves the MTBF by orders of magnitude. With ``tau`` 20%
+higher ``u_request_sync`` falls to 1.7e3 years at 900 MHz and 19 years at 1 GHz, and the core
+reset synchronizer to 3.2e10 and 9.4e7 years at one release a second. With ``tau`` 20% lower
+they rise to 2.6e11 and 3.5e8 years, and 3.9e18 and 6.5e14 years. The ``ring_clk`` crossings
+stay above 1e72 years in every case. ``u_request_sync`` at the 1 GHz grade is the one crossing
 whose margin is not overwhelming, and a third stage on ``clk`` (one more cycle of latency per
 access) would multiply its MTBF by about exp(1000 / 20.5), or 1e21.
+
+**Chip level.** The chip carries four engines, each with its own synchronizers, so the chip's
+MTBF for one crossing is a quarter of the engine's. For ``u_request_sync`` this gives 7.9e5
+years at 900 MHz and 3.8e3 years at 1 GHz, and with ``tau`` 20% higher 413 years and
+4.8 years. ``python3 runs/mtbf.py`` prints these lines below its table.
+
+The specification sets no required MTBF. At 1 GHz with ``tau`` 20% higher, the request
+synchronizer's estimate of 4.8 years for the chip is short of the years a product is expected
+to stay in service, and it stays an open risk. A third stage would remove it, but it changes
+the RTL of the ring handshake, which the 1 GHz grade keeps frozen.
 
 **Limits of the estimate.**
 
 * The simulations cover a rising input (D or RESETN) only. A falling D on the scan flop was
   not simulated, and ``T0`` assumes the miss side of the metastable point is as wide as the
   capture side.
-* The simulated clock slew is 20 ps, while the layout's clock pins see 27 to 35 ps. The
-  simulated load fits ``u_request_sync`` and is about 1 fF more than the reset
-  synchronizers' first stages drive.
+* The simulated clock slew is 20 ps, while the layouts' clock pins see 23 to 35 ps at
+  900 MHz and 13 to 37 ps at 1 GHz. The simulated load (an INVx1 and 1.1 fF) fits
+  ``u_request_sync``, which drives 1.7 fF at 900 MHz and 1.4 fF at 1 GHz. The reset
+  synchronizers' first stages drive 0.6 to 0.8 fF, apart from ``u_core_reset_sync`` at 1 GHz
+  with 2.7 fF, and ``tau`` was not simulated at these loads.
 * The reset cell's metastable point lies 35 ps after the clock edge (RESETN released after
   the edge is still captured). Its Liberty recovery and removal arcs were not compared
   with this point.
@@ -1558,8 +1582,9 @@ access) would multiply its MTBF by about exp(1000 / 20.5), or 1e21.
 * Only the SS models at one temperature were run, with no mismatch or Monte Carlo. A slower
   device corner or a lower supply would raise ``tau``.
 * The seven-cycle handshake was counted from the RTL and not measured in simulation.
-* The 1 GHz figures reuse the 900 MHz layout. They must be checked again once the 1 GHz
-  grade has a layout of its own.
+* The path reports are not remade by the build. When a grade's engine layout is rebuilt, its
+  report and the table must be run again. The script checks each report's period against its
+  grade, but not that the report is newer than the layout.
 
 
 Verification

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""MTBF estimate of the synchronizers at both grades, from Liberty, runs/mtbf_paths.txt and runs/mtbf_tau.txt."""
+"""MTBF estimate of the synchronizers at both grades, from Liberty, runs/mtbf_paths_*.txt and runs/mtbf_tau.txt."""
 
 import gzip
 import math
@@ -9,12 +9,15 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 LIB_DIR = os.environ.get("ASAP7_LIB_DIR", "/opt/orfs/flow/platforms/asap7/lib/NLDM")
-PATHS = os.path.join(HERE, "mtbf_paths.txt")
 TAU = os.path.join(HERE, "mtbf_tau.txt")
 
 SECONDS_PER_YEAR = 365.25 * 24 * 3600
 RING_PERIOD_PS = 5000.0
-GRADES = {"900 MHz": 1111.0, "1 GHz": 1000.0}
+# grade, clk period in ps, path report of the grade's own layout
+GRADES = {
+    "900 MHz": (1111.0, os.path.join(HERE, "mtbf_paths_900mhz.txt")),
+    "1 GHz": (1000.0, os.path.join(HERE, "mtbf_paths_1ghz.txt")),
+}
 SENSITIVITY = (0.8, 1.2)
 
 # Fastest four-phase access on the ring (a read with no error), in ring_clk
@@ -25,6 +28,9 @@ HANDSHAKE_RATE = 2 / (HANDSHAKE_CYCLES * RING_PERIOD_PS * 1e-12)
 
 # Reset releases are rated per event, and an MTBF is given for one release a second
 RELEASE_RATE = 1.0
+
+# Engines on the chip, each with its own synchronizers on the same clocks
+ENGINES_PER_CHIP = 4
 
 # name, clock, grade-dependent, input of the first stage, data rate (None for a release)
 CROSSINGS = [
@@ -186,24 +192,24 @@ def setup(cell, data_slew, clock_slew):
 
 # Layout paths
 
-def read_paths():
-    if not os.path.exists(PATHS):
-        raise MissingValue(f"path report {PATHS}")
-    text = read_text(PATHS)
+def read_paths(report):
+    if not os.path.exists(report):
+        raise MissingValue(f"path report {report}")
+    text = read_text(report)
     paths = {}
     for match in re.finditer(r"^SYNC (\S+)\n(.*?)^END \1$", text, re.S | re.M):
-        paths[match.group(1)] = parse_path(match.group(1), match.group(2))
+        paths[match.group(1)] = parse_path(match.group(1), match.group(2), report)
     return paths
 
 
-def parse_path(sync, report):
+def parse_path(sync, text, report):
     number = r"(-?[0-9.]+)"
     values = {}
 
     def find(key, pattern, group=1):
-        match = re.search(pattern, report, re.M)
+        match = re.search(pattern, text, re.M)
         if not match:
-            raise MissingValue(f"{key} in the path report of {sync}")
+            raise MissingValue(f"{key} in the path of {sync} in {report}")
         values[key] = float(match.group(group))
 
     stage = re.escape(sync) + r"\.(?:first_stage)\$\S*"
@@ -216,17 +222,19 @@ def parse_path(sync, report):
     find("data", rf"^\s+{number}\s+{number}\s+{number}\s+[v^] {after}/D ", 3)
     find("capture_clock", rf"^\s+{number}\s+{number}\s+{number}\s+\^ {after}/CLK ", 3)
     find("capture_clock_slew", rf"^\s+{number}\s+{number}\s+{number}\s+\^ {after}/CLK ", 1)
-    edges = re.findall(rf"^\s+{number}\s+{number}\s+clock \S+ \(rise edge\)", report, re.M)
+    edges = re.findall(rf"^\s+{number}\s+{number}\s+clock \S+ \(rise edge\)", text, re.M)
     if len(edges) != 2:
-        raise MissingValue(f"launch and capture edges in the path report of {sync}")
+        raise MissingValue(f"launch and capture edges in the path of {sync} in {report}")
     values["period"] = float(edges[1][1])
     find("pessimism", rf"^\s+{number}\s+{number}\s+clock reconvergence pessimism")
     find("uncertainty", rf"^\s+{number}\s+{number}\s+clock uncertainty")
     find("library_setup", rf"^\s+{number}\s+{number}\s+library setup time")
     find("slack", rf"^\s+{number}\s+slack \((?:MET|VIOLATED)\)")
-    cells = re.findall(rf"{stage}/QN \((\S+)\)|{after}/D \((\S+)\)", report)
-    values["first_cell"] = need(next((first for first, _ in cells if first), None), f"first cell of {sync}")
-    values["second_cell"] = need(next((second for _, second in cells if second), None), f"second cell of {sync}")
+    cells = re.findall(rf"{stage}/QN \((\S+)\)|{after}/D \((\S+)\)", text)
+    values["first_cell"] = need(next((first for first, _ in cells if first), None),
+                                f"first cell of {sync} in {report}")
+    values["second_cell"] = need(next((second for _, second in cells if second), None),
+                                 f"second cell of {sync} in {report}")
     return values
 
 
@@ -281,34 +289,38 @@ def years(log_seconds):
 
 def main():
     try:
-        paths = read_paths()
         taus = read_tau()
         rows = []
-        for sync, clock, graded, pin, data_rate in CROSSINGS:
-            path = need(paths.get(sync), f"path of {sync} in {PATHS}")
-            first_cell, second_cell = path["first_cell"], path["second_cell"]
-            constants = need(taus.get(first_cell), f"resolution constants of {first_cell} in {TAU}")
-            if constants["input"] != pin:
-                raise MissingValue(f"constants of {first_cell} for input {pin}")
-            row = {"sync": sync, "clock": clock, "first": first_cell, "second": second_cell,
-                   "tau": constants["tau"], "window": constants["window"], "rate": data_rate}
-            for grade, core_period in GRADES.items():
+        for grade, (core_period, report) in GRADES.items():
+            paths = read_paths(report)
+            for sync, clock, graded, pin, data_rate in CROSSINGS:
+                path = need(paths.get(sync), f"path of {sync} in {report}")
                 period = core_period if graded else RING_PERIOD_PS
+                if abs(path["period"] - period) > 0.01:
+                    raise MissingValue(f"{sync} at the grade's {period:g} ps in {report}, which times it at "
+                                       f"{path['period']:g} ps")
+                first_cell, second_cell = path["first_cell"], path["second_cell"]
+                constants = need(taus.get(first_cell), f"resolution constants of {first_cell} in {TAU}")
+                if constants["input"] != pin:
+                    raise MissingValue(f"constants of {first_cell} for input {pin}")
                 available, clock_q, required, between, skew, library_clock_q = resolution_time(
                     path, period, first_cell, second_cell, constants["clock_q"])
                 rate = data_rate if data_rate is not None else RELEASE_RATE
-                row[grade] = {
+                rows.append({
+                    "sync": sync, "clock": clock, "grade": grade, "first": first_cell, "second": second_cell,
+                    "tau": constants["tau"], "window": constants["window"], "rate": data_rate, "path": path,
                     "period": period, "available": available, "clock_q": clock_q, "setup": required,
-                    "library_clock_q": library_clock_q,
-                    "between": between, "skew": skew,
+                    "library_clock_q": library_clock_q, "between": between, "skew": skew,
                     "log_mtbf": {scale: log_mtbf_seconds(available, constants["tau"] * scale, constants["window"],
                                                      1e12 / period, rate) for scale in (1.0,) + SENSITIVITY},
-                }
-            rows.append(row)
+                })
     except MissingValue as missing:
         sys.exit(f"mtbf: cannot find {missing}")
 
+    rows.sort(key=lambda row: [name for name, *_ in CROSSINGS].index(row["sync"]))
     print("Estimate only: SS 0.63 V 100 C, resolution constants from transistor-level simulation of the first stage.")
+    sources = [f"{grade} {os.path.relpath(report, os.path.dirname(HERE))}" for grade, (_, report) in GRADES.items()]
+    print("Resolution times from each grade's own layout: " + ", ".join(sources))
     print(f"Handshake data rate {HANDSHAKE_RATE / 1e6:.1f} M transitions/s; resets rated at {RELEASE_RATE:g} release/s.")
     print()
     header = (f"{'crossing':18} {'clock':8} {'first stage':24} {'second stage':25} {'tau ps':>7} {'T0 ps':>9} "
@@ -317,28 +329,30 @@ def main():
     print(header)
     print("-" * len(header))
     for row in rows:
-        for grade in GRADES:
-            values = row[grade]
-            logs = values["log_mtbf"]
-            print(f"{row['sync']:18} {row['clock']:8} {row['first']:24} {row['second']:25} {row['tau']:7.2f} "
-                  f"{row['window']:9.3g} {grade:8} {values['period']:6.0f} {values['clock_q']:6.1f} "
-                  f"{values['between']:6.1f} {values['skew']:6.1f} {values['setup']:6.1f} "
-                  f"{values['available']:7.1f} {years(logs[1.0]):>11} {years(logs[0.8]):>9} {years(logs[1.2]):>9}")
+        logs = row["log_mtbf"]
+        print(f"{row['sync']:18} {row['clock']:8} {row['first']:24} {row['second']:25} {row['tau']:7.2f} "
+              f"{row['window']:9.3g} {row['grade']:8} {row['period']:6.0f} {row['clock_q']:6.1f} "
+              f"{row['between']:6.1f} {row['skew']:6.1f} {row['setup']:6.1f} "
+              f"{row['available']:7.1f} {years(logs[1.0]):>11} {years(logs[0.8]):>9} {years(logs[1.2]):>9}")
+    print()
+    print(f"Chip with {ENGINES_PER_CHIP} engines, MTBF of one crossing over all of them (years):")
+    for row in rows:
+        if row["sync"] == "u_request_sync":
+            chip = {scale: log - math.log(ENGINES_PER_CHIP) for scale, log in row["log_mtbf"].items()}
+            print(f"  {row['sync']:18} {row['grade']:8} {years(chip[1.0]):>9}   tau+20% {years(chip[1.2]):>9}")
     print()
     print("Clock to QN and setup (ps): Liberty at the layout's slews and loads / layout's timer:")
     for row in rows:
-        path = paths[row["sync"]]
-        values = row["900 MHz"]
-        print(f"  {row['sync']:18} clock to QN {values['library_clock_q']:6.1f} / {path['output'] - path['launch_clock']:6.1f}"
-              f"   setup {values['setup']:5.1f} / {-path['library_setup']:5.1f}   slack at 900 MHz {path['slack']:7.1f}")
+        path = row["path"]
+        timer_clock_q = path["output"] - path["launch_clock"]
+        print(f"  {row['sync']:18} {row['grade']:8} clock to QN {row['library_clock_q']:6.1f} / {timer_clock_q:6.1f}"
+              f"   setup {row['setup']:5.1f} / {-path['library_setup']:5.1f}   slack {path['slack']:7.1f}")
     print()
     print("Per release of a reset, the chance of an unresolved first stage is exp(-t_r/tau) * T0 / T:")
     for row in rows:
         if row["rate"] is None:
-            for grade in GRADES:
-                values = row[grade]
-                log_chance = -values["available"] / row["tau"] + math.log(row["window"] / values["period"])
-                print(f"  {row['sync']:18} {grade:8} {scientific(log_chance / math.log(10))}")
+            log_chance = -row["available"] / row["tau"] + math.log(row["window"] / row["period"])
+            print(f"  {row['sync']:18} {row['grade']:8} {scientific(log_chance / math.log(10))}")
 
 
 if __name__ == "__main__":
