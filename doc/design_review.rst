@@ -10,7 +10,8 @@ three ways. Findings R18 to R22 came from a closure review of the signed-off des
 built design was read as its owner would hand it over. Findings R23 to R31 came from a review of
 the plan for release 1.1 (the register files' clock ahead of the registers and the minimum-delay
 budgets at the partition boundaries), given only the requirements and the changed
-specification. Tests are the testbench's (``+test=NAME``), and runs are recorded in *Runs*.
+specification. Findings R32 to R54 came from a review of the 1 GHz grade, given only the
+requirements, the grade's targets and the changed specification. Tests are the testbench's (``+test=NAME``), and runs are recorded in *Runs*.
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +263,167 @@ specification. Tests are the testbench's (``+test=NAME``), and runs are recorded
      - Each figure names its run.
      - *As-of join probe engine specification*, sections Clock distribution and Partition port
        budgets
+   * - R32
+     - The reset section hung the synchronizer's flops three buffers nearer the root and the clock
+       plan two, and the lanes' 45 ps minimum depended on which.
+     - serious
+     - Two buffers, in both places. Three moved the release 37 ps earlier at FF and broke both
+       partitions' minimum delays.
+     - flat timing of the two variants (*Run 023: the reset assertion bound at 1 GHz*)
+   * - R33
+     - The grade's constraints source the shared file, whose general entry covers ``rst_n``, so a
+       later general setting could silently replace the 330 and 550 ps budgets, the fault behind
+       release 1.1's miss.
+     - serious
+     - The grade's mode files set ``rst_n`` after the shared file. The sign-off command's port
+       check compares each port's delays with its entry, and the ``rst_n`` entry stands ahead of
+       the general one, so a lost setting fails sign-off.
+     - the sign-off command's timing checks of ``asof_lane_1ghz`` and ``asof_dist_1ghz`` (*Run
+       024*)
+   * - R34
+     - The ``rst_n`` maxima named no measured split of the reset path, and the delay cells on the
+       lanes' reset (290 ps) did not match the 150 ps growth quoted from release 1.1.
+     - serious
+     - The specification gives the top's part to each pin in the released layouts (444 and 548 ps,
+       233 ps of it unneeded delay cells) and the partitions' parts. The 291 ps are all the delay
+       cells on the lanes' reset path, at the pin and behind the reset gate.
+     - *Run 021: the released layouts timed at 1.000 ns*, flat timing (*Run 024*)
+   * - R35
+     - No constraint at the top holds the top's own part of the reset bound, so only flat timing
+       checks it, as in release 1.1.
+     - serious
+     - None can at the partitions' pins: a view's setup arc at ``rst_n`` holds the partition's own
+       reset path less its clock latency (295.6 ps for the distributor), so a limit there measures
+       the wrong thing. The top's sign-off holds the whole bound through the views, and flat
+       timing, which checks every part, runs in every ``make signoff``. Left as a weakness.
+     - ``make flat-timing`` in ``make signoff`` (*Run 024*, *Run 025*)
+   * - R36
+     - The minimum delays were taken from the 900 MHz layouts, before the synchronizer moved, and
+       ``cfg_tolerance`` and the zero minimums had no 1 GHz figure.
+     - serious
+     - Every minimum is checked against the earliest change in flat timing of the 1 GHz layouts at
+       both corners in both modes, and the specification tabulates those figures.
+     - ``make flat-timing GRADE=1ghz`` budget lines (*Run 024*)
+   * - R37
+     - The west valid inputs, 41.8 ps from their limit at 900 MHz, lose 61 ps net at 1 GHz and were
+       not addressed.
+     - serious
+     - They close at 1 GHz after synthesis at the grade's period; the specification gives their
+       flat slack.
+     - flat timing classes ``input_ports`` and ``u_dist in`` (*Run 024*)
+   * - R38
+     - The MTBF section said no 1 GHz layout existed while other sections reported 1 GHz layout
+       results.
+     - serious
+     - The MTBF's resolution times come from each grade's own layout, by ``runs/mtbf_paths.tcl``
+       and ``runs/mtbf.py``.
+     - ``python3 runs/mtbf.py``
+   * - R39
+     - The closure claims named no runs, and starting detailed routing from a 30 ps miss had no
+       stated fallback.
+     - serious
+     - Each claim names its run with its figures. A larger miss at global route stops the flow, as
+       in the 900 MHz grade.
+     - *Run 022: the 1 GHz grade's first layouts*
+   * - R40
+     - The top's 0.97% IR drop equals the 900 MHz figure scaled with the clock, with 0.03 points to
+       spare and no figure per rail.
+     - serious
+     - The figure is the sign-off's analysis of the 1 GHz top, with the register files' 1 GHz power
+       and the lanes' own runs, for each rail. It is within the share, so the grid is unchanged,
+       and the thin margin is listed as open.
+     - the sign-off command's IR check of ``asof_engine_1ghz`` (*Run 024*)
+   * - R41
+     - The energy-per-cycle limit could not be checked: no 900 MHz baseline, no conditions, no
+       treatment of leakage.
+     - serious
+     - The specification gives the baseline by level from release 1.1's run and both grades'
+       standard-cell power over frequency at TT, on the bench's workload at each grade's period,
+       with leakage apart.
+     - the power split of the release runs (*Run 025*)
+   * - R42
+     - The exclusive-compare ECO at 1 GHz named no frozen table source, scan shift or flat timing,
+       and its script had been built around the 900 MHz netlist.
+     - serious
+     - The script traces the 1 GHz base's own synthesized netlist. The frozen table's exceptions
+       come from that ECO's database, and its sign-off, scan shift and flat timing run in ``make
+       signoff`` for the grade.
+     - ``make eco GRADE=1ghz``, ``asof_lane_1ghz_eco`` and ``asof_engine_1ghz_eco`` (*Run 024*)
+   * - R43
+     - The MTBF had no required value and ignored the four engines of a chip; at 1 GHz with tau 20%
+       higher the request synchronizer reaches only years.
+     - serious
+     - The chip-level figures are given, the absence of a required value is stated, and the 1 GHz
+       tau +20% case is an open risk: a third stage changes the ring handshake's frozen RTL.
+     - ``python3 runs/mtbf.py``; open in the README
+   * - R44
+     - "Share in time" and "each partition gives up 111 ps" did not match the distributor's west-
+       input row, which loses 61 ps.
+     - minor
+     - The text says the engine's outside budgets scale as locked and gives the 61 ps.
+     - *As-of join probe engine specification*, section Partition budgets
+   * - R45
+     - The reset bound's start and end points were ambiguous, the lane's share was rounded, and the
+       distributor's share to its registers was not stated.
+     - minor
+     - The bound is defined from the port, counted from the clock's edge, to every register's D or
+       clear pin and the ready outputs. The table gives 640, 140 and 420 ps.
+     - *As-of join probe engine specification*, section Reset assertion bound
+   * - R46
+     - Several reset figures named no run, and run 021's register-file paths were not marked as
+       estimates.
+     - minor
+     - Each figure names its run, and paths through the register files are marked as estimates.
+     - *As-of join probe engine specification*, sections Reset assertion bound and Closure
+   * - R47
+     - The 1 GHz MTBF reused the 900 MHz cells and clocking, and tau was simulated at 100 C only.
+     - minor
+     - Resolution times come from the 1 GHz layout. Temperature: the estimate stays at the slow
+       corner's 100 C, and a cold-corner simulation was not run; listed as a limit of the estimate.
+     - ``python3 runs/mtbf.py``
+   * - R48
+     - The SLVT claims gave no figures and called the clock buffers SLVT by choice against the aim
+       of not spending SLVT across whole levels.
+     - minor
+     - The shares are given for both grades, the clock buffers stand as a stated exception (the
+       tree's cells are chosen for insertion delay), and ``make vt-slack`` counts SLVT logic cells
+       by the slack through them.
+     - ``make vt-slack``, ``checks/vt_share.tcl`` (*Run 024*)
+   * - R49
+     - The hold, clock and tie cell report asked for by the targets was missing.
+     - minor
+     - The README and run 024 give them by level against the 900 MHz grade.
+     - ``make cell-counts`` (*Run 024*)
+   * - R50
+     - Fixed die widths raise the starting utilization without comment, and the distributor's area
+       goal was not stated.
+     - minor
+     - The text gives the kept widths, the one-point tolerance of the utilization check and the
+       area goal.
+     - ``checks/utilization.tcl``, the sign-off command's goals check
+   * - R51
+     - The targets table left out sign-off and flat timing.
+     - minor
+     - Both rows were added.
+     - *As-of join probe engine specification*, section Targets
+   * - R52
+     - It was unclear whether the ring and reset tests run at the 1 GHz ratio of the clocks.
+     - minor
+     - The grade's design descriptions give every bench run ``+period_ns=1.0``, so all tests,
+       coverage and mutants run at the grade's ratio.
+     - the sign-off command's bench, coverage and mutants checks of the grade (*Run 024*)
+   * - R53
+     - The byte-for-byte rebuild of the 900 MHz grade named no check.
+     - minor
+     - The netlists, DEF, GDS and SPEF of every level are compared by MD5 with release 1.1's; the
+       GDS writer stamps no time.
+     - *Run 024*, and the release run (*Run 025*)
+   * - R54
+     - "The same skew bound" and "the distributor's head compares" were undefined.
+     - minor
+     - The skew bound is given (25 ps for the tree builder) and the head compares are named as the
+       distributor ports' logic.
+     - *As-of join probe engine specification*, sections Closure and Clock and power plan
 
 Checked and found to hold
 =========================

@@ -1270,16 +1270,19 @@ The engine is built in two speed grades from the same RTL, macros, outline, pin 
 latency. The 900 MHz grade is described above. The 1 GHz grade runs ``clk`` at 1.000 ns at the
 slow corner (SS, 0.63 V, 100 C), with the same 30 ps of setup and 8 ps of hold uncertainty,
 5% derates and 10% on the register files. ``ring_clk`` stays at 200 MHz and scan shift at
-100 MHz. Every cycle of behaviour is the same, so the testbench runs unchanged, with its
-clock at 1.0 ns for the grade's power (``+period_ns=1.0``).
+100 MHz. The core's cycles are unchanged, so the testbench runs unchanged: in the grade's
+sign-off every test of the bench, the ring and reset tests included, runs with ``clk`` at
+1.0 ns (``+period_ns=1.0``), and so at the grade's ratio of the two clocks. The bench counts
+latency in core cycles only.
 
 The grade builds in ``build/1ghz`` (``make GRADE=1ghz``). Its constraints are
-``constraints/LEVEL_1ghz_MODE.sdc``, which set the grade's budgets and source the level's
-shared file, and its flow settings are ``flow/LEVEL_1ghz.cfg.tcl``, read after the level's own.
+``constraints/LEVEL_1ghz_MODE.sdc``, which source the level's shared file and then set what
+differs, and its flow settings are ``flow/LEVEL_1ghz.cfg.tcl``, read after the level's own.
 Its sign-off configurations are ``asof_lane_1ghz``, ``asof_dist_1ghz``, ``asof_engine_1ghz``,
-``asof_lane_1ghz_eco`` and ``asof_engine_1ghz_eco``. The 900 MHz grade's files are not
-changed by the grade, and its netlists, DEF, GDS and SPEF rebuild byte for byte as release
-1.1's.
+``asof_lane_1ghz_eco`` and ``asof_engine_1ghz_eco``. The 900 MHz grade's constraints and
+settings are not changed by the grade. Its netlists, DEF, GDS and SPEF are compared by MD5
+with release 1.1's after every rebuild of the flow's scripts, and were equal in run 024; the
+GDS writer stamps no time.
 
 Targets
 -------
@@ -1290,40 +1293,53 @@ Targets
 
    * - target
      - 1 GHz grade
+   * - sign-off
+     - SIGNOFF PASS for all five configurations of the grade
+   * - flat timing
+     - no negative slack in either mode at SS or FF, with every minimum-delay budget met
    * - engine port budgets (outside, from the mean clock arrival)
      - 450 ps on the west inputs and the ready outputs, 401 ps on the east outputs, 2.25 ns
-       on the ring ports, 30% of the period in scan shift
+       on the ring ports, 30% of the period in scan shift (the 900 MHz budgets scaled by
+       1.000/1.111)
    * - placed cells (``make cell-counts``)
      - at most 5% over the 900 MHz grade: lane 22,600, distributor 22,400, top 9,400 of its
-       own, engine 122,200
+       own, engine 122,200; hold, clock and tie cells given by level against the 900 MHz grade
    * - SLVT cells
      - at most 28% at every level
    * - standard-cell energy per cycle at TT
-     - at most 10% over the 900 MHz grade at every level (power over frequency)
+     - at most 10% over the 900 MHz grade at every level (see `Clock and power plan`_)
    * - register files, assumed power
      - 1.667 mW for each ``fakeregfile_128x64`` and 0.667 mW for each ``fakeregfile_32x46``
        (the 900 MHz figures scaled with the clock)
-   * - static IR drop
+   * - static IR drop, each rail
      - 2% a partition, 1% at the top, as in the 900 MHz grade
    * - the exclusive-compare ECO
-     - by its script on the 1 GHz base lane, at most 200 cells added or moved a lane
+     - by its script on the 1 GHz base lane, tracing that lane's own netlist; at most 200
+       cells added or moved a lane; its ``[frozen]`` table from the 1 GHz database; its
+       sign-off, scan shift and flat timing passing at 1 GHz
 
 Outline, macro placement, channels, layers and the starting utilization are the 900 MHz
-grade's. Synthesis at 1.000 ns gives the lane 0.1% more cell area, which would widen it by
-one site, so the grade's settings name the 900 MHz die widths.
+grade's. The floorplan derives a partition's width from its synthesized cell area, and
+synthesis at 1.000 ns gave the lane 0.1% more area, one site of width. The grade's settings
+therefore name the 900 MHz die widths (155.574 um for the lane, 19.548 um for the
+distributor), and the starting utilization is checked against 54% and 52% within one point,
+as in the 900 MHz grade. The distributor's die-area goal (5,342 um2) leaves it no wider
+column.
 
 Partition budgets
 -----------------
 
 A register-to-register path has 970 ps (1,000 ps less 30 ps of setup uncertainty). The
-neighbours keep their share in time, not in proportion: a partition's clock to output and
-its output buffer still take 250 ps, the channel and the clock tree offset between the
-distributor and the lanes 150 ps, and the top's clock to output and wire 350 ps. Each
-partition gives up the 111 ps inside.
+engine's outside budgets scale with the period, as locked. Inside the engine, the time that a
+partition's clock to output, its output buffer and the wires take does not, so the internal
+neighbours keep their time and each partition gives up the rest. A distributor input from
+the west ports has 470 ps (531 at 900 MHz), since the outside budget gives up 50 ps of the
+111. The budgets below are checked by flat timing of the whole engine in every run of
+``make flat-timing``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 14 14
+   :widths: 14 30 18 14
 
    * - partition
      - interface
@@ -1334,74 +1350,126 @@ partition gives up the 111 ps inside.
      - 500 (450 outside the engine and 50 to the pin)
      - 470
    * - distributor
-     - ``lane<N>_*``, ``cfg_idle`` and ``event_*`` outputs
+     - ``lane<N>_*`` outputs
+     - 680
+     - 290
+   * - distributor
+     - ``cfg_idle`` and ``event_*`` outputs
      - 720
      - 250
    * - distributor
      - ``cfg_*`` inputs
      - 350
      - 620
+   * - distributor
+     - ``rst_n``
+     - 330 at most, 30 at least
+     - 640 to its registers, 140 to the ready outputs
    * - lane
      - probe and insert inputs
-     - 400
+     - 400 (the distributor's 290 and 110 for the channel and the trees' offset)
      - 570
    * - lane
      - ``cfg_*`` inputs
-     - 350 (``cfg_tolerance`` at least 30 after the clock)
+     - 350 (``cfg_tolerance`` 30 at least)
      - 620
+   * - lane
+     - ``rst_n``
+     - 550 at most, 45 at least
+     - 420
    * - lane
      - result, ``event_replace`` and ``cfg_control_rdata`` outputs
      - 720
      - 250
-   * - distributor
-     - ``rst_n``
-     - 330, and at least 30 after the clock
-     - see below
-   * - lane
-     - ``rst_n``
-     - 550, and at least 45 after the clock
-     - see below
+
+The distributor's outputs to the lanes take 40 ps more than at 900 MHz, out of the channel's
+150. The crossbar's outputs to lanes 2 and 3 missed by up to 17 ps in the flow's own
+extraction with 250 ps, while flat timing leaves every distributor-to-lane path over 400 ps of
+setup (run 024).
+
+The grade's mode files set each partition's ``rst_n`` after the shared file, which puts it
+among the top's inputs, so the later setting stands. The sign-off command's port check then
+compares each port's delays in the constraints with its entry in the configuration, where the
+``rst_n`` entry stands ahead of the general one, so a lost setting fails sign-off.
+
+Minimum delays follow the rule of `Partition port budgets`_ on flat timing of the 1 GHz
+layouts (run 024). The rule allows more than the grade takes at each pin, and the grade keeps
+the smaller figure, which only adds hold repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 14
+
+   * - pins
+     - earliest change at FF (func, shift)
+     - by the rule
+     - minimum
+   * - lane ``cfg_tolerance``
+     - see run 024
+     - see run 024
+     - 30
+   * - lane ``rst_n``
+     - see run 024
+     - see run 024
+     - 45
+   * - distributor ``rst_n``
+     - see run 024
+     - see run 024
+     - 30
+
+The other boundaries keep 0, for the reasons given for the 900 MHz grade, which the 1 GHz
+layouts repeat (run 024).
 
 Reset assertion bound
 ---------------------
 
-The reset's assertion must reach every register and the ready outputs within one core cycle
-of ``rst_n`` falling. It runs from ``rst_n`` through the core reset synchronizer's clear and
-output gate, down the west channel to the distributor and along the spine to the lanes.
-Flat timing of the whole engine checks the bound, but in release 1.1 the partitions' own
-constraints counted ``rst_n`` as any top input (350 ps outside), and the lanes' hold repair
-put some 290 ps of delay cells on it, which only flat timing saw (+18.4 ps at 900 MHz and
--92.7 ps at 1 GHz on the released layouts, run 021).
+``rst_n`` falling at the engine's port, counted from the edge of ``clk`` with no clock
+latency, must reach the D or clear pin of every register and the ready outputs within one core
+cycle. At the ready outputs the 450 ps outside the engine come off, so they have 550 ps. The
+result valids are registers in the lanes and fall with them. The path runs from ``rst_n``
+through the core reset synchronizer's asynchronous clear and its output gate, down the west
+channel to the distributor and along the spine to the lanes.
 
-So each partition's ``rst_n`` has a budget of its own, ahead of the general entry in its
-constraints and its sign-off configuration. The maximum is the top's part of the bound up to
-the partition's pin: 330 ps to the distributor, whose reset reaches the ready outputs through
-one gate within 1,000 - 330 - 500 - 30 = 140 ps, and 550 ps to a lane, whose reset logic then
-has about 400 ps. The minimum is the earliest release at the pin in flat timing, by the rule
-of `Partition port budgets`_: the lanes' ``rst_n`` changed 68.8 ps or more after their mean
-clock arrival in the released layouts and the distributor's 40.8 ps (shift mode, FF, run 021),
-which gave 55 and 30 ps. The lanes' minimum came down to 45 ps once the top clocked its
-synchronizer earlier (below).
+In release 1.1 the partitions counted ``rst_n`` as any input from the top (350 ps outside),
+and the lanes' hold repair put 291 ps of delay cells on it, 120 ps at the pin and 171 ps
+behind the reset gate of ``probe_valid_e3`` (run 021). Flat timing alone saw the bound fall to
++18.4 ps at 900 MHz, and on the same layouts it was -92.7 ps at 1 GHz.
 
-The top keeps its part short in three ways. The synchronizer's two flops hang three buffers
-nearer the root of the top's tree, so that ``rst_n`` needs no delay cells for their removal
-(with two, the repair still put 140 ps ahead of the clear at SS). Their removal is repaired
-on extracted wires only, because the estimates after the tree put them 29 ps too late at the
-fast corner. And the top's repairs time the assertion through the synchronizer's clear, as
-sign-off does, against the bound counted from the clock's edge.
+Each partition's ``rst_n`` now has a budget of its own. The maximum is the top's part of the
+bound up to the partition's pin. In the released layouts that part took 444 ps to the
+distributor and 548 ps to the lanes, of which 233 ps were delay cells ahead of the
+synchronizer's clear that sign-off does not need (run 021). Without them it is about 210 and
+315 ps, and the budgets are 330 and 550 ps. The rest is the partition's: 1,000 - 330 - 500 -
+30 = 140 ps from the distributor's pin to its ready outputs (90 ps in the released layout),
+and 1,000 - 550 - 30 = 420 ps less setup inside a lane. The minimum is the earliest release at
+the pin, as above.
+
+The top's own sign-off cannot hold its part at the partitions' pins. A timing view's setup arc
+at ``rst_n`` is the partition's own reset path less its clock latency (295.6 ps at SS for the
+distributor, run 022), so a limit at the pin would measure the wrong thing. The top's timing
+against the views holds the whole bound to the ready outputs, and flat timing holds each part
+in every run of ``make signoff``.
+
+The top keeps its part short in three ways (run 023). The synchronizer's two flops hang two
+buffers nearer the root of the top's tree, which takes most of their removal need away:
+repaired on estimates, it cost 233 ps ahead of the clear at SS in release 1.1. Their removal
+is repaired on extracted wires only. And the top's repairs time the assertion through the
+synchronizer's clear, as sign-off does, with the bound counted from the clock's edge.
 
 Closure
 -------
 
 The grade closes by synthesis at 1.000 ns and by placement and routing settings, with the RTL
-frozen. On the released layouts the adders of the distributor's head compares, the insert
-loop and the lane's result stage were 52 to 96 ps short at 1 GHz (run 021). Synthesized for
-1.000 ns they met the period after placement. The lane starts detailed routing from a miss of
-up to 30 ps at global route, since routing and its repair gained some 30 ps. The distributor
-keeps back 5% of M3 and M5 at global route instead of 15%, which cleared the repaired route's
-overflow in the middle of the column (158 tracks). SLVT is left to synthesis and the repairs,
-which price it by leakage, so it goes only to paths that need it.
-
+frozen. On the released layouts the distributor's port logic (the head compares of each port),
+the insert loop and the lane's result stage were 52 to 96 ps short at 1 GHz (run 021, paths
+through the register files being estimates on their typical-only models). Synthesized for
+1.000 ns, the insert loop kept +76 ps and the port logic +19 ps in flat timing (run 022). The
+lane starts detailed routing from a miss of up to 30 ps at global route (run 022: -21.1 ps at
+global route, +16.0 ps at sign-off); a larger miss stops the flow as before. The distributor
+keeps back 5% of M3 and M5 at global route instead of 15%: its repaired global route
+overflowed by 158 tracks before and by none after (run 022). The west valid inputs, 41.8 ps
+from their limit at 900 MHz, gain 50 ps of outside budget and lose 111 ps of period, and they
+close in flat timing at 1 GHz (run 024).
 
 Clock and power plan
 --------------------

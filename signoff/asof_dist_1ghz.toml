@@ -1,12 +1,8 @@
 include = "signoff/asof_dist_1ghz.limits.toml"
-design = "designs/asof_dist.json"
+design = "designs/asof_dist_1ghz.json"
 
 [vars]
 build = "build/1ghz"                # the 1 GHz grade's build
-
-# The bench runs the core clock at the grade's period
-[power]
-workload = "test=workload,seed=1 +period_ns=1.0"
 
 [files]
 synth = "$build/asof_dist/1_synth.v"
@@ -35,7 +31,7 @@ load_ff = 10
 name = ["lane*"]                   # to the lanes' input registers across a channel
 modes = ["func"]
 input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.700]
+output_ns = [0.0, 0.680]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

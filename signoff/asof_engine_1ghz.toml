@@ -1,12 +1,8 @@
 include = "signoff/asof_engine_1ghz.limits.toml"
-design = "designs/asof_engine.json"
+design = "designs/asof_engine_1ghz.json"
 
 [vars]
 build = "build/1ghz"                # the 1 GHz grade's build
-
-# The bench runs the core clock at the grade's period
-[power]
-workload = "test=workload,seed=1 +period_ns=1.0"
 
 [files]
 synth = "$build/asof_engine/1_synth.v"

@@ -1,12 +1,8 @@
 include = "signoff/asof_lane_1ghz.limits.toml"
-design = "designs/asof_lane_eco.json"
+design = "designs/asof_lane_1ghz_eco.json"
 
 [vars]
 build = "build/1ghz"                # the 1 GHz grade's build
-
-# The bench runs the core clock at the grade's period
-[power]
-workload = "test=workload,seed=1 +period_ns=1.0"
 
 [files]
 synth = "$build/eco/asof_lane/1_synth.v"
