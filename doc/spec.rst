@@ -1474,23 +1474,47 @@ close in flat timing at 1 GHz (run 024).
 Clock and power plan
 --------------------
 
-The clock trees are built as in the 900 MHz grade, with the same skew bound, the register
-files three buffers ahead of their leaves in the lanes, and the top's register tree held
-180 ps behind the distributor's clock pin at SS and 140 ps at FF. The one addition is the
-core reset synchronizer's pair of flops at the top, two buffers nearer the root (`Reset
-assertion bound`_).
+The clock trees are built as in the 900 MHz grade: the tree builder's skew bound of 25 ps at
+every level, the register files three buffers ahead of their leaves in the lanes, and the
+top's register tree held 180 ps behind the distributor's clock pin at SS and 140 ps at FF. The
+one addition is the core reset synchronizer's pair of flops at the top, two buffers nearer
+the root (`Reset assertion bound`_).
 
 The power grid is the 900 MHz grade's at every level. With the register files at 1.667 and
-0.667 mW, the static drop is 0.84% of the supply in a lane, 0.91% in the distributor and 0.97%
-at the top, against shares of 2%, 2% and 1% (run 024). The top's drop is nearly all between
-the lanes' M6 supply pins, where the analysis draws each lane's current, and the M7 pair
-centred on the lanes. It is within its share, so the grid was not changed; a wider pair over
-the lanes' middle is the remedy if the share is ever exceeded.
+0.667 mW, the sign-off's static analysis of the 1 GHz layouts reads 0.84% of the supply in a
+lane, 0.91% in the distributor and 0.97% at the top on each rail, against shares of 2%, 2% and
+1% (run 024). The top's worst points are the lanes' current at the middle of their M6 supply
+pins, where the analysis draws it, and nearly all of the drop lies between there and the M7
+pair centred on the lanes. It is within its share, so the grid was not changed. A wider pair
+over the lanes' middle is the remedy if the share is ever exceeded.
+
+Standard-cell energy per cycle at TT is the standard cells' power on the bench's workload,
+with each grade's clock and extracted parasitics, over the clock frequency. Leakage is given
+apart. The limits below are release 1.1's figures (run 020) plus 10%; the measured figures
+are in run 025.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 24
+
+   * - level
+     - 900 MHz grade (run 020)
+     - 1 GHz limit
+   * - lane
+     - 7.9 mW, 8.8 pJ a cycle
+     - 9.7 pJ a cycle
+   * - distributor
+     - 11.2 mW, 12.4 pJ a cycle
+     - 13.7 pJ a cycle
+   * - top's own cells
+     - 2.3 mW, 2.6 pJ a cycle
+     - 2.8 pJ a cycle
 
 SLVT is not assigned by level. Synthesis prices it by leakage and the repairs choose it per
-cell, so it goes to the paths that miss without it, and the clock tree's buffers are SLVT by
-choice in both grades. Standard-cell energy per cycle at TT is the standard cells' power over
-the clock frequency, with leakage given apart (run 024).
+cell on the paths that miss without it. The clock tree's buffers are the one deliberate
+exception in both grades: the tree is built from SLVT buffers for its insertion delay.
+``make vt-slack`` counts a level's SLVT logic cells by the worst setup slack through them, to
+show where they went (run 024).
 
 Synchronizer MTBF (estimate)
 ----------------------------
