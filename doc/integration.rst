@@ -11,9 +11,12 @@ crossbar, counters, register block and ring controller. The chip carries four en
 which share one register ring. Functions, ports and registers are described in
 *Interface*, and the design in *As-of join probe engine specification*.
 
-Two revisions ship. The base revision compares inclusively, and the revision with the
-exclusive compare adds one register bit per lane through a functional ECO. `Two revisions`_
-gives what differs.
+Two revisions ship, each in two speed grades. The base revision compares inclusively, and the
+revision with the exclusive compare adds one register bit per lane through a functional ECO.
+`Two revisions`_ gives what differs. The 900 MHz grade and the 1 GHz grade have the same RTL,
+outline, pins and latency, and differ in their layouts and constraints. ``make handoff`` writes
+the 900 MHz grade's views into ``build/handoff`` and ``make handoff GRADE=1ghz`` the 1 GHz
+grade's into ``build/1ghz/handoff``. Where a figure below differs by grade, both are given.
 
 
 Hand-off views
@@ -133,12 +136,12 @@ engine within one cycle, counted from the mean clock arrival at the engine's reg
      - output
      - driver and load assumed
    * - ``probe*``, ``insert*`` (ready outputs included)
-     - 500 ps
-     - 500 ps
+     - 500 ps (1 GHz grade: 450 ps)
+     - 500 ps (450 ps)
      - ``BUFx4_ASAP7_75t_R``, 10 fF
    * - ``result*`` and the rest
-     - 500 ps
-     - 445 ps
+     - 500 ps (450 ps)
+     - 445 ps (401 ps)
      - ``BUFx4_ASAP7_75t_R``, 10 fF
    * - ``ring_*``
      - 2.25 ns
@@ -208,7 +211,7 @@ Clocks and resets
      - ``shift``
      - notes
    * - ``clk``
-     - 1.111 ns (900 MHz)
+     - 1.111 ns (900 MHz), 1.000 ns in the 1 GHz grade
      - 10 ns
      - core, probe, insert and result ports
    * - ``ring_clk``
@@ -236,7 +239,7 @@ section Resets. For the chip:
    * - ``rst_n``
      - 80 ns (16 ``ring_clk`` cycles), alone or with ``ring_rst_n``
      - readies and results low within 666 ps of the port, every core register reset at the
-       next ``clk`` edge after 1.111 ns
+       next ``clk`` edge after 1.111 ns (1 GHz grade: 550 ps and 1.000 ns)
      - readies rise after the third ``clk`` edge after ``rst_n`` rises (the fourth within the
        synchronizer's window)
    * - ``ring_rst_n``
@@ -371,6 +374,38 @@ partition at the power of the partition's own run.
      - 45.2 (44.1)
      - 438.4 (438.4)
      - 81.6 (81.6)
+
+.. list-table:: Power by level, 1 GHz grade (run 024), workload run at TT with ``clk`` at 1.0 ns (mW)
+   :header-rows: 1
+
+   * - level
+     - total
+     - standard cells
+     - register files, Liberty (estimate)
+     - register files, assumed (estimate)
+   * - ``asof_lane``, each
+     - 153.2
+     - 9.1
+     - 121.4
+     - 22.7
+   * - ``asof_dist``
+     - 12.2
+     - 12.2
+     - none
+     - none
+   * - ``asof_engine``, the top's own cells
+     - 2.4
+     - 2.4
+     - none
+     - none
+   * - ``asof_engine``, with four lanes and the distributor
+     - 627.2
+     - 51.0
+     - 485.6
+     - 90.7
+
+In the 1 GHz grade the register files' assumed figures are 1.667 and 0.667 mW, the 900 MHz
+figures scaled with the clock.
 
 In release 1.1 a lane's standard cells draw 0.3 mW more than in release 1.0, although it places
 1,679 fewer cells. The tie and scan hold cells that went carried almost no activity, while the

@@ -1393,8 +1393,8 @@ compares each port's delays in the constraints with its entry in the configurati
 ``rst_n`` entry stands ahead of the general one, so a lost setting fails sign-off.
 
 Minimum delays follow the rule of `Partition port budgets`_ on flat timing of the 1 GHz
-layouts (run 024). The rule allows more than the grade takes at each pin, and the grade keeps
-the smaller figure, which only adds hold repair:
+layouts (run 024), where the fast corner binds. The rule allows more than the grade takes at
+each pin, and the grade keeps the smaller figure, which can only add hold repair:
 
 .. list-table::
    :header-rows: 1
@@ -1405,16 +1405,16 @@ the smaller figure, which only adds hold repair:
      - by the rule
      - minimum
    * - lane ``cfg_tolerance``
-     - see run 024
-     - see run 024
+     - 59.1, 59.1
+     - 45
      - 30
    * - lane ``rst_n``
-     - see run 024
-     - see run 024
+     - 78.7, 83.3
+     - 65
      - 45
    * - distributor ``rst_n``
-     - see run 024
-     - see run 024
+     - 55.1, 59.4
+     - 45
      - 30
 
 The other boundaries keep 0, for the reasons given for the 900 MHz grade, which the 1 GHz

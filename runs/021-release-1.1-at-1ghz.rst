@@ -1,5 +1,5 @@
 Run 021: the released 900 MHz layouts timed at 1.000 ns
-======================================================
+=======================================================
 
 Before any new layout we timed release 1.1's layouts (commit 32d3044, rebuilt byte for byte at
 commit 0454f14) against the 1 GHz grade's constraints. Each level ran the sign-off command's

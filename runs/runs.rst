@@ -340,3 +340,47 @@ give that figure.
      - 0
      - see signoff.csv
      - 199.96 x 299.97
+   * - 021
+     - 0454f14
+     - engine, flat (release 1.1's layouts at 1.000 ns)
+     - timing only: the released layouts against the 1 GHz constraints
+     - lane -34.1, distributor -91.4, top -31.0 (-96.3 flat)
+     - -1,510 (distributor)
+     - +26.2 flat
+     - -
+     - -
+     - 116,498 placed kit cells
+     - 199.96 x 299.97
+   * - 022
+     - b0abbe4
+     - asof_lane, asof_dist, asof_engine (1 GHz)
+     - first layouts: routing allowance of the lane, M3 and M5 held back in the distributor
+     - lane +16.0, distributor +19.2 (sign-off)
+     - 0
+     - lane +8.8, distributor +5.0
+     - distributor 158 to 0
+     - 0
+     - lane 22,477, distributor 21,391
+     - 155.57 x 65.88, 19.55 x 273.24
+   * - 023
+     - 9f0838e
+     - engine, flat (1 GHz)
+     - the reset assertion bound: partition reset budgets, the top's synchronizer and repairs
+     - reset bound -92.7 to +113.3 flat (func SS)
+     - 0
+     - +10.1 flat (FF)
+     - 0
+     - 0
+     - -
+     - 199.96 x 299.97
+   * - 024
+     - 2050023
+     - all five configurations of the 1 GHz grade
+     - signed off and recorded; the distributor's outputs to the lanes at 680 ps
+     - lane +9.2, distributor +26.5, top +30.6 (+1.8 flat)
+     - 0
+     - lane +6.6, distributor +7.9, top +8.3 (+9.9 flat, FF)
+     - 0
+     - 0
+     - 119,154 placed kit cells
+     - 199.96 x 299.97

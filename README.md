@@ -4,13 +4,46 @@ The engine answers as-of probes for a time-series database accelerator. Four pro
 four insert ports take 64-bit keys and timestamps, and for each probe the engine returns the row
 ID of the latest insert of that key at or before the probe's timestamp, with the distance between
 them and a status against a programmable tolerance, a constant 10 cycles after the probe was
-accepted. It is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C) as three
-levels: a distributor (`asof_dist`), a lane placed four times (`asof_lane`, three ways per set,
-22 register-file macros each) and the top (`asof_engine`). The specification is
-[doc/spec.rst](doc/spec.rst), and the ports and registers are in
-[doc/interface.rst](doc/interface.rst).
+accepted. It is built in ASAP7 at the slow corner (SS, 0.63 V, 100 C) in two speed grades,
+900 MHz and 1 GHz, from the same RTL, as three levels: a distributor (`asof_dist`), a lane
+placed four times (`asof_lane`, three ways per set, 22 register-file macros each) and the top
+(`asof_engine`). The specification is [doc/spec.rst](doc/spec.rst), and the ports and
+registers are in [doc/interface.rst](doc/interface.rst).
 
 ![The engine routed: distributor column, four lanes, east column and north strip](runs/images/asof_engine_routed.png)
+
+## Release 1.2
+
+Release 1.2 adds the 1 GHz grade beside the 900 MHz grade and ships both in both revisions. It
+is the commit that the README of the following commit names, with its release run (run 025).
+The 1 GHz grade is signed off with SIGNOFF PASS for its five configurations
+(`asof_lane_1ghz`, `asof_dist_1ghz`, `asof_engine_1ghz`, `asof_lane_1ghz_eco`,
+`asof_engine_1ghz_eco`; run 024), and flat timing of the whole hierarchy passes at both corners
+in both modes. The RTL is unchanged, and the 900 MHz grade's netlists, DEF, GDS and SPEF rebuild
+byte for byte as release 1.1's. The grade builds with `GRADE=1ghz` in `build/1ghz`, with its
+own constraints (`constraints/LEVEL_1ghz_MODE.sdc`) and flow settings
+(`flow/LEVEL_1ghz.cfg.tcl`). What it took (runs 021 to 024):
+
+- synthesis at 1.000 ns, which closed the distributor's port logic, the insert loop and the
+  lane's result stage that the released layouts missed by 52 to 96 ps at 1 GHz (runs 021, 022)
+- a reset budget of its own for each partition's `rst_n`, which took 291 ps of delay cells off
+  the lanes' reset, and at the top the reset synchronizer clocked two buffers nearer the root,
+  its removal repaired on extracted wires and its clear timed in the repairs; the reset bound
+  went from -92.7 ps on the released layouts to +73.3 ps (run 023)
+- routing settings of the lane and the distributor, and 40 ps more for the distributor's
+  outputs to the lanes out of the channel's share (runs 022, 024)
+
+Also in this release: the integration notes' tables of clock arrival and of the timing model
+are generated from the hand-off views of each grade and checked against the build
+(`make integration-tables-check`); each layout stage's scan check reads that stage's own chain
+record; placement pictures of each level of the 1 GHz grade; and estimates of the synchronizers'
+MTBF at both grades in the specification.
+
+<p>
+<img src="runs/images/asof_lane_1ghz_placement.png" alt="1 GHz lane: register files blue, standard cells magenta, insert loop yellow" width="640">
+<img src="runs/images/asof_dist_1ghz_placement.png" alt="1 GHz distributor" height="300">
+<img src="runs/images/asof_engine_1ghz_placement.png" alt="1 GHz top: partitions blue, the top's own cells magenta" height="300">
+</p>
 
 ## Release 1.1
 
@@ -29,9 +62,10 @@ release 1.0 (the specification's estimate is 112,000, and the target 117,600 at 
 - a hand-off SDC that keeps the common-path credit of the project's constraints, so that every
   level passes alone at every corner (run 015)
 
-Power figures are now split into standard cells and register files
-([doc/integration.rst](doc/integration.rst), section Power). Three targets of the job were missed
-and are listed under Open.
+Power figures are split into standard cells and register files
+([doc/integration.rst](doc/integration.rst), section Power). Three targets of that job were
+missed and are listed under Open. To rebuild release 1.1, check out commit 32d3044 in a clean
+clone and run the same command; the build folder must start empty.
 
 ## Release 1.0
 
@@ -41,10 +75,36 @@ same command; the build folder must start empty, since stages rerun only on chan
 
 ## Targets and measured results
 
-Figures are the base revision's unless a row says ECO. The sign-off figures come from the sign-off
-command's whole runs recorded for release 1.1 (`runs/signoff.csv`, commit 32d3044, run 020) and from
-flat timing of the same layouts; earlier runs are named where a row rests on them. Release 1.0's
-figures are in run 013. The runs are listed in [runs/](runs/runs.rst).
+Figures are the base revision's unless a row says ECO. The runs are listed in
+[runs/](runs/runs.rst).
+
+### 1 GHz grade
+
+The sign-off figures come from the sign-off command's runs recorded for the grade
+(`runs/signoff.csv`, run 024), and from flat timing of the same layouts.
+
+| target | specification | measured | from |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS for the five configurations | SIGNOFF PASS for all five | run 024 |
+| setup at SS, 1.000 ns, 30 ps uncertainty, 5% OCV | no negative slack | lane +9.2 ps, distributor +26.5 ps, top +30.6 ps against the partition views; flat +1.8 ps (inside the lanes) | run 024 |
+| hold, every corner | no negative slack | lane +6.6 ps, distributor +7.9 ps, top +8.3 ps; flat +9.9 ps at FF | run 024 |
+| reset assertion bound | one core cycle from `rst_n` | +73.3 ps flat at SS (-92.7 ps on release 1.1's layouts) | runs 021, 024 |
+| minimum-delay budgets | by the rule of the specification | `cfg_tolerance` 30 ps (earliest 59.1 ps at FF), lanes' `rst_n` 45 ps (78.7 ps), distributor's `rst_n` 30 ps (55.1 ps) | run 024 |
+| engine port budgets | 450 ps west, 401 ps east, 2.25 ns ring, 30% in shift | held by sign-off's port check | run 024 |
+| latency, throughput | 10 cycles, at least 7,920 of 8,000 | 10 cycles, 8,000, the bench at 1.0 ns | run 024 |
+| placed cells | lane 22,600, distributor 22,400, top 9,400, engine 122,200 at most | 22,435, 21,314, 8,100 and 119,154; hold cells 1,370, 2,869 and 230 (900 MHz: 1,391, 2,840, 849); clock cells 698, 246, 102 (656, 259, 86); tie cells 171, 0, 8 (170, 0, 9) | run 024, `make cell-counts` |
+| SLVT share | at most 28%, spent where needed | lane 18.0%, distributor 9.7%, top 1.8%; of the lane's timed SLVT logic cells 96% lie on paths within a fifth of the period (`make vt-slack`) | run 024 |
+| standard-cell energy per cycle at TT | at most 10% over the 900 MHz grade | lane 9.1 pJ (+3.6%), distributor 12.2 pJ (-2%), top 2.4 pJ (-6%); leakage 0.083, 0.036 and 0.005 mW | run 024 |
+| static IR drop, each rail | 2% a partition, 1% the top | lane 0.84%, distributor 0.97%, top 0.97%, with the register files at 1.667 and 0.667 mW (estimates) | run 024 |
+| outline, macros, pins, layers, utilization | as the 900 MHz grade | the 900 MHz outlines (lane 10,249.2 um2, distributor 5,341.3 um2, top 59,982.6 um2), held by `checks/floorplan.tcl` and `checks/utilization.tcl` | run 024 |
+| ECO size | at most 200 cells added or moved a lane | 10 added, 14 removed, none resized or moved | run 024 |
+| synchronizer MTBF | none set; estimates at both grades | request synchronizer 1.5e4 years an engine at 1 GHz (3.2e6 at 900 MHz), 3.8e3 years for a chip of four engines; 19 years an engine with tau 20% higher (estimates) | `python3 runs/mtbf.py` |
+
+### 900 MHz grade
+
+The grade is release 1.1's, rebuilt byte for byte. Its sign-off figures come from the runs
+recorded for release 1.1 (`runs/signoff.csv`, commit 32d3044, run 020) and from flat timing of
+the same layouts. Release 1.0's figures are in run 013.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -71,59 +131,58 @@ figures are in run 013. The runs are listed in [runs/](runs/runs.rst).
 
 ## Status
 
-Both revisions are signed off and released as 1.1 (run 020), on the layouts of commit 32d3044, which
-rebuilds them byte for byte. Every configuration gives SIGNOFF PASS with the release bars, flat timing, the
-scan shift and the four-state reset simulations pass for both revisions, and the hand-off views
-build and pass their checks for both.
+Release 1.2 is recorded by the following commit with its release run (run 025). The 1 GHz grade
+is signed off in both revisions (run 024), on the RTL frozen at commit 773c5ee. The 900 MHz
+grade is release 1.1's, byte for byte.
 
 Closed:
 - RTL of all three levels (three ways per set), frozen at commit 773c5ee. The reference model and
-  the self-checking testbench, the two Murphi models (`make model`), constraints by mode, the scan
-  shift and four-state reset simulations (`make scan-sim`, `make reset-sim`), flat timing with
-  the partitions' minimum-delay budgets (`make flat-timing`).
-- The layout flow from synthesis to GDS and partition views, with its own checks
-  (`make layout`, `make views`, `make checks`, `make cell-counts`, `make hold-sources`).
-- Sign-off of the base revision at every level and of the exclusive-compare ECO (`make eco`),
-  each recorded in `runs/signoff.csv` (releases 1.0 and 1.1, runs 013 and 020).
-- Area recovery for release 1.1 (runs 016 to 019), with a review of the changed plan
-  ([doc/design_review.rst](doc/design_review.rst), R23 to R31).
-- The hand-off views for chip integration (`make handoff`), whose SDC now times each level alone
-  as its constraints do (run 015), and the integration notes ([doc/integration.rst](doc/integration.rst)).
+  the self-checking testbench, the two Murphi models (`make model`), constraints by mode and
+  grade, the scan shift and four-state reset simulations (`make scan-sim`, `make reset-sim`),
+  flat timing with the partitions' minimum-delay budgets and the path classes
+  (`make flat-timing`).
+- The layout flow from synthesis to GDS and partition views, with its own checks, for both grades
+  (`make layout`, `make views`, `make checks`, `make cell-counts`, `make hold-sources`,
+  `make vt-slack`, with `GRADE=1ghz` for the 1 GHz grade).
+- Sign-off of the base revision at every level and of the exclusive-compare ECO (`make eco`) in
+  both grades, each recorded in `runs/signoff.csv` (runs 013, 020 and 024).
+- The 1 GHz grade (runs 021 to 024), with a review of its plan
+  ([doc/design_review.rst](doc/design_review.rst), R32 to R54).
+- The hand-off views for chip integration of both grades (`make handoff`, `make handoff
+  GRADE=1ghz`), and the integration notes ([doc/integration.rst](doc/integration.rst)), whose
+  tables of clock arrival and of the timing model are generated and checked against the build.
 - CI (`make ci`): the sign-off function checks with coverage and mutants at every level, the
   lane's placement with its gates, equivalence of the placed lane with the RTL, early sign-off at
-  every level and the floorplan checks. It passed on a clean clone of commit 32d3044 with an
-  empty HOME in 10 minutes (run 020).
+  every level of both grades, the 1 GHz configurations' lock check and the floorplan checks. It
+  passed on a clean clone of commit b858aea with an empty HOME, 17 of 17 steps in 14 minutes.
 
 Open:
-- Missed targets of release 1.1. Power: the lane's standard cells draw 7.9 mW against 7.6 mW in
-  release 1.0 and the engine's total rises by 1.0 mW, since the register files' clock buffers
-  draw 0.27 mW a lane; three variants of the lead (none, one BUFx4 and one BUFx2 a register file)
-  all stayed above release 1.0, and without the lead the engine would exceed the cell target
-  (run 017). The lane keeps 170 tie cells, not about 100, because 5 fF register-file pins allow
-  eight a tie within the kit's smallest load limit (run 016). Hold cells are 9,253 against the
-  aim of 6,276: the distributor's west inputs (2,673) follow from the clock plan, and the lanes'
-  data inputs (566 each) from the missing common-path credit at SS (run 019). The distributor's
-  35 ps budget on its register bus was dropped after two routes that overflowed (run 019).
-- The reset assertion bound keeps +18.4 ps flat at SS (+14.3 ps in the ECO revision), against
-  +113.0 ps in release 1.0. Each lane's hold repair put three delay cells on its `rst_n` input
-  and three on `probe_valid`, which the slow corner asks for (run 019). In release 1.0's flat timing `rst_n`
-  changed 71 ps or more after a lane's mean clock arrival at FF, so a minimum-delay budget on it
-  would remove those cells. It was not made for this release.
-- The integration notes' tables of clock arrival and of the engine's timing model against the top
-  still give release 1.0's figures (run 013); the hand-off views themselves are rebuilt (run 020).
-- DRC runs on the sign-off command's sample of windows (36 of the lane's 112, a fifth of the top's
-  600), release runs included, not on the whole of any die.
-- Thin margins: the distributor's hold passes by +9.2 ps and flat hold by +10.1 ps at FF. The
-  lanes' constraints count their probe and insert inputs from 0, while in flat timing the data
-  arrives up to 6 ps earlier at FF, which the lanes' own margin covers (run 019).
-- Mutants that survive in both revisions, each with a written reason in run 013: the run-memory
-  read enable stuck at 1, `lookup_valid` without its reset, `withdrawn` never set, and a crossbar
-  clock gate's test enable stuck at 1. In the base revision `compare_exclusive` stuck at 0 also
-  survives, since the net is a tie there.
+- The synchronizers' MTBF has no required value in the specification. At 1 GHz with the
+  resolution constant 20% higher than simulated, the request synchronizer reaches only about
+  19 years an engine and 5 years for a chip of four engines (estimates). A third stage would
+  change the ring handshake's RTL, which this release keeps frozen.
+- The top's static IR drop at 1 GHz is 0.97% against its 1% share, with the grid unchanged. The
+  remedy, a wider M7 pair over the lanes' middle, was not tried.
+- The top's own sign-off cannot hold its part of the reset bound at the partitions' pins, since
+  a view's setup arc there holds the partition's own path; flat timing holds it in every
+  `make signoff` (design review R35).
+- The 1 GHz grade's margins are thin in places: lane setup +9.2 ps and flat setup +1.8 ps inside
+  the lanes, hold +6.6 ps in the lane.
+- The synchronizers' MTBF estimate rests on one temperature (100 C) and a rising input only.
+- Missed targets of release 1.1, unchanged in the 900 MHz grade. Power: the lane's standard cells
+  draw 7.9 mW against 7.6 mW in release 1.0, since the register files' clock buffers draw
+  0.27 mW a lane (run 017). The lane keeps 170 tie cells, not about 100 (run 016). Hold cells
+  are 9,253 against the aim of 6,276 (run 019). The distributor's 35 ps budget on its register
+  bus was dropped after two routes that overflowed (run 019).
+- The 900 MHz grade's reset assertion bound keeps +18.4 ps flat at SS (+14.3 ps in the ECO
+  revision), since that grade is kept byte for byte; the 1 GHz grade takes the partitions'
+  reset budgets that would remove its cause (run 023).
+- DRC runs on the sign-off command's sample of windows, release runs included, not on the whole
+  of any die.
+- Mutants that survive, each with a written reason in run 013, in both revisions and grades.
 - The hand-off SDC of the engine still reads some outputs up to 14.7 ps worse than the project's
-  constraints, where the registers behind one output differ in common-path credit (each such
-  path keeps +45 ps or more). No DRC or LVS was run on the hand-off GDS files, which are the
-  signed-off ones.
+  constraints where the registers behind one output differ in common-path credit. No DRC or
+  LVS was run on the hand-off GDS files, which are the signed-off ones.
 
 ## Building and testing
 
@@ -143,9 +202,13 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make eco` | the exclusive-compare ECO on the base databases: patched sources, the lane's ECO, its views and the top's GDS |
 | `make eco-cells` | the ECO's changed cells in the lane against the limit of 200 |
 | `make handoff` | the views for chip integration, base and ECO: GDS, LEF, Liberty, routed netlist, SPEF and standalone SDC of every level, in `build/handoff/REVISION` with a `README.txt` |
-| `make signoff [SIGNOFF_FLAGS=--release]` | every level to GDS, the sign-off command at each level, the scripts above, then the ECO and its runs, and the hand-off views; with the flag, the release bars |
+| `make signoff [SIGNOFF_FLAGS=--release]` | both grades side by side, each: every level to GDS, the sign-off command at each level, the scripts above, then the ECO and its runs, and the hand-off views; with the flag, the release bars (`SIGNOFF_GRADES=1ghz` runs one grade) |
+| `make placement-image LEVEL=asof_lane` | a picture of the placed cells without wiring: macros and blocks blue, standard cells magenta, the lane's insert loop yellow |
+| `make vt-slack LEVEL=asof_lane` | a level's SLVT logic cells by the worst setup slack through them |
+| `make integration-tables [RUN=...]`, `make integration-tables-check` | the integration notes' generated tables for the grade, and their check against the build |
 
-A stage reruns only when the content of its inputs changes. Build output goes to `build/`.
+Every target takes `GRADE=1ghz` for the 1 GHz grade, whose build goes to `build/1ghz`. A stage
+reruns only when the content of its inputs changes. Build output goes to `build/`.
 Each stage from scan stitching on writes its chain record beside its database
 (`build/LEVEL/STAGE_scan_chains.txt`). The clock tree stage orders the chains again, so the scan
 check and the scan shift read the record of the stage that they are given, and the ECO reads the
