@@ -156,3 +156,7 @@ ECO
 The exclusive-compare ECO ran by its script on the 1 GHz base lane: 10 cells added and 14
 removed, none resized or moved (``make eco-cells``). Its ``[frozen]`` exceptions are the
 removed tie cells and inverter and the added register, from that database.
+
+``asof_lane_1ghz_eco`` gave SIGNOFF PASS with +8.7 ps of setup and +3.6 ps of hold. Flat timing
+of the ECO revision passed with +1.3 ps of setup at SS (inside the lanes), the reset bound
++73.3 ps and hold +9.9 ps at FF, and its scan shift passed.

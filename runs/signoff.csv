@@ -100,6 +100,20 @@ asof_lane_1ghz,setup_slack_ns,0.00921
 asof_lane_1ghz,synth_cells,16783
 asof_lane_1ghz,timed_endpoints,27054
 asof_lane_1ghz,wire_length_um,292901
+asof_lane_1ghz_eco,bench_latency_cycles,10
+asof_lane_1ghz_eco,bench_ops_per_kcycle,8000
+asof_lane_1ghz_eco,cell_area_um2,3924.43
+asof_lane_1ghz_eco,core_area_um2,10011.2
+asof_lane_1ghz_eco,die_area_um2,10249.2
+asof_lane_1ghz_eco,excepted_endpoints,0
+asof_lane_1ghz_eco,exceptions,1
+asof_lane_1ghz_eco,hold_slack_ns,0.003551
+asof_lane_1ghz_eco,period_ns,1
+asof_lane_1ghz_eco,power_mw,153.161
+asof_lane_1ghz_eco,setup_slack_ns,0.008693
+asof_lane_1ghz_eco,synth_cells,16628
+asof_lane_1ghz_eco,timed_endpoints,27060
+asof_lane_1ghz_eco,wire_length_um,293312
 asof_lane_eco,bench_latency_cycles,10
 asof_lane_eco,bench_ops_per_kcycle,8000
 asof_lane_eco,cell_area_um2,3854.86

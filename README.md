@@ -14,8 +14,9 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ## Release 1.2
 
-Release 1.2 adds the 1 GHz grade beside the 900 MHz grade and ships both in both revisions. It
-is the commit that the README of the following commit names, with its release run (run 025).
+Release 1.2 adds the 1 GHz grade beside the 900 MHz grade and ships both in both revisions. Its
+release run from a clean clone (run 025) is recorded, with the release's commit, in the commit
+that follows it.
 The 1 GHz grade is signed off with SIGNOFF PASS for its five configurations
 (`asof_lane_1ghz`, `asof_dist_1ghz`, `asof_engine_1ghz`, `asof_lane_1ghz_eco`,
 `asof_engine_1ghz_eco`; run 024), and flat timing of the whole hierarchy passes at both corners
@@ -88,6 +89,7 @@ The sign-off figures come from the sign-off command's runs recorded for the grad
 | sign-off | SIGNOFF PASS for the five configurations | SIGNOFF PASS for all five | run 024 |
 | setup at SS, 1.000 ns, 30 ps uncertainty, 5% OCV | no negative slack | lane +9.2 ps, distributor +26.5 ps, top +30.6 ps against the partition views; flat +1.8 ps (inside the lanes) | run 024 |
 | hold, every corner | no negative slack | lane +6.6 ps, distributor +7.9 ps, top +8.3 ps; flat +9.9 ps at FF | run 024 |
+| ECO revision | SIGNOFF PASS, flat timing | lane setup +8.7 ps and hold +3.6 ps; flat setup +1.3 ps, reset bound +73.3 ps, hold +9.9 ps | run 024 |
 | reset assertion bound | one core cycle from `rst_n` | +73.3 ps flat at SS (-92.7 ps on release 1.1's layouts) | runs 021, 024 |
 | minimum-delay budgets | by the rule of the specification | `cfg_tolerance` 30 ps (earliest 59.1 ps at FF), lanes' `rst_n` 45 ps (78.7 ps), distributor's `rst_n` 30 ps (55.1 ps) | run 024 |
 | engine port budgets | 450 ps west, 401 ps east, 2.25 ns ring, 30% in shift | held by sign-off's port check | run 024 |
@@ -167,7 +169,7 @@ Open:
   a view's setup arc there holds the partition's own path; flat timing holds it in every
   `make signoff` (design review R35).
 - The 1 GHz grade's margins are thin in places: lane setup +9.2 ps and flat setup +1.8 ps inside
-  the lanes, hold +6.6 ps in the lane.
+  the lanes, hold +6.6 ps in the lane and +3.6 ps in the ECO lane.
 - The synchronizers' MTBF estimate rests on one temperature (100 C) and a rising input only.
 - Missed targets of release 1.1, unchanged in the 900 MHz grade. Power: the lane's standard cells
   draw 7.9 mW against 7.6 mW in release 1.0, since the register files' clock buffers draw
