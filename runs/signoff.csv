@@ -57,6 +57,21 @@ asof_engine_1ghz,setup_slack_ns,0.030639
 asof_engine_1ghz,synth_cells,5272
 asof_engine_1ghz,timed_endpoints,11197
 asof_engine_1ghz,wire_length_um,117026
+asof_engine_1ghz_eco,bench_latency_cycles,10
+asof_engine_1ghz_eco,bench_ops_per_kcycle,8000
+asof_engine_1ghz_eco,cell_area_um2,1127.28
+asof_engine_1ghz_eco,core_area_um2,59443.8
+asof_engine_1ghz_eco,die_area_um2,59982.6
+asof_engine_1ghz_eco,excepted_endpoints,2738
+asof_engine_1ghz_eco,exceptions,10
+asof_engine_1ghz_eco,hold_slack_ns,0.0083
+asof_engine_1ghz_eco,max_delays_ns,16
+asof_engine_1ghz_eco,period_ns,1
+asof_engine_1ghz_eco,power_mw,627.23
+asof_engine_1ghz_eco,setup_slack_ns,0.030639
+asof_engine_1ghz_eco,synth_cells,5272
+asof_engine_1ghz_eco,timed_endpoints,11213
+asof_engine_1ghz_eco,wire_length_um,117026
 asof_engine_eco,bench_latency_cycles,10
 asof_engine_eco,bench_ops_per_kcycle,8000
 asof_engine_eco,cell_area_um2,1203.64
