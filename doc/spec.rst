@@ -1383,9 +1383,9 @@ the west ports has 470 ps (531 at 900 MHz), since the outside budget gives up 50
      - 250
 
 The distributor's outputs to the lanes take 40 ps more than at 900 MHz, out of the channel's
-150. The crossbar's outputs to lanes 2 and 3 missed by up to 17 ps in the flow's own
-extraction with 250 ps, while flat timing leaves every distributor-to-lane path over 400 ps of
-setup (run 024).
+150. With 250 ps the crossbar's outputs to lanes 2 and 3 missed by up to 9.2 ps at SS in the
+flow's own extraction with the fill, while flat timing leaves every distributor-to-lane path
+over 400 ps of setup (run 024).
 
 The grade's mode files set each partition's ``rst_n`` after the shared file, which puts it
 among the top's inputs, so the later setting stands. The sign-off command's port check then
@@ -1440,7 +1440,7 @@ bound up to the partition's pin. In the released layouts that part took 444 ps t
 distributor and 548 ps to the lanes, of which 233 ps were delay cells ahead of the
 synchronizer's clear that sign-off does not need (run 021). Without them it is about 210 and
 315 ps, and the budgets are 330 and 550 ps. The rest is the partition's: 1,000 - 330 - 500 -
-30 = 140 ps from the distributor's pin to its ready outputs (90 ps in the released layout),
+30 = 140 ps from the distributor's pin to its ready outputs (103 ps in the released layout),
 and 1,000 - 550 - 30 = 420 ps less setup inside a lane. The minimum is the earliest release at
 the pin, as above.
 

@@ -144,10 +144,10 @@ within 50 ps of the period, 687 within 100 ps, 1,531 within 200 ps and 130 beyon
 distributor 1,419, 196, 127 and 32 of 1,774. The lane's extra SLVT went to its paths within a
 fifth of the period, not across the level.
 
-Standard cells at TT on the bench's workload draw 9.1 mW in a lane (leakage 0.083 mW), 12.2 mW
-in the distributor (0.036 mW) and 2.4 mW in the top's own cells (0.005 mW). Over the frequency
-that is 9.1, 12.2 and 2.4 pJ a cycle, against 8.8, 12.4 and 2.6 pJ at 900 MHz (run 020): +3.6%,
--2% and -6%, within the 10% allowed. The register files add 121.4 mW a lane from their
+Standard cells at TT on the bench's workload draw 9.05 mW in a lane (leakage 0.083 mW), 12.16 mW
+in the distributor (0.036 mW) and 2.42 mW in the top's own cells (0.005 mW). Over the frequency
+that is 9.05, 12.16 and 2.42 pJ a cycle, against 8.80, 12.44 and 2.55 pJ at 900 MHz (run 025,
+the same layouts as run 020): +2.9%, -2.2% and -5.1%, within the 10% allowed. The register files add 121.4 mW a lane from their
 Liberty and 22.7 mW assumed (estimates).
 
 ECO

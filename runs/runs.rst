@@ -384,3 +384,14 @@ give that figure.
      - 0
      - 119,154 placed kit cells
      - 199.96 x 299.97
+   * - 025
+     - cd4d1b0
+     - all ten configurations, both grades
+     - release 1.2: make signoff with the release bars, clean clone, 21 of 21 steps a grade
+     - 900 MHz: lane +67.5, distributor +19.6, top +42.6 (+14.7 flat); 1 GHz: +9.2, +26.5, +30.6 (+1.8 flat)
+     - 0
+     - 900 MHz: +10.2, +9.2, +13.6 (+10.1 flat); 1 GHz: +6.6, +7.9, +8.3 (+9.9 flat)
+     - 0
+     - 0
+     - see signoff.csv
+     - 199.96 x 299.97

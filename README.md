@@ -14,9 +14,10 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ## Release 1.2
 
-Release 1.2 adds the 1 GHz grade beside the 900 MHz grade and ships both in both revisions. Its
-release run from a clean clone (run 025) is recorded, with the release's commit, in the commit
-that follows it.
+Release 1.2 adds the 1 GHz grade beside the 900 MHz grade and ships both in both revisions. It
+is commit cd4d1b0. From a clean clone of it, `make signoff SIGNOFF_FLAGS=--release` ran both
+grades side by side and passed 21 of 21 steps for each, with SIGNOFF PASS and the release bars
+for all ten configurations, in 96 minutes (run 025).
 The 1 GHz grade is signed off with SIGNOFF PASS for its five configurations
 (`asof_lane_1ghz`, `asof_dist_1ghz`, `asof_engine_1ghz`, `asof_lane_1ghz_eco`,
 `asof_engine_1ghz_eco`; run 024), and flat timing of the whole hierarchy passes at both corners
@@ -82,11 +83,12 @@ Figures are the base revision's unless a row says ECO. The runs are listed in
 ### 1 GHz grade
 
 The sign-off figures come from the sign-off command's runs recorded for the grade
-(`runs/signoff.csv`, run 024), and from flat timing of the same layouts.
+(`runs/signoff.csv`, run 024) and equal those of the release run (run 025, commit cd4d1b0), and
+from flat timing of the same layouts.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS for the five configurations | SIGNOFF PASS for all five | run 024 |
+| sign-off | SIGNOFF PASS for the five configurations | SIGNOFF PASS for all five, with the release bars | runs 024, 025 |
 | setup at SS, 1.000 ns, 30 ps uncertainty, 5% OCV | no negative slack | lane +9.2 ps, distributor +26.5 ps, top +30.6 ps against the partition views; flat +1.8 ps (inside the lanes) | run 024 |
 | hold, every corner | no negative slack | lane +6.6 ps, distributor +7.9 ps, top +8.3 ps; flat +9.9 ps at FF | run 024 |
 | ECO revision | SIGNOFF PASS, flat timing | lane setup +8.7 ps and hold +3.6 ps; flat setup +1.3 ps, reset bound +73.3 ps, hold +9.9 ps | run 024 |
@@ -96,7 +98,7 @@ The sign-off figures come from the sign-off command's runs recorded for the grad
 | latency, throughput | 10 cycles, at least 7,920 of 8,000 | 10 cycles, 8,000, the bench at 1.0 ns | run 024 |
 | placed cells | lane 22,600, distributor 22,400, top 9,400, engine 122,200 at most | 22,435, 21,314, 8,100 and 119,154; hold cells 1,370, 2,869 and 230 (900 MHz: 1,391, 2,840, 849); clock cells 698, 246, 102 (656, 259, 86); tie cells 171, 0, 8 (170, 0, 9) | run 024, `make cell-counts` |
 | SLVT share | at most 28%, spent where needed | lane 18.0%, distributor 9.7%, top 1.8%; of the lane's timed SLVT logic cells 96% lie on paths within a fifth of the period (`make vt-slack`) | run 024 |
-| standard-cell energy per cycle at TT | at most 10% over the 900 MHz grade | lane 9.1 pJ (+3.6%), distributor 12.2 pJ (-2%), top 2.4 pJ (-6%); leakage 0.083, 0.036 and 0.005 mW | run 024 |
+| standard-cell energy per cycle at TT | at most 10% over the 900 MHz grade | lane 9.05 pJ (+2.9% over 8.80), distributor 12.16 pJ (-2.2%), top 2.42 pJ (-5.1%); leakage 0.083, 0.036 and 0.005 mW (900 MHz: 0.056, 0.040, 0.018) | run 025 |
 | static IR drop, each rail | 2% a partition, 1% the top | lane 0.84%, distributor 0.97%, top 0.97%, with the register files at 1.667 and 0.667 mW (estimates) | run 024 |
 | outline, macros, pins, layers, utilization | as the 900 MHz grade | the 900 MHz outlines (lane 10,249.2 um2, distributor 5,341.3 um2, top 59,982.6 um2), held by `checks/floorplan.tcl` and `checks/utilization.tcl` | run 024 |
 | ECO size | at most 200 cells added or moved a lane | 10 added, 14 removed, none resized or moved | run 024 |
@@ -133,9 +135,9 @@ the same layouts. Release 1.0's figures are in run 013.
 
 ## Status
 
-Release 1.2 is recorded by the following commit with its release run (run 025). The 1 GHz grade
-is signed off in both revisions (run 024), on the RTL frozen at commit 773c5ee. The 900 MHz
-grade is release 1.1's, byte for byte.
+Both grades are signed off in both revisions and released as 1.2 (run 025), on the layouts of
+commit cd4d1b0, which rebuilds them byte for byte, on the RTL frozen at commit 773c5ee. The
+900 MHz grade's layouts are release 1.1's, byte for byte.
 
 Closed:
 - RTL of all three levels (three ways per set), frozen at commit 773c5ee. The reference model and
