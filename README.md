@@ -158,7 +158,8 @@ Closed:
 - CI (`make ci`): the sign-off function checks with coverage and mutants at every level, the
   lane's placement with its gates, equivalence of the placed lane with the RTL, early sign-off at
   every level of both grades, the 1 GHz configurations' lock check and the floorplan checks. It
-  passed on a clean clone of commit b858aea with an empty HOME, 17 of 17 steps in 14 minutes.
+  passed on clean clones of commits b858aea and ccd32f2 with an empty HOME, 17 of 17 steps in
+  13 to 14 minutes.
 
 Open:
 - The synchronizers' MTBF has no required value in the specification. At 1 GHz with the
