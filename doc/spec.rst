@@ -1384,7 +1384,7 @@ the west ports has 470 ps (531 at 900 MHz), since the outside budget gives up 50
 
 The distributor's outputs to the lanes take 40 ps more than at 900 MHz, out of the channel's
 150. With 250 ps the crossbar's outputs to lanes 2 and 3 missed by up to 9.2 ps at SS in the
-flow's own extraction with the fill, while flat timing leaves every distributor-to-lane path
+flow's own extraction after its finishing stage, while flat timing leaves every distributor-to-lane path
 over 400 ps of setup (run 024).
 
 The grade's mode files set each partition's ``rst_n`` after the shared file, which puts it

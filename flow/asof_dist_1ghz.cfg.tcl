@@ -11,8 +11,8 @@ set route_adjustments {M3 0.05 M5 0.05}
 # The 900 MHz grade's outline
 set kept_die_width 19.548
 
-# The last repair, on extracted wires before the fill, aims 20 ps past the
-# period. The fill's coupling then took up to 19 ps from the crossbar's
-# outputs to lanes 2 and 3 in the flow's own extraction, which the hand-off
-# constraints are checked against.
+# The last repair, on extracted wires before the finishing stage, aims 20 ps
+# past the period. The finishing stage's extraction then read up to 19 ps
+# less on the crossbar's outputs to lanes 2 and 3, and the hand-off
+# constraints are checked against that extraction.
 set routed_setup_margin 20

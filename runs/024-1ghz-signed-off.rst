@@ -9,15 +9,15 @@ Flat timing, the scan shifts of both revisions, the four-state reset simulations
 checks and the hand-off views ran in the same sequence and passed.
 
 The distributor needed one more change before this run. Its outputs to lanes 2 and 3 met at
-sign-off (+19.2 ps) but missed by 9.2 ps at SS in the flow's own extraction with fill, which
-the hand-off constraints are checked against. Three variants ran:
+sign-off (+19.2 ps) but missed by 9.2 ps at SS in the flow's own extraction after its
+finishing stage, which the hand-off constraints are checked against. Three variants ran:
 
 .. list-table:: Distributor, worst setup in the flow's final extraction (ps)
    :header-rows: 1
 
    * - variant
      - after routing
-     - after fill
+     - after the finishing stage
    * - repairs aiming 15 ps past the period, 720 ps outside the ``lane<N>_*`` outputs
      - -
      - +0.9
@@ -28,8 +28,9 @@ the hand-off constraints are checked against. Three variants ran:
      - +20.5
      - +20.2
 
-The first variant grew the repairs everywhere for 3 ps, and the second showed that the fill
-alone takes up to 19 ps from those outputs after the last repair. The third is the grade's: the
+The first variant grew the repairs everywhere for 3 ps. The second showed that the finishing
+stage, which places the fill cells and extracts again, reads up to 19 ps less on those outputs
+than the routing stage did after its last repair. We did not look further into why. The third is the grade's: the
 channel's share falls from 150 to 110 ps, which flat timing allows with over 400 ps to spare on
 every distributor-to-lane path.
 
