@@ -64,6 +64,10 @@ flow_stage = env $(call flow_environment,$(1)) laypnr -exit -no_init -no_splash 
 layout_script = env $(call flow_environment,$(1)) $(4) laypnr -exit -no_init -no_splash -threads $(THREADS) \
   -log $(3) $(2)
 
+# The metal-only ECO's router options: antennas are cured by metal bridges alone, since diodes or
+# repeaters would change the base layers (eco/held_route.tcl reads ECO_ROUTE_OPTIONS)
+ECO_ROUTE_SETTINGS := ECO_ROUTE_OPTIONS=-bridge_antennas
+
 # $(call check_command,LEVEL,CHECK,STAGE) runs checks/CHECK.tcl on build/LEVEL/STAGE.odb
 check_command = env $(call flow_environment,$(1)) STAGE=$(3) laypnr -exit -no_init -no_splash -threads $(THREADS) \
   checks/$(2).tcl
