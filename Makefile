@@ -86,10 +86,11 @@ synth-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 # Layout stages
 # Each entry is SCRIPT:INPUT:OUTPUT, where flow/SCRIPT.tcl turns build/LEVEL/INPUT into build/LEVEL/OUTPUT.
 LAYOUT_STAGES ?= floorplan:1_synth.v:2_floorplan.odb pdn:2_floorplan.odb:3_pdn.odb place:3_pdn.odb:4_place.odb \
-  scan_stitch:4_place.odb:4_stitch.odb detail:4_stitch.odb:5_detail.odb \
+  spares:4_place.odb:4_spares.odb \
+  scan_stitch:4_spares.odb:4_stitch.odb detail:4_stitch.odb:5_detail.odb \
   cts:5_detail.odb:5_cts.odb route:5_cts.odb:5_route.odb finish:5_route.odb:6_final.odb
 LAYOUT_FINAL ?= $(lastword $(subst :, ,$(lastword $(LAYOUT_STAGES))))
-layout_inputs = flow/setup.tcl flow/gates.tcl flow/$(1).cfg.tcl $(call grade_settings,$(1)) $(call sdc_files,$(1)) \
+layout_inputs = flow/setup.tcl flow/gates.tcl flow/spare_plan.tcl flow/$(1).cfg.tcl $(call grade_settings,$(1)) $(call sdc_files,$(1)) \
   tools/tools.mk $(BLOCK_VIEWS_$(1))
 
 define layout_stage

@@ -1,4 +1,4 @@
-# Cell counts of one level: synthesized, and placed with and without hold, clock and tie cells
+# Cell counts of one level: synthesized, and placed by class, spares apart
 
 source [file join [file dirname [info script]] common.tcl]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
@@ -39,12 +39,14 @@ if {$synthesized == 0} {
 # Hold cells are named by hold repair, clock cells by the tree builder and the
 # flow's clock buffers (clkbuf*), tie cells by their masters.
 set block [open_stage $stage]
-set counts [dict create logic 0 hold 0 clock 0 tie 0 physical 0 macro 0 partition 0]
+set counts [dict create logic 0 hold 0 clock 0 tie 0 spare 0 physical 0 macro 0 partition 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   set type [$master getType]
-  if {$type eq "BLOCK"} {
+  if {[string match spare_* $name]} {
+    dict incr counts spare
+  } elseif {$type eq "BLOCK"} {
     if {[string match fakeregfile_* [$master getName]]} {
       dict incr counts macro
     } else {
@@ -63,21 +65,58 @@ foreach inst [$block getInsts] {
     dict incr counts logic
   }
 }
-set placed [expr {[dict get $counts logic] + [dict get $counts hold] + [dict get $counts clock] + [dict get $counts tie]}]
+set others [expr {[dict get $counts logic] + [dict get $counts hold] + [dict get $counts clock] + [dict get $counts tie]}]
+set placed [expr {$others + [dict get $counts spare]}]
 
-puts "level $level, $stage"
-puts [format "%-44s %8d" "synthesized kit cells" $synthesized]
-puts [format "%-44s %8d" "placed kit cells, all but taps and fill" $placed]
-puts [format "%-44s %8d" "  hold cells" [dict get $counts hold]]
-puts [format "%-44s %8d" "  clock cells" [dict get $counts clock]]
-puts [format "%-44s %8d" "  tie cells" [dict get $counts tie]]
-puts [format "%-44s %8d" "placed without hold, clock and tie cells" [dict get $counts logic]]
-puts [format "%-44s %8d" "taps and fill" [dict get $counts physical]]
-puts [format "%-44s %8d" "register files" [dict get $counts macro]]
-puts [format "%-44s %8d" "partitions" [dict get $counts partition]]
+# Release 1.2's counts (run 025): placed, hold, clock and tie cells without
+# spares. The cells other than spares stay within 1% of them, the spares
+# with their ties add at most 1% of the level's cells, and the 1 GHz grade
+# keeps the caps that release 1.2 met.
+set grade [expr {[info exists ::env(GRADE_SETTINGS)] ? "1ghz" : "900mhz"}]
+set release {
+  900mhz {asof_lane {21549 1391 656 170} asof_dist {21339 2840 259 0} asof_engine {8963 849 86 9}}
+  1ghz {asof_lane {22435 1370 698 171} asof_dist {21314 2869 246 0} asof_engine {8100 230 102 8}}
+}
+set caps {1ghz {asof_lane 22600 asof_dist 22400 asof_engine 9400}}
+lassign [dict get $release $grade $level] release_placed release_hold release_clock release_tie
+set release_logic [expr {$release_placed - $release_hold - $release_clock - $release_tie}]
+
+proc row {label value {reference {}}} {
+  if {$reference eq {}} {
+    puts [format "%-44s %8d" $label $value]
+  } else {
+    set change [expr {$reference > 0 ? [format "%+7.2f%%" [expr {100.0 * ($value - $reference) / $reference}]] : ""}]
+    puts [format "%-44s %8d %8d %s" $label $value $reference $change]
+  }
+}
+puts "level $level, $stage, $grade grade; columns: count, release 1.2, change"
+row "synthesized kit cells" $synthesized
+row "placed kit cells, all but taps and fill" $placed
+row "  spares and their ties" [dict get $counts spare]
+row "  other cells" $others $release_placed
+row "    hold cells" [dict get $counts hold] $release_hold
+row "    clock cells" [dict get $counts clock] $release_clock
+row "    tie cells" [dict get $counts tie] $release_tie
+row "    without hold, clock, tie and spare cells" [dict get $counts logic] $release_logic
+row "taps and fill" [dict get $counts physical]
+row "register files" [dict get $counts macro]
+row "partitions" [dict get $counts partition]
+set status 0
 if {[dict get $counts macro] != $synthesized_macros || [dict get $counts partition] != $synthesized_blocks} {
   puts "FAIL cell_counts: $synthesized_macros register files and $synthesized_blocks partitions synthesized,\
     [dict get $counts macro] and [dict get $counts partition] placed"
-  exit 1
+  set status 1
 }
-exit 0
+if {abs($others - $release_placed) > 0.01 * $release_placed} {
+  puts "FAIL cell_counts: $others cells other than spares, more than 1% from release 1.2's $release_placed"
+  set status 1
+}
+if {[dict get $counts spare] > 0.01 * $placed} {
+  puts "FAIL cell_counts: [dict get $counts spare] spares and ties, over 1% of $placed cells"
+  set status 1
+}
+if {[dict exists $caps $grade $level] && $placed > [dict get $caps $grade $level]} {
+  puts "FAIL cell_counts: $placed cells, over the cap of [dict get $caps $grade $level]"
+  set status 1
+}
+exit $status

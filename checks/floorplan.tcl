@@ -285,4 +285,15 @@ if {![regexp -line {^top_layer\s*=\s*"(M[0-9]+)"} $limits -> top_layer]
   verdict [expr {$high_signal == 0}] routing_layers "$high_signal signal nets with wires above $top_layer"
 }
 
+# Spares of each kind against the plan of the level's settings
+source $repo_dir/flow/$level.cfg.tcl
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $repo_dir/$::env(GRADE_SETTINGS)
+}
+source $repo_dir/flow/spare_plan.tcl
+foreach item [spare_verdicts $block] {
+  lassign $item ok text
+  verdict $ok spares $text
+}
+
 finish

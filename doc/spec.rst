@@ -766,18 +766,122 @@ A lane control write stops and drains like any other write, so no probe can see 
 change between its block choice at edge 6 and its entry compares at edge 8.
 
 **As built.** The base layout did not keep the one net. After synthesis the tie cell drove the
-compares through a pair of inverters, and the layout's repair then gave each of the 11 compare
-pins that read the constant a tie cell of its own (6 pins read ``compare_exclusive`` and 5 its
-complement). So the ECO script (``eco/exclusive_compare.tcl``) finds those pins by tracing the
-tie's net through the inverters of the base's synthesized netlist, and moves each one onto the
-register's output of the same polarity. It adds 10 cells: the register (the scan twin of the
-synthesized flop), its next-state gate and write-enable inverter, an inverter that drives the
-read-back port, a buffer and an inverter at the middle of the compare pins, and a buffer and a
-hold cell on each of the two write ports. It removes the 12 tie cells and the 2 inverters that
-the layout had tied off. Every base cell stays where it is, and the register takes the clock
-leaf and the scan chain of the nearest flop on an ungated leaf. ``make eco`` builds the
-revision from the base databases, and ``checks/eco_cells.tcl`` counts 24 changed cells in the
-lane against the limit of 200.
+compares through a pair of inverters, and the layout's repair then gave each compare pin that
+reads the constant a tie cell of its own (12 pins in the layouts of release 1.3). So the ECO
+script (``eco/exclusive_compare.tcl``) finds those pins by tracing the tie's net through the
+inverters of the base's synthesized netlist, and moves each one onto the register's output of
+the same polarity.
+
+From release 1.3 the revision is a metal-only change, so that the base layers can be released
+before host software decides. The base layout holds the compare's own spare group (see `Spare
+cells`_), and the ECO connects its ten cells: the register (a spare scan flop, already on an
+ungated clock leaf and in a scan chain), its next-state gate (one AO33) and write-enable
+inverter, an inverter that drives the read-back port, a buffer and an inverter at the middle of
+the compare pins, and a buffer and a hold cell on each of the two write ports. The next-state
+gate takes the reset from the leaf of the reset's buffer tree nearest to it. The tie cells and
+inverters that fed the compare pins stay in place with open outputs. No cell is added, removed,
+resized or moved, fill included, and only the nets whose connections change are routed again,
+with every other wire held as it was. The count against the limit of 200 takes every cell
+other than fill that has a pin on a changed net.
+
+
+Spare cells
+===========
+
+Every level holds spare cells in its base layout, so that a late functional change can be made
+in metal alone and the base layers released early. A spare is an ordinary kit cell whose inputs
+are tied low and whose output is open. It is placed, powered, filled around and signed off like
+any other cell, and it is counted as a cell of the design. A metal-only change connects spares
+to the logic around them and routes the changed nets again. Spare flops are already clocked and
+in a scan chain, so a change that uses one alters neither the clock tree's sinks nor the length
+of a chain.
+
+Kinds and groups
+----------------
+
+Spares come in groups. A partition's group holds the gates that late changes need most: logic
+of two inputs, inversion and buffering, a multiplexer (the kit has no mux cell, so an AO22 with
+an inverter serves), an and-or-invert, a hold cell for a hold repair that the change itself
+needs, and flops in the form that the layout's scan registers take. The top's own logic is
+smaller and sparser, and its group is cut to five cells so that its spares stay within the
+budget below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 12
+
+   * - group
+     - cells
+     - count
+   * - partition group
+     - INVx2 (2), BUFx2 (2), NAND2x1p5 (2), NOR2x1p5 (2), AND2x2, OR2x2, XOR2x2, AO22x2,
+       AOI21x1, HB1xp67, SDFHx1 (2), TIELOx1 (2)
+     - 18
+   * - top group
+     - INVx2, BUFx2, NAND2x1p5, AO22x2, SDFHx1, TIELOx1
+     - 6
+   * - lane compare group, beside ``cfg_control_rdata``
+     - SDFHx1, BUFx2 (2), HB2xp67 (2), AO33x2, INVx1, INVx3, TIELOx1
+     - 9
+   * - lane compare group, at the middle of the compare pins
+     - BUFx4, INVx3, TIELOx1
+     - 3
+
+All spares are regular-threshold cells. The gates are sized at x1.5 to x2, so that a spare
+can drive the wire back to the logic that it serves. The lane's compare group is sized from
+the exclusive-compare patch, whose ten cells have 15 inputs to tie (the flop's data input
+among them). It is the one group that follows a known netlist; every other group follows the
+rule below.
+
+The inputs of a group share its tie cells, up to 14 inputs each. The layout's repair would
+otherwise give each tied input a tie cell of its own, which would double the spares' cost. The
+spares' names start with ``spare_``, and their tie cells are counted with them.
+
+Reach and spacing
+-----------------
+
+A spare is useful only as far as its wire allows. When a change routes a signal out to a
+spare and back, the detour adds up to twice the distance ``d`` between the logic and the
+group. We allow that detour 5% of the period, driven by a spare of x2 strength. At the slow
+corner a BUFx2 slows by 3.28 ps for each fF of load, and the flow estimates signal wire at
+0.173 fF/um, so
+
+    d = 0.05 T / (2 x 0.173 fF/um x 3.28 ps/fF) = 0.044 T / ns x 1000 um
+
+which gives a reach of 48.9 um at 900 MHz (T = 1.111 ns) and 44.1 um at 1 GHz.
+
+Each level's region for spares is cut into a grid of equal squares no wider and no taller
+than the reach, and a group goes to the placed standard cell nearest each square's centre, so
+that every point of the region lies within about one reach of a group. The partitions' region
+is the whole core. The top's own logic lies in the east column and in the north strip, which
+are its two regions. The west column holds only the ports' buffers and gets none.
+
+For example, the lane's core is 154.5 by 64.8 um. At 1 GHz it is cut into
+ceil(154.5 / 44.1) = 4 columns by ceil(64.8 / 44.1) = 2 rows, squares of 38.6 by 32.4 um,
+and at 900 MHz into the same 4 by 2. Its eight partition groups and the compare group come to
+8 x 18 + 12 = 156 cells, 0.7% of the lane's 22,100 cells. The distributor's column of
+18.5 by 272.2 um is cut into 1 by 6 squares at 900 MHz and 1 by 7 at 1 GHz (108 and 126
+cells), and the top's regions into 6 and 5 squares at 900 MHz and 7 and 5 at 1 GHz (66 and 72
+cells).
+
+Budget and protection
+---------------------
+
+Spares with their ties add at most 1% of a level's cells. The cells other than spares stay
+within 1% of release 1.2's at each level, and the 1 GHz grade keeps the caps that release 1.2
+met (22,600 a lane, 22,400 in the distributor, 9,400 of the top's own and 122,200 in the
+engine). ``make cell-counts`` gives the spares as a class of their own and every other class
+against release 1.2.
+
+The spares are placed by the layout stage ``flow/spares.tcl`` after the first global placement,
+before the scan chains are stitched, and the detailed placement legalizes them with the rest.
+Each flop's clock pin joins the clock port's net, which is ungated before the tree is built, so
+the tree hangs the flop on an ungated leaf. Its scan enable joins ``scan_en``, and the stitching
+puts it into a chain. No later stage may remove, merge or resize a spare. The gates and tie cells
+are kept from the repairs as soon as they are placed, and the flops once the clock tree is
+built, since the tree builder stops on a kept flop. The spares stage and the finishing stage
+each fail when the placed count of any kind differs from the plan, and so does the floorplan
+check that CI runs on the placed lane.
 
 
 Scan and clock gating

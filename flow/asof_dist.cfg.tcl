@@ -74,6 +74,21 @@ set place_density 0.60
 set place_routability 0
 set setup_margin 0
 
+# spare cells: grid reach (um), regions (whole core when empty), group kinds
+# and counts, anchored groups, tie cell and the inputs that one tie takes,
+# as the specification (Spare cells) gives them
+set spare_reach 48.9
+set spare_regions {}
+set spare_group {
+  INVx2_ASAP7_75t_R 2  BUFx2_ASAP7_75t_R 2  NAND2x1p5_ASAP7_75t_R 2  NOR2x1p5_ASAP7_75t_R 2
+  AND2x2_ASAP7_75t_R 1  OR2x2_ASAP7_75t_R 1  XOR2x2_ASAP7_75t_R 1  AO22x2_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1  HB1xp67_ASAP7_75t_R 1  SDFHx1_ASAP7_75t_R 2
+}
+set spare_anchored_groups {}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_pins 14
+set spare_flop_clock clk
+
 # scan: chain, clock, partition pin that the chain continues from
 set scan_chains {
   {0 clk {}}

@@ -16,3 +16,6 @@ set kept_die_width 19.548
 # less on the crossbar's outputs to lanes 2 and 3, and the hand-off
 # constraints are checked against that extraction.
 set routed_setup_margin 20
+
+# spare cells: the reach at 1 GHz (specification, Spare cells)
+set spare_reach 44.1

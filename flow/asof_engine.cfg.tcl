@@ -113,6 +113,25 @@ set reset_spine_buffer BUFx16f_ASAP7_75t_SL
 set reset_spine_layers M6-M7
 set setup_margin 0
 
+# spare cells: grid reach (um), regions, group kinds and counts, anchored
+# groups, tie cell and the inputs that one tie takes. The top's own logic
+# lies in the east column and the north strip, and its group is smaller, so
+# that the spares stay within a hundredth of its cells (specification,
+# Spare cells). The west column holds only the ports' buffers.
+set spare_reach 48.9
+set spare_regions {
+  {183.57 0.58 199.42 273.82}
+  {0.54 273.82 199.42 299.43}
+}
+set spare_group {
+  INVx2_ASAP7_75t_R 1  BUFx2_ASAP7_75t_R 1  NAND2x1p5_ASAP7_75t_R 1  AO22x2_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 1
+}
+set spare_anchored_groups {}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_pins 14
+set spare_flop_clock clk
+
 # scan: chain, clock, partition pin that the chain continues from.
 # The top's own clk flops follow lanes 1 to 3, chain 8 holds the ring_clk flops.
 set scan_chains {

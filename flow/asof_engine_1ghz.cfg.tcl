@@ -7,7 +7,8 @@
 # mean at FF, where extraction put them 10 ps ahead, and their removal
 # repair added 233 ps at SS to the bound in the 900 MHz grade. Their hold is
 # repaired after detailed routing only.
-set routed_hold_pins {u_core_reset_sync.*/RESETN}
+set routed_hold_pins {u_core_reset_sync.*/RESETN
+  u_dist/insert*_ts* u_dist/insert*_key* u_dist/insert*_row* u_dist/probe*_ts* u_dist/probe*_key* u_dist/probe*_tag*}
 
 # Constraints of the repairs
 # The repairs count each reset from the registers' mean arrival, for its
@@ -24,3 +25,6 @@ set timed_reset_clears {rst_n {u_core_reset_sync.*/QN} ring_rst_n {u_ring_reset_
 # reached the partitions 37 ps earlier at the fast corner, inside their
 # minimum delays.
 set register_clock_lead {{u_core_reset_sync.*} 2 BUFx4_ASAP7_75t_SL}
+
+# spare cells: the reach at 1 GHz (specification, Spare cells)
+set spare_reach 44.1

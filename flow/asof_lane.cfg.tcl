@@ -96,6 +96,29 @@ set setup_margin 0
 set tie_load_limit 41.5
 set tie_span_limit 10
 
+# spare cells: grid reach (um), regions (whole core when empty), group kinds
+# and counts, anchored groups, tie cell and the inputs that one tie takes.
+# The reach and the group follow the specification (Spare cells). The
+# exclusive compare's own group is split between the control port, where
+# its register and write logic go, and the middle of the compare pins.
+set spare_reach 48.9
+set spare_regions {}
+set spare_group {
+  INVx2_ASAP7_75t_R 2  BUFx2_ASAP7_75t_R 2  NAND2x1p5_ASAP7_75t_R 2  NOR2x1p5_ASAP7_75t_R 2
+  AND2x2_ASAP7_75t_R 1  OR2x2_ASAP7_75t_R 1  XOR2x2_ASAP7_75t_R 1  AO22x2_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1  HB1xp67_ASAP7_75t_R 1  SDFHx1_ASAP7_75t_R 2
+}
+set spare_anchored_groups {
+  compare_port {port cfg_control_rdata} {
+    SDFHx1_ASAP7_75t_R 1  BUFx2_ASAP7_75t_R 2  HB2xp67_ASAP7_75t_R 2  AO33x2_ASAP7_75t_R 1
+    INVx1_ASAP7_75t_R 1  INVx3_ASAP7_75t_R 1
+  }
+  compare_pins {constant u_exclusive_tie.u_cell} {BUFx4_ASAP7_75t_R 1  INVx3_ASAP7_75t_R 1}
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_pins 14
+set spare_flop_clock clk
+
 # scan: chain, clock, partition pin that the chain continues from
 set scan_chains {
   {0 clk {}}

@@ -655,6 +655,14 @@ write_report $build_dir/reports/5_cts_tree.txt {
   report_worst_slack -min -digits 1
 }
 
+# Spare flops are kept from here on, as the gates and ties have been since
+# they were placed
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Repairs at both corners
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap

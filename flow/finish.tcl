@@ -26,6 +26,20 @@ set wiring_faults [check_wiring]
 set antenna_faults [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
 puts "finish: $violations routing violations, $wiring_faults wiring faults, $antenna_faults antenna violations"
 
+# Spares of each kind against the plan, none removed or sized by a repair
+source [file join [file dirname [info script]] spare_plan.tcl]
+set spare_faults 0
+set spare_file [open $build_dir/reports/6_final_spares.txt w]
+foreach item [spare_verdicts [ord::get_db_block]] {
+  lassign $item ok text
+  puts $spare_file "[expr {$ok ? "PASS" : "FAIL"}] spares $text"
+  if {!$ok} {
+    incr spare_faults
+  }
+}
+close $spare_file
+puts "finish: $spare_faults spare kinds differ from the plan"
+
 # Register-file supply rails
 # The register files are empty cells in the GDS, so the macro grid's vias
 # onto their M4 rails stand alone once a parent reads this layout, and each
@@ -74,8 +88,8 @@ foreach block $partition_levels {
 write_gds -tech $::env(LAYOUT_TECH) -cells $cell_gds -allow_empty {^fakeregfile_.*} $build_dir/6_final.gds
 
 # A layout with faults gets no database, so that make runs the stage again
-if {$violations > 0 || $wiring_faults > 0 || $antenna_faults > 0} {
-  error "the final layout has faults: see $build_dir/reports/6_final_drc.rpt"
+if {$violations > 0 || $wiring_faults > 0 || $antenna_faults > 0 || $spare_faults > 0} {
+  error "the final layout has faults: see $build_dir/reports/6_final_drc.rpt and 6_final_spares.txt"
 }
 write_db $build_dir/6_final.odb
 

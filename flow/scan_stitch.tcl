@@ -1,7 +1,7 @@
 # Scan chains stitched by location after the first global placement
 
 source [file join [file dirname [info script]] setup.tcl]
-load_checkpoint 4_place
+load_checkpoint 4_spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
