@@ -2,7 +2,7 @@
 #
 #   make eco-source      the frozen RTL and testbench with the patches of eco/ applied, in build/eco/src
 #   make eco-synth       synthesis of the patched lane, the reference for equivalence
-#   make eco-layout      the ECO script on the lane's final database, to build/eco/asof_lane/6_final.*
+#   make eco-layout      the metal-only ECO on the lane's final database, to build/eco/asof_lane/6_final.*
 #   make eco-views       the ECO lane's views for the top
 #   make eco-top         the top's final database with the ECO lane inside, to build/eco/asof_engine
 #   make eco             all of the above
@@ -36,16 +36,40 @@ eco-synth: eco-source
 	@$(MAKE) --no-print-directory synth LEVEL=asof_lane BUILD=$(ECO_DIR) \
 	  RTL_FILES_asof_lane='$(ECO_RTL_FILES)' KEEP_MODULES_asof_lane= KEEP_INSTANCES_asof_lane=
 
-# The ECO script on the frozen lane
-ECO_LANE := $(ECO_DIR)/asof_lane
-$(ECO_LANE)/6_final.md5: $(BUILD)/asof_lane/6_final.odb FORCE
-	$(call stamp,$@,eco/exclusive_compare.tcl $(BUILD)/asof_lane/6_final.odb $(BUILD)/asof_lane/6_final_scan_chains.txt \
-	  $(ECO_LANE)/1_synth.v $(call layout_inputs,asof_lane),$(call flow_environment,asof_lane))
+# The ECO on the frozen lane, in metal only: the script connects the compare group's spares and lists
+# the nets whose connections changed, which are then routed while every other net keeps its wiring.
+# $(call held_route,LEVEL,DIR,BASE_DEF) routes DIR/patched.def, in which the changed nets (DIR/changed_nets.txt)
+# have no wiring left, writes DIR/6_final.* and compares every other net and section with the base DEF
+# in DIR/held_nets.txt.
+HELD_SCRIPTS := eco/held_route.tcl eco/splice_routes.tcl eco/held_nets.tcl eco/def_nets.tcl
+held_route = $(call layout_script,$(1),eco/held_route.tcl,$(2)/held_route.log,ECO_DIR=$(2) $(ECO_ROUTE_SETTINGS)) \
+    > /dev/null 2>&1 || { tail -n 30 $(2)/held_route.log; exit 1; }; \
+  $(call layout_script,$(1),eco/splice_routes.tcl,$(2)/splice_routes.log,ECO_DIR=$(2)) > /dev/null 2>&1 \
+    || { tail -n 30 $(2)/splice_routes.log; exit 1; }; \
+  tclsh eco/held_nets.tcl $(3) $(2)/6_final.def $(2)/rewired_nets.txt $(2)/held_nets.txt \
+    || { cat $(2)/held_nets.txt; exit 1; }
 
-$(ECO_LANE)/6_final.odb: $(ECO_LANE)/6_final.md5
+ECO_LANE := $(ECO_DIR)/asof_lane
+$(ECO_LANE)/patched.md5: $(BUILD)/asof_lane/6_final.odb FORCE
+	$(call stamp,$@,eco/exclusive_compare.tcl $(BUILD)/asof_lane/6_final.odb $(BUILD)/asof_lane/1_synth.v \
+	  $(call layout_inputs,asof_lane),$(call flow_environment,asof_lane))
+
+$(ECO_LANE)/patched.def: $(ECO_LANE)/patched.md5
 	@echo "exclusive-compare ECO of asof_lane"
+	@mkdir -p $(ECO_LANE)
 	@$(call layout_script,asof_lane,eco/exclusive_compare.tcl,$(ECO_LANE)/eco.log,ECO_DIR=$(ECO_LANE)) \
 	  > /dev/null 2>&1 || { tail -n 30 $(ECO_LANE)/eco.log; exit 1; }
+	@test -s $@ && touch $@
+
+$(ECO_LANE)/6_final.md5: $(ECO_LANE)/patched.def FORCE
+	$(call stamp,$@,$(HELD_SCRIPTS) $(ECO_LANE)/patched.def $(BUILD)/asof_lane/6_final.def \
+	  $(BUILD)/asof_lane/6_final_scan_chains.txt $(call layout_inputs,asof_lane),$(call flow_environment,asof_lane))
+
+# The register was a spare flop in its chain already, so the chains are the base's
+$(ECO_LANE)/6_final.odb: $(ECO_LANE)/6_final.md5
+	@echo "routing of the changed nets of asof_lane"
+	@$(call held_route,asof_lane,$(ECO_LANE),$(BUILD)/asof_lane/6_final.def)
+	@cp $(BUILD)/asof_lane/6_final_scan_chains.txt $(ECO_LANE)/6_final_scan_chains.txt
 	@test -s $@ && touch $@
 
 eco-layout: eco-synth

@@ -9,18 +9,11 @@ synth = "$build/eco/asof_lane/1_synth.v"
 def = "$build/eco/asof_lane/6_final.def"
 gds = "$build/eco/asof_lane/6_final.gds"
 
-# The exclusive-compare revision is an ECO on the frozen lane
+# The exclusive-compare revision is a metal-only ECO on the frozen lane
 [frozen]
 start = "$build/asof_lane/6_final.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = [
-  "compare_exclusive$_SDFFE_PP0P_",
-  "u_exclusive_tie.u_cell",
-  "_18888_", "_18888__4844", "_18889__4841", "_18945__4842", "_19102__4843",
-  "_20872__4834", "_21124__4835", "_22055__4840", "_22145__4836", "_22670__4833",
-  "_23102__4839", "_28546__4837", "_28546__4838",
-]
-reason = "the ECO adds the LANE_CONTROL bit 1 register on an existing clock leaf, and removes the tie cells that held compare_exclusive and its complement at each compare pin, with the inverter that the layout had tied off"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the ECO connects spare cells of the base layout and routes the nets whose connections change, so the two revisions share every base layer"
 
 [[mode]]
 name = "func"

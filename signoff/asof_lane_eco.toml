@@ -6,18 +6,11 @@ synth = "build/eco/asof_lane/1_synth.v"
 def = "build/eco/asof_lane/6_final.def"
 gds = "build/eco/asof_lane/6_final.gds"
 
-# The exclusive-compare revision is an ECO on the frozen lane
+# The exclusive-compare revision is a metal-only ECO on the frozen lane
 [frozen]
 start = "build/asof_lane/6_final.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = [
-  "compare_exclusive$_SDFFE_PP0P_",
-  "u_exclusive_tie.u_cell",
-  "_18667_", "_18667__4163", "_18668_", "_18668__4166",
-  "_18669__4158", "_18761__4160", "_18836__4159", "_18924__4157",
-  "_20310__4167", "_21512__4162", "_22232__4164", "_22952__4161", "_28542__4165",
-]
-reason = "the ECO adds the LANE_CONTROL bit 1 register on an existing clock leaf, and removes the tie cells that held compare_exclusive and its complement at each compare pin, with the two inverters that the layout had tied off"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the ECO connects spare cells of the base layout and routes the nets whose connections change, so the two revisions share every base layer"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,120 @@
+# Metal-only ECO, scratch session: the changed nets routed around all other wiring
+
+source [file join [file dirname [info script]] .. flow setup.tcl]
+set eco_dir $::env(ECO_DIR)
+file mkdir $eco_dir/reports
+set start [clock milliseconds]
+
+# The patched layout
+read_libraries SS
+read_physical
+read_def $eco_dir/patched.def
+read_constraints
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+
+set block [ord::get_db_block]
+
+# Nets to route: those of the patch's list that still join two pins or more,
+# and any other net of two pins or more that has no wiring
+set listed {}
+if {[file exists $eco_dir/changed_nets.txt]} {
+  set channel [open $eco_dir/changed_nets.txt]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {[$block findNet $name] eq "NULL"} {
+      error "changed net $name is not in $eco_dir/patched.def"
+    }
+    lappend listed $name
+  }
+  close $channel
+}
+set changed {}
+set unlisted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set name [$net getName]
+  if {$name in $listed} {
+    lappend changed $name
+  } elseif {[$net getWire] eq "NULL"} {
+    lappend changed $name
+    incr unlisted
+  }
+}
+puts "held route: [llength $changed] nets to route, $unlisted of them unwired and not in the list"
+if {[llength $changed] == 0} {
+  error "no net to route in $eco_dir/patched.def"
+}
+
+# Every other net's wire, vias and patches included, as special wires. The
+# router moves the regular wires that it finds to make way, FIXED and
+# dont_touch ones too, and only special wires stay put. This session is
+# thrown away afterwards: eco/splice_routes.tcl takes the changed nets from
+# its DEF.
+set wire_shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {[$net getName] in $changed} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    continue
+  }
+  if {$wire eq "NULL"} continue
+  set special_wire [odb::dbSWire_create $net ROUTED]
+  $wire_shapes begin $wire
+  while {[$wire_shapes next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $special_wire $via $x $y NONE
+    } else {
+      odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "held route: $held nets held as special wires"
+
+# Global route with the flow's capacity adjustments
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $eco_dir/reports/held_route_congestion.rpt -verbose
+
+# Detailed route. Antennas must be cured by metal alone here, because
+# diodes or repeaters would change the base layers (the kit has no diode
+# cell either); the router's option for that comes from the environment.
+detailed_route {*}$::env(ECO_ROUTE_OPTIONS) -output_drc $eco_dir/reports/held_route_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set antenna_faults [check_antennas -report_file $eco_dir/reports/held_route_antennas.rpt]
+
+set unrouted {}
+foreach name $changed {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+puts [format "held route: %d nets routed, %d routing violations, %d antenna violations, %.1f s" \
+  [llength $changed] $violations $antenna_faults [expr {([clock milliseconds] - $start) / 1000.0}]]
+if {[llength $unrouted] > 0} {
+  error "nets without wiring after detailed route: $unrouted"
+}
+if {$violations > 0 || $antenna_faults > 0} {
+  error "the changed nets did not route clean: see $eco_dir/reports/held_route_drc.rpt"
+}
+
+# The nets routed here, and every net that the patch rewired, routed or not
+set channel [open $eco_dir/routed_nets.txt w]
+puts $channel [join [lsort $changed] \n]
+close $channel
+set channel [open $eco_dir/rewired_nets.txt w]
+puts $channel [join [lsort -unique [concat $listed $changed]] \n]
+close $channel
+write_def $eco_dir/held_route.def
