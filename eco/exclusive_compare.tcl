@@ -153,12 +153,12 @@ set next_net [new_net compare_exclusive_next]
 connect $flop D $next_net
 
 # The read-back port's net becomes the register's output, so that the port
-# keeps its net's name, and the tie that drove it is left open
+# keeps its net's name. The tie that drove it keeps a net of its own, open,
+# since a cell with no net at all reads as removed in a netlist.
 set true_net [port_net cfg_control_rdata]
-dict set changed [$true_net getName] 1
 foreach iterm [$true_net getITerms] {
   if {[$iterm isOutputSignal]} {
-    $iterm disconnect
+    connect [$iterm getInst] [[$iterm getMTerm] getName] [new_net compare_exclusive_tie]
   }
 }
 set output_inverter [spare compare_port INVx3_ASAP7_75t_R]

@@ -136,7 +136,7 @@ foreach site $sites {
     set inst [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${group}_tie$tie]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block spare_${group}_tie$tie]
+    set net [odb::dbNet_create $block spare_${group}_low$tie]
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $net
