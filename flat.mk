@@ -16,7 +16,7 @@ flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(BUILD)/$(1)/6_final.v)
 
 # The partitions' minimum input delays above 0 (LEVEL:PINS:PS) by grade, each checked against the earliest
 # change at those pins in every mode and corner
-FLAT_BUDGETS_900mhz := asof_lane:cfg_tolerance*:30
+FLAT_BUDGETS_900mhz := asof_lane:cfg_tolerance*:30 asof_lane:rst_n:30 asof_dist:rst_n:30
 FLAT_BUDGETS_1ghz := asof_lane:cfg_tolerance*:30 asof_lane:rst_n:45 asof_dist:rst_n:30
 export FLAT_BUDGETS := $(FLAT_BUDGETS_$(GRADE))
 # Classes of paths for the summary (NAME:FROM:TO, as in checks/flat_timing.tcl)

@@ -6,3 +6,9 @@ set from_top 350
 set tolerance_hold 30
 set to_top 831
 source [file join [file dirname [info script]] asof_lane_common.sdc]
+
+# Reset from the top's synchronizer, with a budget of its own: the top's share of the one-cycle
+# assertion bound is 550 ps to this pin, and the release changes at least 30 ps after the lane's clock
+set reset_input [get_ports rst_n]
+set_input_delay {*}$outside -max 550 $reset_input
+set_input_delay {*}$outside -min 30 $reset_input

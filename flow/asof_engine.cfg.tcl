@@ -184,6 +184,31 @@ set time_free_test_ports 0
 # time it in the functional one too, each against its own clock: reset port
 # and clock
 set hold_reset_ports {rst_n clk ring_rst_n ring_clk}
+# The repairs count each reset from the registers' mean arrival, for its
+# removal. The assertion bounds, one cycle of each reset's clock from its
+# edge, then get the port's late arrival added, so that the reset's paths to
+# the ready outputs are not short by the tree's latency (about 300 ps at SS).
+# The repairs also time the assertion through the synchronizers' clears,
+# which they otherwise leave out and see only the bypass gate.
+set reset_bounds {rst_n 1111 ring_rst_n 5000}
+set timed_reset_clears {rst_n {u_core_reset_sync.*/QN} ring_rst_n {u_ring_reset_sync.*/QN}}
+# The core reset asserts through its synchronizer's clear, so any delay cell
+# ahead of the clear adds to the one-cycle assertion bound. After the tree,
+# the estimates put the synchronizer's flops 29 ps behind the registers'
+# mean at FF, where extraction put them 10 ps ahead, and their removal
+# repair added 233 ps at SS to the bound in release 1.1. Their hold is
+# repaired after detailed routing only. So is the hold of the distributor's
+# data inputs from the west ports: with the spare cells in, the estimates
+# after the tree found 1,094 such pins short by a few ps at the 1 GHz grade,
+# and the 400 hold cells that went in left them 30 ps over the margin on
+# extracted wires.
+set routed_hold_pins {u_core_reset_sync.*/RESETN
+  u_dist/insert*_ts* u_dist/insert*_key* u_dist/insert*_row* u_dist/probe*_ts* u_dist/probe*_key* u_dist/probe*_tag*}
+# The core reset synchronizer's flops hang two buffers nearer the root, so
+# that rst_n needs little delay for their removal. With three, the release
+# reached the partitions 37 ps earlier at the fast corner, inside their
+# minimum delays.
+set register_clock_lead {{u_core_reset_sync.*} 2 BUFx4_ASAP7_75t_SL}
 
 # Partition clocks
 # The partitions' models carry about 255 ps of clock latency (slow corner).

@@ -41,10 +41,26 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = ["rst_n"]                   # from the top's reset synchronizer, its share of the one-cycle bound
+modes = ["func"]
+input_ns = [0.030, 0.550]
+output_ns = [0.0, 0.831]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = ["*"]                       # register bus and reset from the top; results and events to the top
 modes = ["func"]
 input_ns = [0.0, 0.350]
 output_ns = [0.0, 0.831]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n"]                   # the functional minimum, which flat timing checks in both modes
+modes = ["shift"]
+input_pct = [0.3, 30.0]
+output_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -66,6 +66,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = ["rst_n"]                   # the functional minimum, which flat timing checks in both modes
+modes = ["shift"]
+input_pct = [0.45, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 30.0]
