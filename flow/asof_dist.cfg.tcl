@@ -129,7 +129,10 @@ set free_test_ports {scan_en}
 
 # routing: global route capacity withheld by layer, and the miss at global
 # route (ps) and the tracks over that capacity up to which detailed routing
-# still starts
-set route_adjustments {M3 0.15 M5 0.15}
+# still starts. The repairs at global route add some 500 buffers, and with
+# 15% of M3 and M5 held back the incremental route overflowed in the middle
+# of the column: by 158 tracks at 1 GHz, and by 215 at 900 MHz once the
+# spare cells were in. With 5% held back the repaired routes had none.
+set route_adjustments {M3 0.05 M5 0.05}
 set route_slack_allowance 20
 set route_overflow_allowance 10

@@ -76,7 +76,6 @@ puts "finish: $rail_count register-file rails drawn"
 
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
-write_sdc $build_dir/6_final.sdc
 file copy -force $build_dir/5_route_scan_chains.txt $build_dir/6_final_scan_chains.txt
 
 # GDS with the kit's cells and the partitions' own. The register files have
@@ -96,12 +95,20 @@ write_db $build_dir/6_final.odb
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics
 write_spef $build_dir/6_final.spef
-extract_parasitics -for_timing
+
+# Final timing as the views and the hand-off read it: this extraction, and
+# the constraints read again on it, so that the port delays count from the
+# register nearest the mean on the extracted tree
+read_spef $build_dir/6_final.spef
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+write_sdc $build_dir/6_final.sdc
 write_report $build_dir/reports/6_final_timing.txt {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
   report_clock_skew -digits 1
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_design_area
 }

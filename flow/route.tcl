@@ -135,6 +135,26 @@ detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
 
 # Repair on extracted wires, with rerouting
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Port budgets on the extracted tree
+# The port delays count from the register nearest the mean clock arrival,
+# picked when the constraints are read. Read at the start of this stage, on
+# a tree without wires, they named a register that shares more of its clock
+# path with some launching registers than the one named on the extracted
+# tree, where the views, the hand-off and sign-off pick it. The distributor's
+# outputs to lanes 2 and 3 then read 10 to 19 ps better here than there.
+# They are read again on extracted wires, so that the repair counts as those do.
+extract_parasitics -for_timing
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+flow_exceptions
+foreach clock [all_clocks] {
+  set reference [at_mean_arrival $clock]
+  if {[lsearch -exact $reference -reference_pin] >= 0} {
+    puts "route: port delays of [get_name $clock] count from [get_full_name [lindex $reference end]]"
+  }
+}
+
 if {[info exists routed_hold_pins]} {
   unset_path_exceptions -hold -to [get_pins $routed_hold_pins]
 }
