@@ -6,6 +6,7 @@
 #   make eco-views       the ECO lane's views for the top
 #   make eco-top         the top's final database with the ECO lane inside, to build/eco/asof_engine
 #   make eco             all of the above
+#   make eco-checks      the ECO against the base: its cell count, the wiring it left alone and the layers below M1
 #
 # The base RTL, constraints and flow stay as they are, so that make still rebuilds the base databases.
 
@@ -15,7 +16,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_BENCH_FILES := $(sort $(wildcard tb/*.sv tb/models/*.v))
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter-out rtl/asof_tie_low.sv,$(RTL_FILES)))
 
-.PHONY: eco eco-source eco-synth eco-layout eco-views eco-top eco-cells
+.PHONY: eco eco-source eco-synth eco-layout eco-views eco-top eco-cells eco-wiring eco-layers eco-checks
 
 # Patched copy of the sources
 $(ECO_SRC)/source.md5: FORCE
@@ -107,7 +108,27 @@ eco-top: eco-views
 
 eco: eco-top eco-cells
 
-# The ECO's changed cells against the base, at most 200 a lane
+# The ECO's cells against the base, at most 200 a lane: every cell on a net whose connections changed,
+# and every cell added, removed, resized or moved
 ECO_CELL_LIMIT := 200
 eco-cells: eco-layout
-	@tclsh checks/eco_cells.tcl $(BUILD)/asof_lane/6_final.def $(ECO_LANE)/6_final.def $(ECO_CELL_LIMIT) $(ECO_LANE)/eco_cells.txt
+	@tclsh checks/eco_cells.tcl $(BUILD)/asof_lane/6_final.def $(ECO_LANE)/6_final.def $(ECO_CELL_LIMIT) \
+	  $(ECO_LANE)/eco_cells.txt count
+
+# The clock nets and the power grid keep their wiring, except where the ECO changed a net's connections
+eco-wiring: eco-layout
+	@tclsh checks/eco_cells.tcl $(BUILD)/asof_lane/6_final.def $(ECO_LANE)/6_final.def $(ECO_CELL_LIMIT) \
+	  $(ECO_LANE)/eco_wiring.txt wiring
+
+# The lane's and the top's GDS, layer by layer: only M1 to M9 and V1 to V9 may differ
+PYTHON_EXE ?= python3
+ECO_LAYER_LEVELS := asof_lane asof_engine
+eco-layers: eco-top
+	@status=0; for level in $(ECO_LAYER_LEVELS); do \
+	  report=$(ECO_DIR)/$$level/eco_layers; rm -f $$report.txt; echo "ECO layers of $$level"; \
+	  $(PYTHON_EXE) checks/eco_layers.py $(BUILD)/$$level/6_final.gds $(ECO_DIR)/$$level/6_final.gds $$report.txt \
+	    --tech $(LAYOUT_TECH) --threads $(THREADS) > $$report.log 2>&1 || status=1; \
+	  tail -n 1 $$report.txt 2>/dev/null || { tail -n 20 $$report.log; status=1; }; \
+	done; exit $$status
+
+eco-checks: eco-cells eco-wiring eco-layers

@@ -1,9 +1,9 @@
 # Whole sign-off: make signoff builds every level to GDS from the checkout, runs the sign-off command on
 # each level (partitions first, since the top's levels check reads their runs), and then the project's
 # own scripts. The exclusive-compare ECO follows on the base databases, with its lane's and top's runs,
-# its scan shift, its flat timing and its cell count, and last the hand-off views of both revisions, against
-# which the integration notes' tables are checked. Each step runs in its own make and log, and prints a line;
-# a step that can't run fails.
+# its scan shift, its flat timing, its cell count, the wiring that it left alone and its layers, and last
+# the hand-off views of both revisions, against which the integration notes' tables are checked. Each
+# step runs in its own make and log, and prints a line; a step that can't run fails.
 
 SIGNOFF_RUN_DIR := $(BUILD)/signoff-steps
 SIGNOFF_LEVEL_ORDER := asof_lane asof_dist asof_engine
@@ -13,7 +13,7 @@ SIGNOFF_STEPS := $(foreach level,$(SIGNOFF_LEVEL_ORDER),build-$(level)) \
   $(foreach level,$(SIGNOFF_LEVEL_ORDER),scan-$(level)) \
   reset flat \
   $(foreach level,$(SIGNOFF_LEVEL_ORDER),checks-$(level)) \
-  build-eco run-asof_lane$(GRADE_SUFFIX)_eco run-asof_engine$(GRADE_SUFFIX)_eco scan-eco flat-eco eco-cells handoff
+  build-eco run-asof_lane$(GRADE_SUFFIX)_eco run-asof_engine$(GRADE_SUFFIX)_eco scan-eco flat-eco eco-checks handoff
 
 # Layout to the final database and GDS; a partition also writes its views for the top
 signoff-build-%:
@@ -31,7 +31,7 @@ signoff-run-%:
 signoff-scan-%:
 	$(MAKE) --no-print-directory scan-sim LEVEL=$* SCAN_STAGE=6_final
 
-# The exclusive-compare revision: the ECO on the base databases, its scan shift and its cell count
+# The exclusive-compare revision: the ECO on the base databases and its scan shift
 signoff-build-eco:
 	$(MAKE) --no-print-directory eco
 
@@ -42,8 +42,9 @@ signoff-flat-eco:
 	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD)/flat_timing_eco \
 	  FLAT_NETLIST_asof_lane=$(ECO_DIR)/asof_lane/6_final.v FLAT_SPEF_asof_lane=$(ECO_DIR)/asof_lane/6_final.spef
 
-signoff-eco-cells:
-	$(MAKE) --no-print-directory eco-cells
+# Its cell count, the wiring that it left alone and the layers below M1 against the base
+signoff-eco-checks:
+	$(MAKE) --no-print-directory eco-checks
 
 # The hand-off views of both revisions, from the databases above, and the integration notes' tables of
 # this grade against them
@@ -60,7 +61,7 @@ signoff-flat:
 signoff-checks-%:
 	$(MAKE) --no-print-directory checks LEVEL=$* CHECK_STAGE=6_final
 
-.PHONY: signoff signoff-grade signoff-reset signoff-flat signoff-build-eco signoff-scan-eco signoff-flat-eco signoff-eco-cells signoff-handoff
+.PHONY: signoff signoff-grade signoff-reset signoff-flat signoff-build-eco signoff-scan-eco signoff-flat-eco signoff-eco-checks signoff-handoff
 
 # Both grades, side by side, each into build/signoff-GRADE.txt; SIGNOFF_GRADES=1ghz runs one
 SIGNOFF_GRADES ?= $(GRADES)
