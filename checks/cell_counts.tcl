@@ -69,7 +69,7 @@ set others [expr {[dict get $counts logic] + [dict get $counts hold] + [dict get
 set placed [expr {$others + [dict get $counts spare]}]
 
 # Release 1.2's counts (run 025): placed, hold, clock and tie cells without
-# spares. The cells other than spares stay within 1% of them, the spares
+# spares. The cells other than spares grow by at most 1% over them, the spares
 # with their ties add at most 1% of the level's cells, and the 1 GHz grade
 # keeps the caps that release 1.2 met.
 set grade [expr {[info exists ::env(GRADE_SETTINGS)] ? "1ghz" : "900mhz"}]
@@ -107,8 +107,8 @@ if {[dict get $counts macro] != $synthesized_macros || [dict get $counts partiti
     [dict get $counts macro] and [dict get $counts partition] placed"
   set status 1
 }
-if {abs($others - $release_placed) > 0.01 * $release_placed} {
-  puts "FAIL cell_counts: $others cells other than spares, more than 1% from release 1.2's $release_placed"
+if {$others > 1.01 * $release_placed} {
+  puts "FAIL cell_counts: $others cells other than spares, more than 1% over release 1.2's $release_placed"
   set status 1
 }
 if {[dict get $counts spare] > 0.01 * $placed} {

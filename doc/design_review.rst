@@ -11,7 +11,11 @@ built design was read as its owner would hand it over. Findings R23 to R31 came 
 the plan for release 1.1 (the register files' clock ahead of the registers and the minimum-delay
 budgets at the partition boundaries), given only the requirements and the changed
 specification. Findings R32 to R54 came from a review of the 1 GHz grade, given only the
-requirements, the grade's targets and the changed specification. Tests are the testbench's (``+test=NAME``), and runs are recorded in *Runs*.
+requirements, the grade's targets and the changed specification. Findings R55 to R59 came from
+the review of the plan for release 1.3 (spare cells in the base layouts, the exclusive compare
+in metal only and the 900 MHz reset budgets), which its targets already answer, and R60 to R77
+from a review of the changed specification for that release, given only the requirements,
+the release's targets and the specification. Tests are the testbench's (``+test=NAME``), and runs are recorded in *Runs*.
 
 .. list-table::
    :header-rows: 1
@@ -424,6 +428,170 @@ requirements, the grade's targets and the changed specification. Tests are the t
      - The skew bound is given (25 ps for the tree builder) and the head compares are named as the
        distributor ports' logic.
      - *As-of join probe engine specification*, sections Closure and Clock and power plan
+   * - R55
+     - Tied spare inputs would each take a tie cell of their own from the layout's repair, which
+       would double the spares' cost and eat into the 1% headroom.
+     - major
+     - Each group's inputs share its tie cells, up to 14 inputs each, and the tie nets are kept from
+       the repairs. ``make cell-counts`` gives spares and ties as a class of their own against the
+       1% limit.
+     - the spares stage's gate and ``make cell-counts`` (*Run 026*, *Run 029*)
+   * - R56
+     - A spare flop added by the ECO would change the clock tree's sinks and a chain's length, and
+       the router would move unchanged wires.
+     - major
+     - Spare flops join the clock port's net before the tree is built and are stitched into the
+       chains at the base. The ECO routes the changed nets with every other wire held as special
+       wiring and checks that every other net matches the base DEF.
+     - the frozen check's ``clock_tree`` and ``base_layers`` items, ``eco/held_nets.tcl`` (*Run
+       026*, *Run 030*)
+   * - R57
+     - The old ECO count read the components only, so it would read zero for any metal-only change,
+       and no check compared the masks.
+     - major
+     - The count takes every cell with a pin on a net whose connections changed, and the two GDS are
+       compared layer by layer. Both were seen to fail on release 1.2's all-layer ECO and on edited
+       inputs.
+     - ``make eco-checks`` (*Run 030*)
+   * - R58
+     - The 1 GHz reset budgets rest on the 1 GHz top, so they could not be copied to the 900 MHz
+       grade.
+     - major
+     - The 900 MHz maxima and minima are derived from that grade's own top and checked by flat
+       timing.
+     - *As-of join probe engine specification*, section Reset budgets at 900 MHz; ``make flat-
+       timing`` (*Run 028*)
+   * - R59
+     - A rebuild could lose margin that release 1.2 had without any bar noticing.
+     - major
+     - Each figure of run 025 has a floor, the smaller of its release 1.2 value and +5 ps, and the
+       release table gives both releases side by side.
+     - *Run 031*
+   * - R60
+     - The 900 MHz ``rst_n`` maxima are fitted to one preliminary top, and nothing in the top's flow
+       holds its part to them.
+     - major
+     - The top's repairs time the whole bound through the synchronizer's clear, and flat timing
+       holds the bound and each partition's minimum in every ``make signoff``. The top's part is
+       measured again on the release layouts. A repair-only limit at each partition's pin was not
+       added and stays open.
+     - ``make flat-timing`` (*Run 028*, *Run 031*)
+   * - R61
+     - At 900 MHz the wire from the top's last reset buffer to a partition's pin fell in neither
+       budget, and the distributor's figures did not reconcile.
+     - minor
+     - The maxima hold at the partition's pin, as at 1 GHz; the figures are counted to the pin in
+       the release's flat timing.
+     - *As-of join probe engine specification*, section Reset budgets at 900 MHz
+   * - R62
+     - 30 ps for the distributor's minimum does not follow from the rule on the rebuilt layouts, and
+       nothing holds the absence of delay cells on ``rst_n``.
+     - minor
+     - A minimum below the rule only asks more hold repair inside the partition, so 30 ps is kept at
+       both partitions; the rule's figure is given beside it. The delay cells on ``rst_n`` are
+       counted from ``make hold-sources`` in the run record; no gate holds them and that stays open.
+     - *Run 028*
+   * - R63
+     - The spare flops add clock sinks and may move the lanes' trees, which cuts the distributor-to-
+       lane hold margin.
+     - major
+     - Flat timing at the fast corner times every distributor-to-lane path in both modes on the
+       release layouts.
+     - ``make flat-timing`` (*Run 029*, *Run 031*)
+   * - R64
+     - The grid places groups without regard to critical logic, beside the insert loop and the entry
+       compares.
+     - major
+     - No keep-out was added. The insert loop's and the entry compares' worst paths are read by
+       class in flat timing of the layouts with spares, against release 1.2's.
+     - flat timing's path classes (*Run 029*)
+   * - R65
+     - The reach counted only the drivers' load and left out the wires' own resistance.
+     - minor
+     - The reach now counts both wires of the detour with their resistance: 40.8 um at 900 MHz and
+       37.2 um at 1 GHz, which adds a column of groups to the 1 GHz lane and a row to the
+       distributor and the top at both grades.
+     - *As-of join probe engine specification*, section Reach and spacing; the spares stage's gate
+   * - R66
+     - The ECO's register takes the reset from a leaf of the lane's reset tree with no hold cell,
+       and the ECO revision's hold and reset bound had no floor.
+     - major
+     - The ECO revision's hold and flat timing, reset bound included, are held to the floors of run
+       025 in the release table.
+     - the ECO lanes' sign-off and ``make flat-timing`` of the ECO revision (*Run 030*, *Run 031*)
+   * - R67
+     - The specification gave no mechanism for holding the other wires, no failure path and no
+       comparison of clock and grid wiring.
+     - major
+     - The specification now gives the held routing, the byte comparison with the base DEF, the
+       wiring check and the stop on a net that cannot be routed clean. One such stop led to the
+       spares' placement padding.
+     - *As-of join probe engine specification*, section Exclusive compare; *Run 029*
+   * - R68
+     - The ECO count had no estimate and no negative tests, and missed a net rerouted with unchanged
+       connections.
+     - minor
+     - The count compares each net's connections, counts new and emptied nets, and the wiring check
+       reports every net whose wiring changed. The negative tests are recorded.
+     - ``make eco-checks`` (*Run 030*)
+   * - R69
+     - Which masks the revisions share was not stated.
+     - minor
+     - The layer comparison lists the layers that differ, and the integration notes name the shared
+       masks.
+     - ``checks/eco_layers.py`` (*Run 030*); *Integration notes*
+   * - R70
+     - Antenna repair and floating inputs were not covered for a change that adds no cell.
+     - minor
+     - Antennas on the changed nets are mended by metal bridges only and checked after the splice. A
+       floating input fails the sign-off command's structure check.
+     - ``eco/splice_routes.tcl``; the ECO lane's sign-off
+   * - R71
+     - Spare flops are unprotected until the tree is built, and a count by kind misses a flop on a
+       gated leaf or outside a chain.
+     - minor
+     - The count by kind runs at the spares stage and at the finish. The scan chain check and the
+       scan shift simulation see every flop in its chain. A check that each spare flop's clock is
+       ungated was not added and stays open.
+     - ``checks/scan_chains.tcl``, the scan shift (*Run 031*)
+   * - R72
+     - The top's group has no hold cell and no ``ring_clk`` flop.
+     - minor
+     - Not changed: with the reach counted with wire resistance the top has 14 groups at 1 GHz, and a
+       sixth cell a group took its spares to 1.03% of its cells, so the buffer was taken out of the
+       group instead. A change in the ring controller's domain needs a base-layer change.
+     - *As-of join probe engine specification*, section Kinds and groups
+   * - R73
+     - Whether the 1 GHz caps include spares was not said.
+     - minor
+     - The caps count every placed cell, spares included, and ``make cell-counts`` checks them.
+     - ``make cell-counts`` (*Run 029*)
+   * - R74
+     - The partition group's kinds were not derived from named late changes.
+     - minor
+     - The specification now names the likely changes that the group serves.
+     - *As-of join probe engine specification*, section Kinds and groups
+   * - R75
+     - The compare group's buffer and inverter serve two clusters of pins, and the reach rule was
+       not applied to them.
+     - minor
+     - Not changed: the group follows release 1.2's ECO, which met timing with the same cells at the
+       same places. The ECO lane's sign-off times the compare pins.
+     - the ECO lanes' sign-off (*Run 030*)
+   * - R76
+     - Equivalence and CI were not shown to accept spares, and the ECO register carries a spare's
+       name.
+     - minor
+     - The sign-off command's equivalence passes on the lanes with spares and on the ECO lanes
+       against the patched RTL with the register under the spare's name, and CI's equivalence runs
+       on the placed lane with spares.
+     - *Run 026*; CI
+   * - R77
+     - Text outside the changed paragraphs still described the all-layer ECO.
+     - minor
+     - Sizes and margins, the Exclusive compare section and the 1 GHz targets now describe the
+       metal-only revision.
+     - *As-of join probe engine specification*
 
 Checked and found to hold
 =========================

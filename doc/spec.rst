@@ -759,8 +759,8 @@ To make the ECO small, the base RTL already builds each ``offset <= T`` and
 and read back on ``cfg_control_rdata``. The ECO adds one flop with its write enable from
 ``cfg_control_we`` and data from ``cfg_control_wdata``, and moves ``compare_exclusive`` from
 the tie cell to the flop. The flop joins an existing clock leaf and an existing scan chain.
-Macros, clock tree and power grid stay frozen, and at most 200 cells a lane are added or
-moved, which is the specification's limit, counted from the databases.
+Macros, clock tree and power grid stay frozen, and at most 200 cells a lane are changed,
+which is the specification's limit, counted from the databases (see As built below).
 
 A lane control write stops and drains like any other write, so no probe can see the mode
 change between its block choice at edge 6 and its entry compares at edge 8.
@@ -784,6 +784,18 @@ resized or moved, fill included, and only the nets whose connections change are 
 with every other wire held as it was. The count against the limit of 200 takes every cell
 other than fill that has a pin on a changed net.
 
+The router moves neighbouring wires and clock trunks when it routes on a routed database, even
+wires marked fixed. So the changed nets are routed in a scratch session read from the patched
+DEF, in which every other net's wiring, the clock tree's included, is turned into special
+wiring that the router leaves alone. Only the changed nets' routes are then spliced into the
+patched DEF, and every other net and every section but the nets must match the base DEF byte
+for byte (``eco/held_nets.tcl``). Antennas on the new wires may be mended only by metal
+bridges, since a diode would be a new cell. If a changed net cannot be routed clean, the ECO
+stops, and the revision needs another spare or a base-layer change. Both DEFs are also compared
+net by net (``checks/eco_cells.tcl``), which fails on any clock or supply net whose wiring
+changed, and the two GDS are compared layer by layer (``checks/eco_layers.py``), which fails on
+any difference below M1.
+
 
 Spare cells
 ===========
@@ -803,8 +815,8 @@ Spares come in groups. A partition's group holds the gates that late changes nee
 of two inputs, inversion and buffering, a multiplexer (the kit has no mux cell, so an AO22 with
 an inverter serves), an and-or-invert, a hold cell for a hold repair that the change itself
 needs, and flops in the form that the layout's scan registers take. The top's own logic is
-smaller and sparser, and its group is cut to five cells so that its spares stay within the
-budget below.
+smaller and sparser, and its group is cut to four cells and a tie so that its spares stay
+within the budget below. Two inverters or an inverter and a NAND2 stand in for a buffer there.
 
 .. list-table::
    :header-rows: 1
@@ -818,8 +830,8 @@ budget below.
        AOI21x1, HB1xp67, SDFHx1 (2), TIELOx1 (2)
      - 18
    * - top group
-     - INVx2, BUFx2, NAND2x1p5, AO22x2, SDFHx1, TIELOx1
-     - 6
+     - INVx2, NAND2x1p5, AO22x2, SDFHx1, TIELOx1
+     - 5
    * - lane compare group, beside ``cfg_control_rdata``
      - SDFHx1, BUFx2 (2), HB2xp67 (2), AO33x2, INVx1, INVx3, TIELOx1
      - 9
@@ -833,6 +845,13 @@ the exclusive-compare patch, whose ten cells have 15 inputs to tie (the flop's d
 among them). It is the one group that follows a known netlist; every other group follows the
 rule below.
 
+The partition group is sized for the changes we think most likely after the base layers are
+released, each within one group: another control bit like the exclusive compare (a flop, an
+AO22 as its write multiplexer, an inverter and a buffer), a status or event term gated by a
+new condition (a NAND2 and NOR2 pair, or an AOI21), a compare widened by one bit or inverted
+(the XOR2 with an AND2 or OR2), and a hold repair that such a change needs (the hold cell and
+the buffers).
+
 The inputs of a group share its tie cells, up to 14 inputs each. The layout's repair would
 otherwise give each tied input a tie cell of its own, which would double the spares' cost. The
 spares' names start with ``spare_``, and their tie cells are counted with them.
@@ -841,14 +860,17 @@ Reach and spacing
 -----------------
 
 A spare is useful only as far as its wire allows. When a change routes a signal out to a
-spare and back, the detour adds up to twice the distance ``d`` between the logic and the
-group. We allow that detour 5% of the period, driven by a spare of x2 strength. At the slow
-corner a BUFx2 slows by 3.28 ps for each fF of load, and the flow estimates signal wire at
-0.173 fF/um, so
+spare and back, the detour adds two wires of up to the distance ``d`` between the logic and
+the group, one driven by the logic's own cell and one by the spare. We allow the detour 5% of
+the period, with both wires driven at x2 strength. At the slow corner a BUFx2 slows by
+3.28 ps for each fF of load, and the flow estimates signal wire at 0.173 fF/um and 32.3 ohm/um,
+so a wire of length ``d`` costs 0.567 ps/um x ``d`` for its load and 0.0028 ps/um² x ``d``² for
+its own resistance. Two of them within 0.05 ``T``:
 
-    d = 0.05 T / (2 x 0.173 fF/um x 3.28 ps/fF) = 0.044 T / ns x 1000 um
+    2 x (0.567 d + 0.0028 d²) = 0.05 T
 
-which gives a reach of 48.9 um at 900 MHz (T = 1.111 ns) and 44.1 um at 1 GHz.
+gives a reach of 40.8 um at 900 MHz (T = 1.111 ns) and 37.2 um at 1 GHz. The spare's own
+delay is not part of the detour, since the change needs that gate wherever it stands.
 
 Each level's region for spares is cut into a grid of equal squares no wider and no taller
 than the reach, and a group goes to the placed standard cell nearest each square's centre, so
@@ -857,12 +879,12 @@ is the whole core. The top's own logic lies in the east column and in the north 
 are its two regions. The west column holds only the ports' buffers and gets none.
 
 For example, the lane's core is 154.5 by 64.8 um. At 1 GHz it is cut into
-ceil(154.5 / 44.1) = 4 columns by ceil(64.8 / 44.1) = 2 rows, squares of 38.6 by 32.4 um,
-and at 900 MHz into the same 4 by 2. Its eight partition groups and the compare group come to
-8 x 18 + 12 = 156 cells, 0.7% of the lane's 22,100 cells. The distributor's column of
-18.5 by 272.2 um is cut into 1 by 6 squares at 900 MHz and 1 by 7 at 1 GHz (108 and 126
-cells), and the top's regions into 6 and 5 squares at 900 MHz and 7 and 5 at 1 GHz (66 and 72
-cells).
+ceil(154.5 / 37.2) = 5 columns by ceil(64.8 / 37.2) = 2 rows, squares of 30.9 by 32.4 um,
+and at 900 MHz into 4 by 2. With the compare group the lane has 10 x 18 + 12 = 192 spares at
+1 GHz and 8 x 18 + 12 = 156 at 900 MHz, 0.9% and 0.7% of its cells. The distributor's column
+of 18.5 by 272.2 um is cut into 1 by 7 squares at 900 MHz and 1 by 8 at 1 GHz (126 and 144
+cells), and the top's regions into 7 and 5 squares at 900 MHz and 8 and 6 at 1 GHz (60 and 70
+cells). A sixth cell in the top's group took its spares to 84, 1.03% of the 1 GHz top's cells.
 
 Budget and protection
 ---------------------
@@ -870,7 +892,7 @@ Budget and protection
 Spares with their ties add at most 1% of a level's cells. The cells other than spares stay
 within 1% of release 1.2's at each level, and the 1 GHz grade keeps the caps that release 1.2
 met (22,600 a lane, 22,400 in the distributor, 9,400 of the top's own and 122,200 in the
-engine). ``make cell-counts`` gives the spares as a class of their own and every other class
+engine), spares included. A level with fewer cells than release 1.2 is not a miss. ``make cell-counts`` gives the spares as a class of their own and every other class
 against release 1.2.
 
 The spares are placed by the layout stage ``flow/spares.tcl`` after the first global placement,
@@ -1171,8 +1193,9 @@ cells of the synthesized netlist. Placed cells are the kit cells of the final da
 without taps and fill. Hold cells are those that hold repair adds, clock cells the clock
 tree's and the flow's clock buffers, and tie cells the kit's TIEHI and TIELO. The table
 gives the base revision of release 1.1 as built for run 020 of *Runs*, with release 1.0 (run
-013) in parentheses. The exclusive-compare revision differs by 10 added and 14 removed cells in
-each lane.
+013) in parentheses. In releases 1.1 and 1.2 the exclusive-compare revision differed by 10
+added and 14 removed cells in each lane. From release 1.3 it adds and removes none, and the
+spare cells are counted apart (`Spare cells`_).
 
 .. list-table::
    :header-rows: 1
@@ -1292,7 +1315,8 @@ input delay in both modes. Flat timing checks it in every run (``make flat-timin
 top's timing against the lane's views holds the top's side of it. In run 019 the earliest
 change is 54.7 ps at the fast corner and 152.4 ps at the slow one.
 
-The other boundaries keep 0, for these reasons.
+From release 1.3 each partition's ``rst_n`` also has a minimum of its own, in both modes
+(`Reset budgets at 900 MHz`_). The other boundaries keep 0, for these reasons.
 
 * The distributor's ``cfg_base`` and ``cfg_hold`` change 45.2 ps or more after its mean
   arrival, which would give 35 ps. With that budget the distributor's repaired global route
@@ -1354,15 +1378,25 @@ at the fast corner.
      - 831
      - wires, result crossbar and setup in the top
    * - distributor
-     - ``cfg_*`` and ``rst_n`` inputs
+     - ``cfg_*`` inputs
      - 731
      - 350
      - clock to output and the wire across the top
    * - lane
-     - ``cfg_*`` and ``rst_n`` inputs
+     - ``cfg_*`` inputs
      - 731
      - 350
      - clock to output and the wire across the top
+   * - distributor
+     - ``rst_n``
+     - 691
+     - 390 (at least 30)
+     - the top's part of the reset assertion bound (`Reset budgets at 900 MHz`_)
+   * - lane
+     - ``rst_n``
+     - 531
+     - 550 (at least 30)
+     - the top's part of the reset assertion bound
 
 The top's own port budgets are listed in *Integration notes*, section Port timing.
 
@@ -1383,10 +1417,10 @@ The grade builds in ``build/1ghz`` (``make GRADE=1ghz``). Its constraints are
 ``constraints/LEVEL_1ghz_MODE.sdc``, which source the level's shared file and then set what
 differs, and its flow settings are ``flow/LEVEL_1ghz.cfg.tcl``, read after the level's own.
 Its sign-off configurations are ``asof_lane_1ghz``, ``asof_dist_1ghz``, ``asof_engine_1ghz``,
-``asof_lane_1ghz_eco`` and ``asof_engine_1ghz_eco``. The 900 MHz grade's constraints and
-settings are not changed by the grade. Its netlists, DEF, GDS and SPEF are compared by MD5
-with release 1.1's after every rebuild of the flow's scripts, and were equal in run 024; the
-GDS writer stamps no time.
+``asof_lane_1ghz_eco`` and ``asof_engine_1ghz_eco``. In release 1.2 the 900 MHz grade's
+constraints and settings were not changed by the grade, and its netlists, DEF, GDS and SPEF
+were byte for byte release 1.1's. From release 1.3 both grades take the spare cells and share
+the reset cure (`Reset budgets at 900 MHz`_), so the 900 MHz layouts are new.
 
 Targets
 -------
@@ -1419,8 +1453,8 @@ Targets
      - 2% a partition, 1% at the top, as in the 900 MHz grade
    * - the exclusive-compare ECO
      - by its script on the 1 GHz base lane, tracing that lane's own netlist; at most 200
-       cells added or moved a lane; its ``[frozen]`` table from the 1 GHz database; its
-       sign-off, scan shift and flat timing passing at 1 GHz
+       cells changed a lane (from release 1.3 in metal only); its ``[frozen]`` table from the
+       1 GHz database; its sign-off, scan shift and flat timing passing at 1 GHz
 
 Outline, macro placement, channels, layers and the starting utilization are the 900 MHz
 grade's. The floorplan derives a partition's width from its synthesized cell area, and
@@ -1537,7 +1571,7 @@ channel to the distributor and along the spine to the lanes.
 In release 1.1 the partitions counted ``rst_n`` as any input from the top (350 ps outside),
 and the lanes' hold repair put 291 ps of delay cells on it, 120 ps at the pin and 171 ps
 behind the reset gate of ``probe_valid_e3`` (run 021). Flat timing alone saw the bound fall to
-+18.4 ps at 900 MHz, and on the same layouts it was -92.7 ps at 1 GHz.
++18.3 ps at 900 MHz (run 025), and on the same layouts it was -92.7 ps at 1 GHz.
 
 Each partition's ``rst_n`` now has a budget of its own. The maximum is the top's part of the
 bound up to the partition's pin. In the released layouts that part took 444 ps to the
@@ -1560,6 +1594,90 @@ repaired on estimates, it cost 233 ps ahead of the clear at SS in release 1.1. T
 is repaired on extracted wires only. And the top's repairs time the assertion through the
 synchronizer's clear, as sign-off does, with the bound counted from the clock's edge.
 
+Reset budgets at 900 MHz
+------------------------
+
+The 900 MHz grade gives each partition's ``rst_n`` a budget of its own as well, and its top
+keeps its part of the reset path short with the same settings as the 1 GHz grade's top
+(`Reset assertion bound`_): the synchronizer's flops two buffers nearer the root of the top's
+tree, their removal repaired on extracted wires only, and the repairs timing the assertion
+through the synchronizer's clear. Only the bound differs. It is one cycle of ``clk`` from the
+port's edge, 1,111 ps, and the ready outputs have 611 ps of it after the 500 ps outside the
+engine.
+
+The maximum is the top's part of the bound up to the partition's pin, counted to the top's last
+buffer ahead of it. In release 1.2's 900 MHz layouts, timed flat at SS, that part took 443.9 ps
+to the distributor and 548.5 ps to the lanes. Of these, 232.1 ps were delay cells ahead of the
+synchronizer's clear, which the top's settings now keep off, so about 212 and 316 ps remain, as
+at 1 GHz. The rebuilt 900 MHz top takes more, 354.4 and 411.6 ps, because its repairs work
+against the longer bound. They leave one 85 ps delay cell ahead of the clear and slower cells
+on the synchronizer's output. The maxima have to cover the built top:
+
+* Distributor. The 1 GHz figure of 330 ps is too short for the built top. With 390 ps the
+  distributor keeps the 140 ps it has inside at 1 GHz: 1,111 - 390 - 550 - 30 = 141 ps from its
+  pin to its ready outputs. The built distributor takes 88 ps from the top's last buffer to its
+  own output pin, and its own timing keeps 26.4 ps on that path at SS.
+* Lane. The 1 GHz figure of 550 ps covers the built top with 138 ps to spare, so it stays. A
+  lane then has 1,111 - 550 - 30 = 531 ps less setup inside, 111 ps more than at 1 GHz, and its
+  own timing keeps 123.3 ps on ``rst_n`` at SS.
+
+The minimum follows the rule of `Partition port budgets`_. In release 1.2's layouts the
+earliest release came 94.2 ps (func) and 68.8 ps (shift) after a lane's mean clock arrival and
+66.2 and 40.8 ps after the distributor's, at FF. The synchronizer's two buffers move its
+release 20 to 34 ps earlier at the partitions' pins at FF, and in the first rebuilt layouts the
+lane's tree also ended 19 ps later than the released lane's. Those layouts gave 44.8 and
+51.0 ps at the lanes, where a minimum of 45 ps failed by 0.2 ps, and 52.8 and 58.7 ps at the
+distributor.
+The rule therefore gives 30 ps for both partitions, and both keep it. Flat timing of the
+rebuilt layouts checks both budgets in every run of ``make flat-timing``.
+
+.. list-table:: Reset budgets at 900 MHz (ps)
+   :header-rows: 1
+   :widths: 18 22 22 22 16
+
+   * - partition
+     - top's part, release 1.2
+     - without the delay ahead of the clear
+     - top's part, rebuilt top
+     - ``rst_n`` delay
+   * - distributor
+     - 443.9
+     - 443.9 - 232.1 = 211.8
+     - 354.4
+     - 390 at most, 30 at least
+   * - lane
+     - 548.5
+     - 548.5 - 232.1 = 316.4
+     - 411.6
+     - 550 at most, 30 at least
+
+.. list-table:: Earliest release at the partitions' pins, flat timing at FF (ps)
+   :header-rows: 1
+   :widths: 22 26 26 14 12
+
+   * - pins
+     - release 1.2 (func, shift)
+     - rebuilt layouts (func, shift)
+     - by the rule
+     - minimum
+   * - lane ``rst_n``
+     - 94.2, 68.8
+     - 62.9, 69.0
+     - 50
+     - 30
+   * - distributor ``rst_n``
+     - 66.2, 40.8
+     - 70.2, 76.2
+     - 60
+     - 30
+
+The 900 MHz mode files set each partition's ``rst_n`` after the shared file, and the sign-off
+configurations carry an ``rst_n`` entry ahead of the general one, as in the 1 GHz grade. With
+these budgets and the top's settings the bound rose from +18.3 ps to +112.5 ps in flat timing at
+SS. Its worst path now ends at the top's own result outputs. The ready outputs keep +113.4 ps
+and the lanes +321.7 ps, where the lanes' hold repair had put 279 ps of delay cells before. The
+lanes' and the distributor's ``rst_n`` nets now carry no delay cell.
+
 Closure
 -------
 
@@ -1581,8 +1699,9 @@ Clock and power plan
 The clock trees are built as in the 900 MHz grade: the tree builder's skew bound of 25 ps at
 every level, the register files three buffers ahead of their leaves in the lanes, and the
 top's register tree held 180 ps behind the distributor's clock pin at SS and 140 ps at FF. The
-one addition is the core reset synchronizer's pair of flops at the top, two buffers nearer
-the root (`Reset assertion bound`_).
+one addition, which the 900 MHz grade takes as well from release 1.3, is the core reset
+synchronizer's pair of flops at the top, two buffers nearer the root (`Reset assertion
+bound`_).
 
 The power grid is the 900 MHz grade's at every level. With the register files at 1.667 and
 0.667 mW, the sign-off's static analysis of the 1 GHz layouts reads 0.84% of the supply in a

@@ -91,8 +91,13 @@ global_route -congestion_report_file $eco_dir/reports/held_route_congestion.rpt 
 # Detailed route. Antennas must be cured by metal alone here, because
 # diodes or repeaters would change the base layers (the kit has no diode
 # cell either); the router's option for that comes from the environment.
-detailed_route {*}$::env(ECO_ROUTE_OPTIONS) -output_drc $eco_dir/reports/held_route_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
+# A call that stops with violations left goes on from its wires in the next.
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route {*}$::env(ECO_ROUTE_OPTIONS) -output_drc $eco_dir/reports/held_route_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "held route: detailed route call $call, $violations routing violations"
+  if {$violations == 0} break
+}
 set antenna_faults [check_antennas -report_file $eco_dir/reports/held_route_antennas.rpt]
 
 set unrouted {}

@@ -4,6 +4,10 @@ set partition_levels {}
 set top_routing_layer M6
 
 # floorplan
+# The outline is release 1.2's, whose base layers the spare cells must not
+# move. A measured area would otherwise change it by a site whenever
+# synthesis changes.
+set kept_die_width 19.548
 # The full height of the lane stack: four lanes of 65.88 um and three channels of 3.24 um.
 # A lane pitch of 69.12 um (8 x 8.64) keeps the M4 and M6 pin tracks and the rows in step.
 set lane_height 65.88
@@ -77,7 +81,7 @@ set setup_margin 0
 # spare cells: grid reach (um), regions (whole core when empty), group kinds
 # and counts, anchored groups, tie cell and the inputs that one tie takes,
 # as the specification (Spare cells) gives them
-set spare_reach 48.9
+set spare_reach 40.8
 set spare_regions {}
 set spare_group {
   INVx2_ASAP7_75t_R 2  BUFx2_ASAP7_75t_R 2  NAND2x1p5_ASAP7_75t_R 2  NOR2x1p5_ASAP7_75t_R 2

@@ -118,14 +118,13 @@ set setup_margin 0
 # lies in the east column and the north strip, and its group is smaller, so
 # that the spares stay within a hundredth of its cells (specification,
 # Spare cells). The west column holds only the ports' buffers.
-set spare_reach 48.9
+set spare_reach 40.8
 set spare_regions {
   {183.57 0.58 199.42 273.82}
   {0.54 273.82 199.42 299.43}
 }
 set spare_group {
-  INVx2_ASAP7_75t_R 1  BUFx2_ASAP7_75t_R 1  NAND2x1p5_ASAP7_75t_R 1  AO22x2_ASAP7_75t_R 1
-  SDFHx1_ASAP7_75t_R 1
+  INVx2_ASAP7_75t_R 1  NAND2x1p5_ASAP7_75t_R 1  AO22x2_ASAP7_75t_R 1  SDFHx1_ASAP7_75t_R 1
 }
 set spare_anchored_groups {}
 set spare_tie TIELOx1_ASAP7_75t_R

@@ -5,4 +5,4 @@
 set reset_bounds {rst_n 1000 ring_rst_n 5000}
 
 # spare cells: the reach at 1 GHz (specification, Spare cells)
-set spare_reach 44.1
+set spare_reach 37.2

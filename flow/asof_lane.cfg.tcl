@@ -4,6 +4,10 @@ set partition_levels {}
 set top_routing_layer M6
 
 # floorplan
+# The outline is release 1.2's, whose base layers the spare cells must not
+# move. A measured area would otherwise change it by a site whenever
+# synthesis changes.
+set kept_die_width 155.574
 # The height that keeps the engine at 3:2, derived in the engine's settings
 set die_height 65.88
 set core_margin 0.54
@@ -101,7 +105,7 @@ set tie_span_limit 10
 # The reach and the group follow the specification (Spare cells). The
 # exclusive compare's own group is split between the control port, where
 # its register and write logic go, and the middle of the compare pins.
-set spare_reach 48.9
+set spare_reach 40.8
 set spare_regions {}
 set spare_group {
   INVx2_ASAP7_75t_R 2  BUFx2_ASAP7_75t_R 2  NAND2x1p5_ASAP7_75t_R 2  NOR2x1p5_ASAP7_75t_R 2

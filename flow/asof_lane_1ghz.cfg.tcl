@@ -6,10 +6,5 @@
 # paths), so detailed routing starts from a miss of up to 30 ps
 set route_slack_allowance 30
 
-# floorplan
-# The 900 MHz grade's outline. Synthesis at 1 GHz gives 0.1% more cell area,
-# which would widen the lane by one site.
-set kept_die_width 155.574
-
 # spare cells: the reach at 1 GHz (specification, Spare cells)
-set spare_reach 44.1
+set spare_reach 37.2

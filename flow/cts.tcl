@@ -5,6 +5,7 @@ read_corner_libraries {SS FF}
 read_db $build_dir/5_detail.odb
 read_constraints
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+spare_padding
 
 # Instance pins by name (INSTANCE/PIN), places and buffer outputs
 proc pin_iterm {name} {

@@ -9,6 +9,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 flow_exceptions
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+spare_padding
 
 # Global route
 # The upright layers, which have tracks to spare, keep some back for the detailed router

@@ -118,6 +118,18 @@ proc load_checkpoint {name} {
   read_db $::build_dir/$name.odb
   read_constraints
   set_routing_layers -signal M2-$::top_routing_layer -clock M4-$::top_routing_layer
+  spare_padding
+}
+
+# Spares keep two free sites on each side through every legalization, so
+# that a metal-only change can reach all their pins with the base's wires
+# in place. Packed tight, a 1 GHz lane's compare group left 8 violations on
+# the changed nets at its AO33.
+proc spare_padding {} {
+  set spares [get_cells -quiet spare_*]
+  if {[llength $spares] > 0} {
+    set_placement_padding -instances $spares -left 2 -right 2
+  }
 }
 
 proc save_checkpoint {name} {
