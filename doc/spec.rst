@@ -1609,9 +1609,9 @@ The maximum is the top's part of the bound up to the partition's pin, counted to
 buffer ahead of it. In release 1.2's 900 MHz layouts, timed flat at SS, that part took 443.9 ps
 to the distributor and 548.5 ps to the lanes. Of these, 232.1 ps were delay cells ahead of the
 synchronizer's clear, which the top's settings now keep off, so about 212 and 316 ps remain, as
-at 1 GHz. The rebuilt 900 MHz top takes more, 354.4 and 411.6 ps, because its repairs work
-against the longer bound. They leave one 85 ps delay cell ahead of the clear and slower cells
-on the synchronizer's output. The maxima have to cover the built top:
+at 1 GHz. The first rebuilt 900 MHz top (run 028) took more, 354.4 and 411.6 ps, because its
+repairs work against the longer bound. They left one 85 ps delay cell ahead of the clear and
+slower cells on the synchronizer's output. The maxima have to cover the built top:
 
 * Distributor. The 1 GHz figure of 330 ps is too short for the built top. With 390 ps the
   distributor keeps the 140 ps it has inside at 1 GHz: 1,111 - 390 - 550 - 30 = 141 ps from its
@@ -1627,9 +1627,9 @@ earliest release came 94.2 ps (func) and 68.8 ps (shift) after a lane's mean clo
 release 20 to 34 ps earlier at the partitions' pins at FF, and in the first rebuilt layouts the
 lane's tree also ended 19 ps later than the released lane's. Those layouts gave 44.8 and
 51.0 ps at the lanes, where a minimum of 45 ps failed by 0.2 ps, and 52.8 and 58.7 ps at the
-distributor.
-The rule therefore gives 30 ps for both partitions, and both keep it. Flat timing of the
-rebuilt layouts checks both budgets in every run of ``make flat-timing``.
+distributor. Since the figure moves by some 20 ps from one draw to the next, and a minimum
+below the rule only asks a little more hold repair inside the partition, both partitions keep
+30 ps. Flat timing checks both budgets in every run of ``make flat-timing``.
 
 .. list-table:: Reset budgets at 900 MHz (ps)
    :header-rows: 1
@@ -1638,7 +1638,7 @@ rebuilt layouts checks both budgets in every run of ``make flat-timing``.
    * - partition
      - top's part, release 1.2
      - without the delay ahead of the clear
-     - top's part, rebuilt top
+     - top's part, first rebuilt top
      - ``rst_n`` delay
    * - distributor
      - 443.9
@@ -1657,26 +1657,25 @@ rebuilt layouts checks both budgets in every run of ``make flat-timing``.
 
    * - pins
      - release 1.2 (func, shift)
-     - rebuilt layouts (func, shift)
+     - release 1.3 layouts (func, shift)
      - by the rule
      - minimum
    * - lane ``rst_n``
      - 94.2, 68.8
-     - 62.9, 69.0
+     - 61.4, 66.8
      - 50
      - 30
    * - distributor ``rst_n``
      - 66.2, 40.8
-     - 70.2, 76.2
+     - 74.0, 79.4
      - 60
      - 30
 
 The 900 MHz mode files set each partition's ``rst_n`` after the shared file, and the sign-off
 configurations carry an ``rst_n`` entry ahead of the general one, as in the 1 GHz grade. With
-these budgets and the top's settings the bound rose from +18.3 ps to +112.5 ps in flat timing at
-SS. Its worst path now ends at the top's own result outputs. The ready outputs keep +113.4 ps
-and the lanes +321.7 ps, where the lanes' hold repair had put 279 ps of delay cells before. The
-lanes' and the distributor's ``rst_n`` nets now carry no delay cell.
+these budgets, the top's settings and the spare cells, the bound rose from +18.3 ps (release
+1.2, run 025) to +61.9 ps in flat timing at SS (run 029), and the lanes' and the
+distributor's ``rst_n`` nets carry no delay cell (run 028).
 
 Closure
 -------

@@ -1,4 +1,5 @@
-# Cells of one stage without the wiring: blocks blue, standard cells magenta, the lane's insert loop yellow
+# Cells of one stage without the wiring: blocks blue, standard cells magenta, the lane's insert loop yellow,
+# spare cells cyan and spares in use green
 
 source [file join [file dirname [info script]] setup.tcl]
 read_physical
@@ -19,8 +20,8 @@ read_def $build_dir/$stage.def
 # the loop, so they are drawn with the other standard cells.
 set marked_patterns {asof_lane u_insert_loop.*}
 set marked_pattern [expr {[dict exists $marked_patterns $level] ? [dict get $marked_patterns $level] : ""}]
-set highlight_groups {macro 7 marked 1 standard 6}
-set members [dict create macro {} marked {} standard {}]
+set highlight_groups {macro 7 marked 1 standard 6 spare 2 connected 0}
+set members [dict create macro {} marked {} standard {} spare {} connected {}]
 set labels {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -35,6 +36,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   } elseif {$type ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
     continue
+  } elseif {[string match spare_* $name]} {
+    # A spare is in use once a data input has left its group's tie cells
+    set group spare
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+      if {[$iterm getNet] ne "NULL" && ![string match spare_*_low* [[$iterm getNet] getName]]} {
+        set group connected
+      }
+    }
+    dict lappend members $group $name
   } elseif {$marked_pattern ne "" && [string match $marked_pattern $name]} {
     dict lappend members marked $name
   } else {
