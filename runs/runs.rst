@@ -395,3 +395,58 @@ give that figure.
      - 0
      - see signoff.csv
      - 199.96 x 299.97
+   * - 026
+     - d0c5af7
+     - 1 GHz lane with spare cells, and its metal-only ECO
+     - signed off; ECO frozen, equivalence and RTL checks passed
+     - lane +19.2
+     - 0
+     - lane +2.8, then +10.6 with the shift-mode ``rst_n`` minimum
+     - 0
+     - 0
+     - 22,108 placed kit cells, 156 of them spares
+     - 155.57 x 65.88
+   * - 027
+     - 813923f
+     - 1 GHz distributor, routing and finish from release 1.2's tree
+     - port budgets counted on the extracted tree; lane outputs within 0.4 ps between the stages
+     - +16.1 (sign-off timing; release 1.2 +26.5)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - -
+     - 19.55 x 273.24
+   * - 028
+     - 6823d39
+     - 900 MHz grade, five builds before the spare cells
+     - flat timing passed, reset bound +112.5 (release 1.2 +18.35)
+     - flat +22.6
+     - 0
+     - flat +9.9
+     - 0
+     - 0
+     - -
+     - 199.96 x 299.97
+   * - 029
+     - a73e491
+     - every base layout of both grades, with spare cells
+     - signed off level by level; flat timing passed, reset bound +61.9 (900 MHz), +95.9 (1 GHz)
+     - 900 MHz: lane +38.0, distributor +20.4, top +50.6 (+16.1 flat); 1 GHz: +12.3, +18.4, +36.8 (+4.4 flat)
+     - 0
+     - 900 MHz: +9.8, +6.3, +12.2 (+10.3 flat); 1 GHz: +8.8, +9.3, +10.1 (+10.0 flat)
+     - 0
+     - 0
+     - engine 117,103 (900 MHz), 116,693 (1 GHz)
+     - 199.96 x 299.97
+   * - 030
+     - a73e491
+     - metal-only ECO of both grades
+     - ECO lanes signed off; 0 cells added, removed, resized or moved; V1 to M6 differ
+     - 900 MHz lane +36.7 (+16.1 flat); 1 GHz lane +12.1 (+4.2 flat)
+     - 0
+     - +8.3 and +8.7 (+10.3 and +10.0 flat)
+     - 0
+     - 0
+     - 82 and 80 cells on changed nets
+     - 155.57 x 65.88

@@ -12,6 +12,46 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![The engine routed: distributor column, four lanes, east column and north strip](runs/images/asof_engine_routed.png)
 
+## Release 1.3 in progress: spare cells and a metal-only exclusive compare
+
+Release 1.3 is not recorded yet. Main holds its layouts: every level of both grades now carries
+spare cells in its base layout (specification, section Spare cells), and the exclusive-compare
+revision is a metal-only ECO that connects the compare group's spares and routes only the
+changed nets, every other wire held (`make eco`). The two revisions of each grade share every
+layer up to M1; they differ in V1 to M6 only (`make eco-checks`, run 030). The 900 MHz grade
+takes the 1 GHz grade's reset cure, with budgets of its own (run 028), and the distributor's
+routing-to-finish difference was traced to where the port budgets count from and removed (run
+027). The figures below come from the builds of commit a73e491 (runs 029 and 030), each
+configuration signed off by its own run of the sign-off command, not yet by a release run:
+
+| figure (ps unless stated) | 900 MHz, release 1.2 | 900 MHz, now | 1 GHz, release 1.2 | 1 GHz, now |
+|---|---|---|---|---|
+| sign-off | PASS, 5 configurations | PASS: lane, distributor, top, ECO lane; ECO top not run to the end | PASS, 5 configurations | PASS: lane, distributor, top, ECO lane; ECO top not run to the end |
+| setup, lane / distributor / top | +67.5 / +19.6 / +42.6 | +38.0 / +20.4 / +50.6 | +9.2 / +26.5 / +30.6 | +12.3 / +18.4 / +36.8 |
+| hold, lane / distributor / top | +10.2 / +9.2 / +13.6 | +9.8 / +6.3 / +12.2 | +6.6 / +7.9 / +8.3 | +8.8 / +9.3 / +10.1 |
+| ECO lane setup / hold | +66.9 / +10.2 | +36.7 / +8.3 | +8.7 / +3.6 | +12.1 / +8.7 |
+| flat setup SS (ECO), flat hold FF | +14.7 (+14.3), +10.1 | +16.1 (+16.1), +10.3 | +1.8 (+1.3), +9.9 | +4.4 (+4.2), +10.0 |
+| reset assertion bound, flat SS (ECO) | +18.35 (+14.3) | +61.9 (+61.9) | +73.3 | +95.9 (+95.9) |
+| cells: lane / distributor / top | 21,549 / 21,339 / 8,963 | 21,809 / 21,455 / 8,412, of them spares 156 / 126 / 60 | 22,435 / 21,314 / 8,100 | 21,751 / 21,560 / 8,129, of them spares 192 / 144 / 70 |
+| engine cells | 116,498 | 117,103 | 119,154 | 116,693 |
+| SLVT share, lane / distributor / top | 11.4% / 11.5% / 10.4% | 11.7% / 12.6% / 1.3% | 18.0% / 9.7% / 1.8% | 16.1% / 9.6% / 4.7% |
+| power at TT, engine (lane standard cells) | 565.1 mW (7.9) | 566.0 mW (8.2) | 627.2 mW (9.1) | 627.3 mW (9.0) |
+| IR drop, lane / distributor / top | 0.61% / 0.84% / 0.87% | 0.68% / 0.92% / 0.87% | 0.84% / 0.97% / 0.97% | 0.98% / 0.89% / 0.97% |
+| ECO: cells added, removed, resized, moved; nets rerouted; cells counted | 10, 14, 0, 0; -; 24 | 0, 0, 0, 0; 28; 82 of 200 | 10, 14, 0, 0; -; 24 | 0, 0, 0, 0; 27; 80 of 200 |
+
+The 10 spares of the compare group are the ones in use; every other spare is free. In the
+pictures of the 1 GHz lane, spares are cyan and those that the ECO connected green.
+
+<p>
+<img src="runs/images/asof_lane_1ghz_spares_base.png" alt="1 GHz lane with spare cells, base revision" width="640">
+<img src="runs/images/asof_lane_1ghz_spares_eco.png" alt="1 GHz lane, exclusive-compare revision: the connected spares green" width="640">
+</p>
+
+Open before release 1.3: the sign-off runs of the two ECO tops (`asof_engine_eco`,
+`asof_engine_1ghz_eco`) and their records, the scan shift, reset simulation and hand-off steps
+of `make signoff` on these layouts, the release run from a clean clone, and the items under
+Status. Releases 1.2, 1.1 and 1.0 below remain the released design.
+
 ## Release 1.2
 
 Release 1.2 adds the 1 GHz grade beside the 900 MHz grade and ships both in both revisions. It
@@ -135,9 +175,10 @@ the same layouts. Release 1.0's figures are in run 013.
 
 ## Status
 
-Both grades are signed off in both revisions and released as 1.2 (run 025), on the layouts of
-commit cd4d1b0, which rebuilds them byte for byte, on the RTL frozen at commit 773c5ee. The
-900 MHz grade's layouts are release 1.1's, byte for byte.
+Release 1.2 (commit cd4d1b0, run 025) is the released design. Main is at work on release 1.3:
+its layouts (spare cells, the metal-only ECO, the 900 MHz reset budgets) are built and signed
+off level by level from commit a73e491 (runs 029 and 030), but the two ECO tops' sign-off and
+the release run have not been run on them, so release 1.3 is not signed off.
 
 Closed:
 - RTL of all three levels (three ways per set), frozen at commit 773c5ee. The reference model and
@@ -162,6 +203,17 @@ Closed:
   13 to 14 minutes.
 
 Open:
+- Release 1.3: the sign-off of `asof_engine_eco` and `asof_engine_1ghz_eco` on the new layouts
+  and their records, the scan shift, reset simulation and hand-off steps on them, and the
+  release run from a clean clone (`make signoff SIGNOFF_FLAGS=--release`).
+- One hold cell is still on the 900 MHz lane's `rst_n` tree (four in release 1.2), with 53.7 ps
+  of hold on its path, so that target is missed (run 028); nothing gates the count.
+- The distributor's port budgets count from one of some 60 registers within 0.1 ps of the mean,
+  so a later layout can land about 10 ps either way on its lane outputs (run 027).
+- Design review R60, R62, R64, R71, R72 and R75 are answered in part or left as stated there:
+  no repair-only limit on the top's part of the reset at the partitions' pins, no keep-out for
+  spares near the insert loop, no check that each spare flop's clock is ungated, no hold cell
+  or `ring_clk` flop in the top's group, the compare group kept as release 1.2's ECO placed it.
 - The synchronizers' MTBF has no required value in the specification. At 1 GHz with the
   resolution constant 20% higher than simulated, the request synchronizer reaches only about
   19 years an engine and 5 years for a chip of four engines (estimates). A third stage would
@@ -179,9 +231,8 @@ Open:
   0.27 mW a lane (run 017). The lane keeps 170 tie cells, not about 100 (run 016). Hold cells
   are 9,253 against the aim of 6,276 (run 019). The distributor's 35 ps budget on its register
   bus was dropped after two routes that overflowed (run 019).
-- The 900 MHz grade's reset assertion bound keeps +18.4 ps flat at SS (+14.3 ps in the ECO
-  revision), since that grade is kept byte for byte; the 1 GHz grade takes the partitions'
-  reset budgets that would remove its cause (run 023).
+- In release 1.2 the 900 MHz grade's reset assertion bound keeps +18.35 ps flat at SS (+14.3 ps
+  in the ECO revision); main's layouts give +61.9 ps (run 029).
 - DRC runs on the sign-off command's sample of windows, release runs included, not on the whole
   of any die.
 - Mutants that survive, each with a written reason in run 013, in both revisions and grades.
@@ -200,12 +251,12 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make equivalence LEVEL=asof_lane NETLIST=...` | a netlist against the RTL |
 | `make views LEVEL=asof_lane` | a partition's abstract LEF and Liberty at each corner, from the routed block |
 | `make checks LEVEL=asof_lane [CHECK_STAGE=6_final]` | the project's floorplan, utilization, scan, Vt and hold-cell checks |
-| `make cell-counts LEVEL=asof_lane` | synthesized and placed cells, with hold, clock and tie cells apart |
+| `make cell-counts LEVEL=asof_lane` | synthesized and placed cells, spares apart, and hold, clock and tie cells against release 1.2 |
 | `make scan-sim LEVEL=asof_lane` | a shift through every scan chain of the stitched netlist |
 | `make reset-sim` | the four-state reset simulation of the top, RTL and synthesized netlists |
 | `make model` | the ring and lane models (outside CI; needs the rumur package) |
-| `make eco` | the exclusive-compare ECO on the base databases: patched sources, the lane's ECO, its views and the top's GDS |
-| `make eco-cells` | the ECO's changed cells in the lane against the limit of 200 |
+| `make eco` | the exclusive-compare ECO on the base databases, in metal only: patched sources, the lane's ECO (the compare group's spares connected, the changed nets routed with every other wire held), its views and the top's GDS |
+| `make eco-checks` | the ECO against the base: cells on changed nets against the limit of 200 (`make eco-cells`), wiring of the clock and supply nets (`make eco-wiring`), and the lane's and engine's GDS layer by layer (`make eco-layers`) |
 | `make handoff` | the views for chip integration, base and ECO: GDS, LEF, Liberty, routed netlist, SPEF and standalone SDC of every level, in `build/handoff/REVISION` with a `README.txt` |
 | `make signoff [SIGNOFF_FLAGS=--release]` | both grades side by side, each: every level to GDS, the sign-off command at each level, the scripts above, then the ECO and its runs, and the hand-off views; with the flag, the release bars (`SIGNOFF_GRADES=1ghz` runs one grade) |
 | `make placement-image LEVEL=asof_lane` | a picture of the placed cells without wiring: macros and blocks blue, standard cells magenta, the lane's insert loop yellow |
