@@ -41,5 +41,7 @@ V0 and the Vt layers among them), and the wiring check found 9 and 2 clock nets 
 count also failed with its limit set to 50, and every check failed on a truncated or missing
 file. The layer check takes about 100 s for a lane and 5 minutes for an engine.
 
-Not run: the sign-off of the ECO tops (``asof_engine_eco``, ``asof_engine_1ghz_eco``) to the
-end, and the scan shift of the ECO lanes on these layouts.
+The ECO tops, which keep the base top's own layout with the ECO lane's GDS inside, passed
+sign-off too: setup +50.6 / +36.8 ps and hold +6.7 / +7.1 ps (900 MHz / 1 GHz), against
+release 1.2's +13.6 and +8.3 ps of hold, both above the floor of +5 ps. Not run: the scan shift
+of the ECO lanes on these layouts.

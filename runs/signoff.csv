@@ -59,34 +59,34 @@ asof_engine_1ghz,timed_endpoints,11225
 asof_engine_1ghz,wire_length_um,118375
 asof_engine_1ghz_eco,bench_latency_cycles,10
 asof_engine_1ghz_eco,bench_ops_per_kcycle,8000
-asof_engine_1ghz_eco,cell_area_um2,1127.28
+asof_engine_1ghz_eco,cell_area_um2,1155.45
 asof_engine_1ghz_eco,core_area_um2,59443.8
 asof_engine_1ghz_eco,die_area_um2,59982.6
 asof_engine_1ghz_eco,excepted_endpoints,2738
 asof_engine_1ghz_eco,exceptions,10
-asof_engine_1ghz_eco,hold_slack_ns,0.0083
+asof_engine_1ghz_eco,hold_slack_ns,0.007077
 asof_engine_1ghz_eco,max_delays_ns,16
 asof_engine_1ghz_eco,period_ns,1
-asof_engine_1ghz_eco,power_mw,627.23
-asof_engine_1ghz_eco,setup_slack_ns,0.030639
+asof_engine_1ghz_eco,power_mw,627.347
+asof_engine_1ghz_eco,setup_slack_ns,0.036759
 asof_engine_1ghz_eco,synth_cells,5272
-asof_engine_1ghz_eco,timed_endpoints,11213
-asof_engine_1ghz_eco,wire_length_um,117026
+asof_engine_1ghz_eco,timed_endpoints,11241
+asof_engine_1ghz_eco,wire_length_um,118375
 asof_engine_eco,bench_latency_cycles,10
 asof_engine_eco,bench_ops_per_kcycle,8000
-asof_engine_eco,cell_area_um2,1203.64
+asof_engine_eco,cell_area_um2,1151.95
 asof_engine_eco,core_area_um2,59443.8
 asof_engine_eco,die_area_um2,59982.6
 asof_engine_eco,excepted_endpoints,2738
 asof_engine_eco,exceptions,10
-asof_engine_eco,hold_slack_ns,0.013617
+asof_engine_eco,hold_slack_ns,0.006678
 asof_engine_eco,max_delays_ns,16.111
 asof_engine_eco,period_ns,1.111
-asof_engine_eco,power_mw,565.151
-asof_engine_eco,setup_slack_ns,0.042593
+asof_engine_eco,power_mw,566.034
+asof_engine_eco,setup_slack_ns,0.05059
 asof_engine_eco,synth_cells,5279
-asof_engine_eco,timed_endpoints,11213
-asof_engine_eco,wire_length_um,117009
+asof_engine_eco,timed_endpoints,11237
+asof_engine_eco,wire_length_um,118779
 asof_lane,bench_latency_cycles,10
 asof_lane,bench_ops_per_kcycle,8000
 asof_lane,cell_area_um2,3877.97

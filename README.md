@@ -22,14 +22,16 @@ layer up to M1; they differ in V1 to M6 only (`make eco-checks`, run 030). The 9
 takes the 1 GHz grade's reset cure, with budgets of its own (run 028), and the distributor's
 routing-to-finish difference was traced to where the port budgets count from and removed (run
 027). The figures below come from the builds of commit a73e491 (runs 029 and 030), each
-configuration signed off by its own run of the sign-off command, not yet by a release run:
+configuration signed off by its own run of the sign-off command (all ten SIGNOFF PASS, recorded
+in `runs/signoff.csv`), not yet by a release run:
 
 | figure (ps unless stated) | 900 MHz, release 1.2 | 900 MHz, now | 1 GHz, release 1.2 | 1 GHz, now |
 |---|---|---|---|---|
-| sign-off | PASS, 5 configurations | PASS: lane, distributor, top, ECO lane; ECO top not run to the end | PASS, 5 configurations | PASS: lane, distributor, top, ECO lane; ECO top not run to the end |
+| sign-off | PASS, 5 configurations (release run) | PASS, 5 configurations, each by its own run | PASS, 5 configurations (release run) | PASS, 5 configurations, each by its own run |
 | setup, lane / distributor / top | +67.5 / +19.6 / +42.6 | +38.0 / +20.4 / +50.6 | +9.2 / +26.5 / +30.6 | +12.3 / +18.4 / +36.8 |
 | hold, lane / distributor / top | +10.2 / +9.2 / +13.6 | +9.8 / +6.3 / +12.2 | +6.6 / +7.9 / +8.3 | +8.8 / +9.3 / +10.1 |
 | ECO lane setup / hold | +66.9 / +10.2 | +36.7 / +8.3 | +8.7 / +3.6 | +12.1 / +8.7 |
+| ECO top setup / hold | +42.6 / +13.6 | +50.6 / +6.7 | +30.6 / +8.3 | +36.8 / +7.1 |
 | flat setup SS (ECO), flat hold FF | +14.7 (+14.3), +10.1 | +16.1 (+16.1), +10.3 | +1.8 (+1.3), +9.9 | +4.4 (+4.2), +10.0 |
 | reset assertion bound, flat SS (ECO) | +18.35 (+14.3) | +61.9 (+61.9) | +73.3 | +95.9 (+95.9) |
 | cells: lane / distributor / top | 21,549 / 21,339 / 8,963 | 21,809 / 21,455 / 8,412, of them spares 156 / 126 / 60 | 22,435 / 21,314 / 8,100 | 21,751 / 21,560 / 8,129, of them spares 192 / 144 / 70 |
@@ -47,10 +49,10 @@ pictures of the 1 GHz lane, spares are cyan and those that the ECO connected gre
 <img src="runs/images/asof_lane_1ghz_spares_eco.png" alt="1 GHz lane, exclusive-compare revision: the connected spares green" width="640">
 </p>
 
-Open before release 1.3: the sign-off runs of the two ECO tops (`asof_engine_eco`,
-`asof_engine_1ghz_eco`) and their records, the scan shift, reset simulation and hand-off steps
-of `make signoff` on these layouts, the release run from a clean clone, and the items under
-Status. Releases 1.2, 1.1 and 1.0 below remain the released design.
+Open before release 1.3: the scan shift, reset simulation and hand-off steps of `make signoff`
+on these layouts, the release run from a clean clone, and the items under Status. CI passed
+17 of 17 steps on a clean clone of commit 27badc6 with an empty HOME (about 17 minutes of
+steps). Releases 1.2, 1.1 and 1.0 below remain the released design.
 
 ## Release 1.2
 
@@ -177,8 +179,8 @@ the same layouts. Release 1.0's figures are in run 013.
 
 Release 1.2 (commit cd4d1b0, run 025) is the released design. Main is at work on release 1.3:
 its layouts (spare cells, the metal-only ECO, the 900 MHz reset budgets) are built and signed
-off level by level from commit a73e491 (runs 029 and 030), but the two ECO tops' sign-off and
-the release run have not been run on them, so release 1.3 is not signed off.
+off configuration by configuration from commit a73e491 (runs 029 and 030, all ten SIGNOFF PASS),
+but the release run has not been made on them, so release 1.3 is not released.
 
 Closed:
 - RTL of all three levels (three ways per set), frozen at commit 773c5ee. The reference model and
@@ -203,9 +205,8 @@ Closed:
   13 to 14 minutes.
 
 Open:
-- Release 1.3: the sign-off of `asof_engine_eco` and `asof_engine_1ghz_eco` on the new layouts
-  and their records, the scan shift, reset simulation and hand-off steps on them, and the
-  release run from a clean clone (`make signoff SIGNOFF_FLAGS=--release`).
+- Release 1.3: the scan shift, reset simulation and hand-off steps of `make signoff` on the new
+  layouts, and the release run from a clean clone (`make signoff SIGNOFF_FLAGS=--release`).
 - One hold cell is still on the 900 MHz lane's `rst_n` tree (four in release 1.2), with 53.7 ps
   of hold on its path, so that target is missed (run 028); nothing gates the count.
 - The distributor's port budgets count from one of some 60 registers within 0.1 ps of the mean,
