@@ -49,8 +49,12 @@ pictures of the 1 GHz lane, spares are cyan and those that the ECO connected gre
 <img src="runs/images/asof_lane_1ghz_spares_eco.png" alt="1 GHz lane, exclusive-compare revision: the connected spares green" width="640">
 </p>
 
-Open before release 1.3: the scan shift, reset simulation and hand-off steps of `make signoff`
-on these layouts, the release run from a clean clone, and the items under Status. CI passed
+On these layouts the scan shift through every chain (both revisions) and the four-state reset
+simulation pass at both grades, and the 1 GHz grade's hand-off views pass their checks (its
+integration tables regenerated from them). The 900 MHz hand-off fails: the distributor's
+standalone hand-off SDC reads 26 outputs to lane 1 up to 8.1 ps short at SS, where its sign-off
+reads +20.4 ps, which is the reference-register sensitivity of run 027. Open before release
+1.3: that hand-off miss, the release run from a clean clone, and the items under Status. CI passed
 17 of 17 steps on a clean clone of commit 27badc6 with an empty HOME (about 17 minutes of
 steps). Releases 1.2, 1.1 and 1.0 below remain the released design.
 
@@ -205,8 +209,10 @@ Closed:
   13 to 14 minutes.
 
 Open:
-- Release 1.3: the scan shift, reset simulation and hand-off steps of `make signoff` on the new
-  layouts, and the release run from a clean clone (`make signoff SIGNOFF_FLAGS=--release`).
+- Release 1.3: the 900 MHz hand-off, whose distributor SDC check fails by up to 8.1 ps on 26
+  outputs to lane 1 (the reference register of run 027), the 900 MHz integration tables, which
+  are still release 1.2's, and the release run from a clean clone
+  (`make signoff SIGNOFF_FLAGS=--release`), which would fail at that hand-off step now.
 - One hold cell is still on the 900 MHz lane's `rst_n` tree (four in release 1.2), with 53.7 ps
   of hold on its path, so that target is missed (run 028); nothing gates the count.
 - The distributor's port budgets count from one of some 60 registers within 0.1 ps of the mean,
