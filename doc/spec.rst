@@ -797,12 +797,15 @@ changed, and the two GDS are compared layer by layer (``checks/eco_layers.py``),
 any difference below M1.
 
 As special wiring the clock nets keep their place but not the double spacing of their routing
-rule, so a changed net may run beside a clock wire at the minimum spacing. In release 1.3 the
-rerouted ``cfg_control_rdata`` runs beside the lane's clock root and couples 6 fF to it, which
-delays the lane's tree and makes every hold arc of the exclusive-compare lane's views 6.3 ps
-larger than the base lane's. The top, shared by both revisions, then keeps +3.5 ps of hold at
-900 MHz with the exclusive-compare lanes (run 031). Keeping the changed nets at the clock rule's
-spacing from the clock wires is the cure, and is not yet in the flow.
+rule, so in the scratch session the changed nets get a rule of their own, twice the spacing on
+the clock's layers (M4 up to the level's top layer), which keeps them as far from a clock wire
+as the clock's rule would. M2 and M3 keep the default spacing, because there the rule only
+crowds the cells' pins: with it on every layer, a changed net of ten pins at 900 MHz took three
+times its length and broke the slew limit. The base DEF has no such rule, so its taper marks
+are taken out of the routes before the splice. Without the rule, in release 1.3, the rerouted
+``cfg_control_rdata`` ran beside the lane's clock root and coupled 6 fF to it, every hold arc
+of the exclusive-compare lane's views was 6.3 ps larger than the base lane's, and the top kept
+only +3.5 ps of hold at 900 MHz with the exclusive-compare lanes (runs 031 and 032).
 
 
 Spare cells
