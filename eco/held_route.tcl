@@ -82,15 +82,17 @@ foreach net [$block getNets] {
 }
 puts "held route: $held nets held as special wires"
 
-# Changed nets keep twice the spacing on the clock's layers. Held clock wires
-# keep their place but lose the clock rule's double spacing as special wires,
-# and a changed net routed at minimum spacing beside a lane's clock root added
-# 6 fF to it. On M2 and M3 the rule only crowds the pins, and a net of 12
-# pins then took three times its length.
-set clock_layers M4:$top_routing_layer
-create_ndr -name eco_spacing -spacing "$clock_layers *2" -width "$clock_layers *1"
-foreach name $changed {
-  assign_ndr -ndr eco_spacing -net $name
+# Changed nets keep twice the spacing on the clock's layers where the grade
+# asks for it. Held clock wires keep their place but lose the clock rule's
+# double spacing as special wires, and a changed net routed at minimum spacing
+# beside a lane's clock root added 6 fF to it. On M2 and M3 the rule only
+# crowds the pins, and a net of ten pins then took three times its length.
+if {$eco_clock_spacing} {
+  set clock_layers M4:$top_routing_layer
+  create_ndr -name eco_spacing -spacing "$clock_layers *2" -width "$clock_layers *1"
+  foreach name $changed {
+    assign_ndr -ndr eco_spacing -net $name
+  }
 }
 
 # Global route with the flow's capacity adjustments
@@ -135,15 +137,19 @@ puts $channel [join [lsort -unique [concat $listed $changed]] \n]
 close $channel
 # The rule stays in this session: the base DEF has none, so its taper marks
 # would stop the splice
-foreach name $changed {
-  [$block findNet $name] setNonDefaultRule NULL
+if {$eco_clock_spacing} {
+  foreach name $changed {
+    [$block findNet $name] setNonDefaultRule NULL
+  }
 }
 write_def $eco_dir/held_route.def
-set channel [open $eco_dir/held_route.def]
-set text [read $channel]
-close $channel
-set tapers [regsub -all { TAPERRULE eco_spacing } $text " " text]
-set channel [open $eco_dir/held_route.def w]
-puts -nonewline $channel $text
-close $channel
-puts "held route: $tapers taper marks of the spacing rule taken out"
+if {$eco_clock_spacing} {
+  set channel [open $eco_dir/held_route.def]
+  set text [read $channel]
+  close $channel
+  set tapers [regsub -all { TAPERRULE eco_spacing } $text " " text]
+  set channel [open $eco_dir/held_route.def w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "held route: $tapers taper marks of the spacing rule taken out"
+}

@@ -172,3 +172,9 @@ set free_test_ports {scan_en}
 set route_adjustments {M3 0.15 M5 0.15}
 set route_slack_allowance 20
 set route_overflow_allowance 10
+
+# metal-only ECO
+# The changed nets keep twice the spacing on M4 and above, as the clock's own
+# rule would, since the held clock wires lose it. Without it a rerouted net
+# beside the clock root cost the top 5.6 ps of hold (runs 031, 032).
+set eco_clock_spacing 1
