@@ -797,15 +797,19 @@ changed, and the two GDS are compared layer by layer (``checks/eco_layers.py``),
 any difference below M1.
 
 As special wiring the clock nets keep their place but not the double spacing of their routing
-rule, so in the scratch session the changed nets get a rule of their own, twice the spacing on
+rule, so a changed net may run beside a clock wire at the minimum spacing. In release 1.3 the
+rerouted ``cfg_control_rdata`` ran beside the lane's clock root and coupled 6 fF to it, every
+hold arc of the exclusive-compare lane's views was 6.3 ps larger than the base lane's, and the
+top kept only +3.5 ps of hold at 900 MHz with the exclusive-compare lanes. At 900 MHz the
+changed nets therefore get a rule of their own in the scratch session, twice the spacing on
 the clock's layers (M4 up to the level's top layer), which keeps them as far from a clock wire
 as the clock's rule would. M2 and M3 keep the default spacing, because there the rule only
-crowds the cells' pins: with it on every layer, a changed net of ten pins at 900 MHz took three
-times its length and broke the slew limit. The base DEF has no such rule, so its taper marks
-are taken out of the routes before the splice. Without the rule, in release 1.3, the rerouted
-``cfg_control_rdata`` ran beside the lane's clock root and coupled 6 fF to it, every hold arc
-of the exclusive-compare lane's views was 6.3 ps larger than the base lane's, and the top kept
-only +3.5 ps of hold at 900 MHz with the exclusive-compare lanes (runs 031 and 032).
+crowds the cells' pins: with it on every layer, a changed net of ten pins carried 59 fF
+instead of 34 fF and broke the slew limit. The base DEF has no such rule, so its taper marks
+are taken out of the routes before the splice. The 1 GHz grade routes without the rule
+(``eco_clock_spacing`` in the grade's settings). There it drives the read-back and compare
+nets onto M2 and M3, and flat timing of the revision then misses setup by 6.8 ps inside a lane,
+while without it the top keeps +7.8 ps of hold (runs 031 and 032).
 
 
 Spare cells

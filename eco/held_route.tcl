@@ -86,7 +86,8 @@ puts "held route: $held nets held as special wires"
 # asks for it. Held clock wires keep their place but lose the clock rule's
 # double spacing as special wires, and a changed net routed at minimum spacing
 # beside a lane's clock root added 6 fF to it. On M2 and M3 the rule only
-# crowds the pins, and a net of ten pins then took three times its length.
+# crowds the pins: with it there, a net of ten pins carried 59 fF instead of
+# 34 and broke the slew limit.
 if {$eco_clock_spacing} {
   set clock_layers M4:$top_routing_layer
   create_ndr -name eco_spacing -spacing "$clock_layers *2" -width "$clock_layers *1"

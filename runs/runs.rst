@@ -461,3 +461,14 @@ give that figure.
      - 0
      - engine 117,069 (900 MHz), 116,690 (1 GHz)
      - 199.96 x 299.97
+   * - 032
+     - 9e58cf0
+     - exclusive-compare lane of both grades, held route with the clock's spacing
+     - 900 MHz: both configurations signed off; 1 GHz: sign-off passed but flat timing failed, so that grade routes without the rule
+     - 900 MHz: lane +38.1, top +50.0 (+16.1 flat); 1 GHz with the rule: lane +12.1, top +34.9 (-6.8 flat)
+     - 0
+     - 900 MHz: lane +9.4, top +9.0 (+10.3 flat); 1 GHz with the rule: +8.8, +10.8
+     - 0
+     - 0
+     - 82 and 80 cells on changed nets
+     - 155.57 x 65.88

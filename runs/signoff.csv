@@ -79,10 +79,10 @@ asof_engine_eco,core_area_um2,59443.8
 asof_engine_eco,die_area_um2,59982.6
 asof_engine_eco,excepted_endpoints,2738
 asof_engine_eco,exceptions,10
-asof_engine_eco,hold_slack_ns,0.00352
+asof_engine_eco,hold_slack_ns,0.00901
 asof_engine_eco,max_delays_ns,16.111
 asof_engine_eco,period_ns,1.111
-asof_engine_eco,power_mw,566.014
+asof_engine_eco,power_mw,565.999
 asof_engine_eco,setup_slack_ns,0.049951
 asof_engine_eco,synth_cells,5279
 asof_engine_eco,timed_endpoints,11237
@@ -136,10 +136,10 @@ asof_lane_eco,core_area_um2,10011.2
 asof_lane_eco,die_area_um2,10249.2
 asof_lane_eco,excepted_endpoints,0
 asof_lane_eco,exceptions,1
-asof_lane_eco,hold_slack_ns,0.008317
+asof_lane_eco,hold_slack_ns,0.009436
 asof_lane_eco,period_ns,1.111
-asof_lane_eco,power_mw,138.148
-asof_lane_eco,setup_slack_ns,0.03669
+asof_lane_eco,power_mw,138.144
+asof_lane_eco,setup_slack_ns,0.038084
 asof_lane_eco,synth_cells,16881
 asof_lane_eco,timed_endpoints,27092
-asof_lane_eco,wire_length_um,287555
+asof_lane_eco,wire_length_um,287667
