@@ -480,11 +480,13 @@ Nothing else differs at the ports. In the base revision the bit reads 0 and ever
 inclusively. In the exclusive-compare revision it resets to 0, and a lane with the bit set
 returns the latest entry strictly before the probe's timestamp (*Interface*, section Exclusive
 compare revision). The chip can take either revision without changing its floorplan,
-constraints or grid. The exclusive-compare lane's timing views ask up to 6.3 ps more hold at
-the lane's pins than the base lane's, since a rerouted net runs beside the lane's clock root,
-so at the top the revision keeps +3.5 ps of hold at 900 MHz and +7.8 ps at 1 GHz, against
-+9.1 and +10.8 ps in the base revision (run 031). Setup, the reset bound and the port figures
-are the same in both.
+constraints or grid. At the top the revision keeps +9.0 ps of hold at 900 MHz and +7.8 ps at
+1 GHz, against +9.1 and +10.8 ps in the base revision. At 1 GHz the exclusive-compare lane's
+views ask 3.0 ps more hold at the lane's pins than the base lane's in the median, since a
+rerouted net runs beside the lane's clock root; at 900 MHz the changed nets keep the clock's
+spacing and the views differ by 0.03 ps in the median. The lane's ``rst_n`` asks 13.9 ps more at
+900 MHz and 10.5 ps more at 1 GHz, since the patch adds a load to the lane's reset tree (runs 031
+and 032). Setup, the reset bound and the port figures are the same in both.
 
 
 Open items

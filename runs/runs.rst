@@ -472,3 +472,14 @@ give that figure.
      - 0
      - 82 and 80 cells on changed nets
      - 155.57 x 65.88
+   * - 033
+     - a2ca17f
+     - release 1.3.1, both grades and revisions
+     - release run from a clean clone: 21 of 21 steps a grade, all ten configurations SIGNOFF PASS with the release bars
+     - 900 MHz: lane +38.0, distributor +22.2, top +50.0, ECO lane +38.1 (+16.1 flat); 1 GHz: +12.3, +18.3, +34.9 (+4.4 flat)
+     - 0
+     - 900 MHz: +9.8, +6.2, +9.1, ECO top +9.0 (+10.3 flat); 1 GHz: +8.8, +9.3, +10.8, ECO top +7.8 (+10.0 flat)
+     - 0
+     - 0
+     - engine 117,069 (900 MHz), 116,690 (1 GHz)
+     - 199.96 x 299.97

@@ -12,6 +12,33 @@ registers are in [doc/interface.rst](doc/interface.rst).
 
 ![The engine routed: distributor column, four lanes, east column and north strip](runs/images/asof_engine_routed.png)
 
+## Release 1.3.1
+
+Release 1.3.1 is commit a2ca17f. It is release 1.3 with the 900 MHz exclusive-compare
+revision routed again: the ECO's changed nets now keep twice the spacing on the clock's layers
+(M4 to M6), as the clock's own rule would, so that none runs beside a lane's clock root. That
+brings the 900 MHz exclusive-compare top's hold from +3.5 to +9.0 ps, above its floor of +5 ps,
+and closes the one target that release 1.3 missed (run 032). Every base layout of both grades
+and the 1 GHz exclusive-compare revision are release 1.3's byte for byte, so the two revisions
+still share every layer up to M1 and above M6. From a clean clone of the commit, `make signoff
+SIGNOFF_FLAGS=--release THREADS=7` ran both grades side by side and passed every step, 21
+of 21 for each grade, with SIGNOFF PASS and the release bars for all ten configurations, in
+89 minutes (run 033).
+
+| figure, 900 MHz exclusive-compare revision (ps) | release 1.3 | release 1.3.1 |
+|---|---|---|
+| lane sign-off, setup / hold | +36.7 / +8.3 | +38.1 / +9.4 |
+| top sign-off, setup / hold (floor +5) | +50.0 / +3.5 | +50.0 / +9.0 |
+| flat setup at SS, hold at FF, reset bound | +16.1, +8.8, +61.6 | +16.1, +10.3, +61.6 |
+| ECO: cells added, removed, resized, moved; nets rerouted; cells on changed nets | 0, 0, 0, 0; 28; 82 | 0, 0, 0, 0; 28; 82 |
+
+The rule is a grade setting. At 1 GHz it pushed the read-back and compare nets onto M2 and M3,
+and flat timing of the revision missed setup by 6.8 ps inside a lane, while without it the
+1 GHz top keeps +7.8 ps of hold; that grade therefore routes as in release 1.3 (run 032).
+
+To rebuild release 1.3.1, check out commit a2ca17f in a clean clone and run the same command;
+the build folder must start empty.
+
 ## Release 1.3
 
 Release 1.3 is commit b48dd30. It ships both grades in both revisions, as release 1.2 did,
@@ -72,7 +99,7 @@ What it took (runs 026 to 031):
 
 The margins of run 025 (each at or above the smaller of its release 1.2 figure and +5 ps) hold
 for every figure of the table above but one: the 900 MHz exclusive-compare top keeps +3.5 ps of
-hold against a floor of +5 ps, a missed target (see Status). The cells other than spares stay within 1% of release
+hold against a floor of +5 ps, a missed target that release 1.3.1 closes. The cells other than spares stay within 1% of release
 1.2's at every level, or below them, and within the 1 GHz caps.
 
 To rebuild release 1.3, check out commit b48dd30 in a clean clone and run the same command;
@@ -143,8 +170,10 @@ same command; the build folder must start empty, since stages rerun only on chan
 
 ## Targets and measured results
 
-Figures are release 1.3's (run 031, commit b48dd30) and the base revision's unless a row says
-ECO. The sign-off figures are those of the sign-off command's runs recorded in
+Figures are release 1.3.1's (commit a2ca17f) and the base revision's unless a row says ECO.
+Its base layouts of both grades and its 1 GHz exclusive-compare revision are release 1.3's byte
+for byte, so their figures name run 031, which first recorded them, and the release run of
+release 1.3.1 (run 033) gave them again. The sign-off figures are those of the sign-off command's runs recorded in
 `runs/signoff.csv`, which the release run's record check compares within 2%; the flat timing,
 reset bound, cell, Vt and hand-off figures come from the release run's own steps. The runs are
 listed in [runs/](runs/runs.rst).
@@ -153,7 +182,7 @@ listed in [runs/](runs/runs.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS for the five configurations | SIGNOFF PASS for all five, with the release bars | run 031 |
+| sign-off | SIGNOFF PASS for the five configurations | SIGNOFF PASS for all five, with the release bars | runs 031, 033 |
 | setup at SS, 1.000 ns, 30 ps uncertainty, 5% OCV | no negative slack; margins at or above release 1.2's or +5 ps | lane +12.3 ps, distributor +18.3 ps, top +34.9 ps against the partition views; flat +4.4 ps (inside the lanes) | runs 029, 031 |
 | hold, every corner | no negative slack | lane +8.8 ps, distributor +9.3 ps, top +10.8 ps; flat +10.0 ps | runs 029, 031 |
 | ECO revision | SIGNOFF PASS, flat timing | lane setup +12.1 ps and hold +8.7 ps (release 1.2: +3.6 ps); top setup +34.9 ps and hold +7.8 ps (release 1.2: +8.3 ps); flat setup +4.2 ps, hold +10.0 ps, reset bound +38.8 ps | runs 030, 031 |
@@ -174,9 +203,9 @@ listed in [runs/](runs/runs.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup at SS, extracted, 30 ps uncertainty, 5% OCV | 1.111 ns (900 MHz); margins at or above release 1.2's or +5 ps | lane +38.0 ps, distributor +22.2 ps, top +50.0 ps against the partition views; flat timing of the whole hierarchy +16.1 ps (inside the distributor), ECO revision +16.1 ps | runs 029, 031 |
+| setup at SS, extracted, 30 ps uncertainty, 5% OCV | 1.111 ns (900 MHz); margins at or above release 1.2's or +5 ps | lane +38.0 ps, distributor +22.2 ps, top +50.0 ps against the partition views; flat timing of the whole hierarchy +16.1 ps (inside the distributor), ECO revision +16.1 ps; ECO lane +38.1 ps | runs 029, 031, 032 |
 | reset assertion bound | one core cycle from `rst_n` | +61.6 ps flat at SS, +61.6 ps in the ECO revision (release 1.2: +18.35 ps, ECO +14.3 ps) | runs 028, 031 |
-| hold, every corner | no negative slack | lane +9.8 ps, distributor +6.2 ps, top +9.1 ps (ECO lane +8.3 ps, ECO top +3.5 ps); flat +10.3 ps at FF (ECO +8.8 ps) | runs 029 to 031 |
+| hold, every corner | no negative slack; margins at or above release 1.2's or +5 ps | lane +9.8 ps, distributor +6.2 ps, top +9.1 ps (ECO lane +9.4 ps, ECO top +9.0 ps); flat +10.3 ps at FF (ECO +10.3 ps) | runs 029 to 033 |
 | minimum-delay budgets | by the rule of the specification | `cfg_tolerance` into a lane 30 ps, lanes' `rst_n` 30 ps, distributor's `rst_n` 30 ps | runs 019, 028 |
 | insert loop | one cycle, no added stage | closed; +65 ps at placement | run 004 |
 | latency | constant, at most 13 cycles | 10 cycles | bench, run 031 |
@@ -193,14 +222,15 @@ listed in [runs/](runs/runs.rst).
 | clock insertion at SS, port register skew at the worst corner | port register skew at most 55.6 ps (5% of the period) | held by sign-off's clock check in run 031; the figures given before (lane 235 ps and 17.3 ps, distributor 243 ps and 14.2 ps, top 291 ps and 6.4 ps) are release 1.1's and were not measured again | runs 020, 031 |
 | power, workload at TT | none set | 566.0 mW an engine (release 1.2: 565.1): standard cells 46.0 mW, register files 438.4 mW from the kit's stand-in Liberty and 81.6 mW assumed by the specification, both estimates; a lane 138.1 mW (8.2, 109.6 and 20.4 mW), the distributor 11.2 mW, the top's own cells 2.2 mW; split in the integration notes, section Power | run 031 |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | as in release 1.0, whose RTL and bench are unchanged: lines and branches lane 100% and 96.8%, distributor 100% and 100%, engine 99.2% and 97.2%; mutants engine 30/30 and 18/20, lane 29/30 and 18/20, distributor 29/30 and 20/20; ECO lane 30/30 and 18/20 | runs 020, 031 |
-| sign-off | SIGNOFF PASS at every level, base and ECO | SIGNOFF PASS for all five configurations with the release bars | run 031 |
-| ECO size | at most 200 cells on changed nets a lane | 82 cells on 29 nets; none added, removed, resized or moved; 28 nets rerouted | runs 030, 031 |
+| sign-off | SIGNOFF PASS at every level, base and ECO | SIGNOFF PASS for all five configurations with the release bars | runs 031, 033 |
+| ECO size | at most 200 cells on changed nets a lane | 82 cells on 29 nets; none added, removed, resized or moved; 28 nets rerouted | runs 030 to 032 |
 
 ## Status
 
-Release 1.3 (commit b48dd30, run 031) is the released design. Releases 1.2 (cd4d1b0), 1.1
-(32d3044) and 1.0 (1e56451) rebuild from their commits as described above. The figures in this
-README come from the release run of commit b48dd30 unless a row names another run.
+Release 1.3.1 (commit a2ca17f, run 033) is the released design. Releases 1.3 (b48dd30), 1.2
+(cd4d1b0), 1.1 (32d3044) and 1.0 (1e56451) rebuild from their commits as described above. The
+figures in this README come from the recorded sign-off runs and the release runs of commits
+b48dd30 and a2ca17f, as each row names.
 
 Closed:
 - RTL of all three levels (three ways per set), frozen at commit 773c5ee. The reference model and
@@ -218,6 +248,9 @@ Closed:
   GRADE=1ghz`), and the integration notes ([doc/integration.rst](doc/integration.rst)), whose
   tables of clock arrival and of the timing model are generated and checked against the build,
   and which state the masks that the two revisions share.
+- The 900 MHz exclusive-compare top's hold, +9.0 ps against its floor of +5 ps (release 1.3:
+  +3.5 ps): the held route keeps the ECO's changed nets at the clock's spacing on M4 to M6 at
+  that grade (run 032).
 - CI (`make ci`): the sign-off function checks with coverage and mutants at every level, the
   lane's placement with its gates, equivalence of the placed lane with the RTL, early sign-off at
   every level of both grades, the 1 GHz configurations' lock check and the floorplan checks.
@@ -225,14 +258,6 @@ Closed:
   minutes.
 
 Open:
-- Missed target: the 900 MHz exclusive-compare top keeps +3.5 ps of hold at sign-off, against
-  the floor of +5 ps (base top +9.1 ps). The held route of the metal-only ECO keeps every clock
-  wire in place but not the double spacing of the clock's rule, so the rerouted
-  `cfg_control_rdata` runs beside the lane's clock root and adds 6 fF to it, and the
-  exclusive-compare lane's views ask up to 6.3 ps more hold at the lane pins. A larger hold
-  margin at the top changed nothing, since the top's own timing already read that path at
-  +15.3 ps; a held route that keeps changed nets at the clock rule's spacing is not in the
-  released flow (run 031).
 - The 1 GHz reset assertion bound fell from +95.9 ps on the layouts of run 029 to +38.8 ps in
   the release: the 1 GHz top, built again on the new distributor's views, put a 53 ps delay
   cell on `rst_n` ahead of the core reset synchronizer. It stays above its floor; the cause in
