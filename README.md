@@ -254,7 +254,7 @@ Closed:
 - CI (`make ci`): the sign-off function checks with coverage and mutants at every level, the
   lane's placement with its gates, equivalence of the placed lane with the RTL, early sign-off at
   every level of both grades, the 1 GHz configurations' lock check and the floorplan checks.
-  It passed 17 of 17 steps on a clean clone of commit e1dd447 with an empty HOME, in 13
+  It passed 17 of 17 steps on a clean clone of commit 75a62d5 with an empty HOME, in 12
   minutes.
 
 Open:
@@ -326,7 +326,10 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make integration-tables [RUN=...]`, `make integration-tables-check` | the integration notes' generated tables for the grade, and their check against the build |
 
 Every target takes `GRADE=1ghz` for the 1 GHz grade, whose build goes to `build/1ghz`. A stage
-reruns only when the content of its inputs changes. Build output goes to `build/`.
+reruns only when the content of its inputs changes. The thread count (`THREADS`, 8 by default)
+counts among a stage's settings, so a target run with another count lays the levels out again;
+the 900 MHz lane came out the same byte for byte with 2 and 6 threads, and every level with
+6 and 7 (runs 032, 033). Build output goes to `build/`.
 Each stage from scan stitching on writes its chain record beside its database
 (`build/LEVEL/STAGE_scan_chains.txt`). The clock tree stage orders the chains again, so the scan
 check and the scan shift read the record of the stage that they are given, and the ECO reads the
