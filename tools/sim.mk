@@ -33,3 +33,6 @@ SIM_GATE_ARGUMENTS := -nospecify
 
 # $(call sim_string_parameter,NAME,VALUE): a string parameter of the testbench
 sim_string_parameter = -G '$(1)="$(2)"'
+
+# $(call sim_defines,NAME=VALUE ...): macros of the RTL, such as a derivative's ways per set
+sim_defines = $(foreach definition,$(1),-D $(definition))

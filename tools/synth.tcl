@@ -25,7 +25,9 @@ set_port_buffer BUFx2_ASAP7_75t_R
 # Design
 set boxes {}
 foreach module [setting BLACKBOXES] { lappend boxes -blackbox $module }
-read_rtl -top $level -ignore_assertions {*}$boxes {*}[setting RTL_FILES]
+set defines {}
+foreach definition [setting RTL_DEFINES] { lappend defines -define $definition }
+read_rtl -top $level -ignore_assertions {*}$boxes {*}$defines {*}[setting RTL_FILES]
 
 # Registers stay one to one with the RTL, store its polarity and keep their names, so that the layout can be
 # checked register by register against the RTL.

@@ -41,7 +41,7 @@ synth_environment = LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) THREADS=$(THREADS) EFFO
   KEEP_MODULES='$(KEEP_MODULES_$(1))' KEEP_INSTANCES='$(KEEP_INSTANCES_$(1))' \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' EXTRA_DONT_USE='$(SYNTH_DONT_USE)' \
   SLOW_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' TECH_LEF=$(TECH_LEF) SC_LEFS='$(SC_LEFS)' \
-  MACRO_LEFS='$(MACRO_LEFS)' SETRC_FILE=$(SETRC_FILE)
+  MACRO_LEFS='$(MACRO_LEFS)' SETRC_FILE=$(SETRC_FILE)$(if $(RTL_DEFINES), RTL_DEFINES='$(RTL_DEFINES)')
 synth_command = env $(call synth_environment,$(1)) gatesyn tools/synth.tcl
 synth_summary = grep -h "FLOW-040" $(BUILD)/$(1)/1_synth.log; cat $(BUILD)/$(1)/synth_vt.txt
 SYNTH_TOOL_FILES := tools/synth.tcl tools/tools.mk
@@ -92,6 +92,7 @@ EQ_REMOVED_PORTS ?= scan_out
 EQ_IGNORED_CELLS ?= TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL FILLER* DECAP*
 equivalence_reference = gatesyn ref --top $(1) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS_$(1)),--lib $(lib)) \
   $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
+  $(foreach definition,$(RTL_DEFINES),-D $(definition)) \
   -o $(2)/in/reference.v --findings $(2)/in/reference.findings $(RTL_FILES_$(1))
 equivalence_netlist = tclsh tools/eqcheck/drop_ports.tcl $(3) $(2)/in/netlist.v $(1) $(EQ_REMOVED_PORTS)
 equivalence_job = tclsh tools/eqcheck/job.tcl $(2)/job.yaml $(1) '$(CLOCKS_$(1))' $(EQ_WALL_SECONDS) $(THREADS) \
