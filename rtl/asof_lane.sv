@@ -3,8 +3,14 @@
 // updates the directory, the head array and the run memory, and probes look
 // up their series and search one block of its entries. Every request takes
 // six clocks from the input register to the result register.
+// The derivatives set the ways per set when the RTL is read (ASOF_WAYS=4), because
+// the lane is also a top of its own, whose parameters keep their defaults there.
+`ifndef ASOF_WAYS
+`define ASOF_WAYS 3
+`endif
+
 module asof_lane #(
-  parameter int WAYS = 3
+  parameter int WAYS = `ASOF_WAYS
 ) (
   input  logic        clk,
   input  logic        rst_n,
