@@ -5,6 +5,7 @@
 #   make synth-all                      all three levels
 #   make layout LEVEL=asof_lane         the layout stages of flow/ up to LAYOUT_FINAL
 #   GRADE=1ghz                          any of these for the 1 GHz grade, in build/1ghz
+#   DERIVATIVE=4way                     any of these for the four-way derivative, in build/4way
 #
 # A stage runs again only when the content of its inputs changes: each stage keeps an MD5 stamp of its inputs
 # and settings under build/, because a fresh checkout gives every file a new date.
@@ -26,6 +27,23 @@ GRADE_SUFFIX := _1ghz
 else
 $(error GRADE must be one of $(GRADES))
 endif
+
+# Derivatives: DERIVATIVE=4way is the engine at four ways per set, the same RTL read with the macros below,
+# built at the 900 MHz grade in build/4way with its own settings and constraints (suffix _4way)
+DERIVATIVES := 4way
+DERIVATIVE ?=
+RTL_DEFINES_4way := ASOF_WAYS=4
+ifneq ($(DERIVATIVE),)
+ifeq ($(filter $(DERIVATIVE),$(DERIVATIVES)),)
+$(error DERIVATIVE must be one of $(DERIVATIVES))
+endif
+ifneq ($(GRADE),900mhz)
+$(error the $(DERIVATIVE) derivative is built at the 900 MHz grade only)
+endif
+BUILD := build/$(DERIVATIVE)
+GRADE_SUFFIX := _$(DERIVATIVE)
+endif
+RTL_DEFINES := $(RTL_DEFINES_$(DERIVATIVE))
 grade_settings = $(if $(GRADE_SUFFIX),flow/$(1)$(GRADE_SUFFIX).cfg.tcl)
 
 .DEFAULT_GOAL := synth
