@@ -224,3 +224,4 @@ include signoff.mk
 include flat.mk
 include eco.mk
 include handoff.mk
+include derivatives.mk

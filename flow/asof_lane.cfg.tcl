@@ -42,6 +42,8 @@ set macro_columns {
 }
 set macro_west_zone 14.0
 set macro_east_zone 6.0
+set macro_mirrored_columns {}
+set macro_zones_after {}
 set macro_channel_min 3.0
 set macro_halo {0.54 1.08}
 

@@ -99,7 +99,7 @@ proc on_m4_track {master orientation y} {
     if {[$mterm getSigType] ne "SIGNAL"} continue
     set box [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getBox]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    if {$orientation eq "MX"} {
+    if {$orientation in {MX R180}} {
       set pin_y [expr {double([$master getHeight]) / $dbu - $pin_y}]
     }
     set offset [expr {round(($y + $pin_y - 0.012) * 1000) % 48}]
@@ -110,7 +110,9 @@ proc on_m4_track {master orientation y} {
 
 # Row nearest to the limit at which the pins lie on track, in either
 # orientation. The limit is the core edge, or the macro before in a stack.
-proc macro_row {master side limit} {
+# A mirrored column turns its macros east to west, so that their pins face
+# east.
+proc macro_row {master side limit {mirrored 0}} {
   global core_ly row_height
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set height [expr {double([$master getHeight]) / $dbu}]
@@ -134,6 +136,9 @@ proc macro_row {master side limit} {
     }
   }
   lassign $best rows orientation
+  if {$mirrored} {
+    set orientation [dict get {R0 MY MX R180} $orientation]
+  }
   return [list [expr {$core_ly + $rows * $row_height}] $orientation]
 }
 
@@ -160,7 +165,14 @@ if {[llength $macro_columns] > 0} {
     }
     set column_width [expr {$column_width + $width}]
   }
-  set channel [expr {($core_width - $macro_west_zone - $macro_east_zone - $column_width) / ([llength $macro_columns] - 1)}]
+  # Columns that face a zone of their own keep that zone's width instead of a channel after them
+  set zone_width 0.0
+  set zones 0
+  foreach {column width} $macro_zones_after {
+    set zone_width [expr {$zone_width + $width}]
+    incr zones
+  }
+  set channel [expr {($core_width - $macro_west_zone - $macro_east_zone - $column_width - $zone_width) / ([llength $macro_columns] - 1 - $zones)}]
   puts [format "floorplan: macro channels %.2f um" $channel]
   if {$channel < $macro_channel_min} {
     error "macro channels of [format %.2f $channel] um are under $macro_channel_min um"
@@ -169,7 +181,9 @@ if {[llength $macro_columns] > 0} {
   # Columns from the west, each a stack down from the north edge and a stack
   # up from the south edge
   set x [expr {$core_lx + $macro_west_zone}]
+  set column_index 0
   foreach column $macro_columns {
+    set mirrored [expr {$column_index in $macro_mirrored_columns}]
     set x [expr {$core_lx + round(($x - $core_lx) / $site_width) * $site_width}]
     set width 0.0
     set limits [dict create north $core_uy south $core_ly]
@@ -182,7 +196,7 @@ if {[llength $macro_columns] > 0} {
         set name [lindex $names 0]
         dict set members $group [lrange $names 1 end]
         set master [[$block findInst $name] getMaster]
-        lassign [macro_row $master $side [dict get $limits $side]] y orientation
+        lassign [macro_row $master $side [dict get $limits $side] $mirrored] y orientation
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
         set height [expr {double([$master getHeight]) / $dbu}]
         dict set limits $side [expr {$side eq "north" ? $y : $y + $height}]
@@ -193,7 +207,12 @@ if {[llength $macro_columns] > 0} {
     if {$gap < 0} {
       error "the macro stacks of the column at [format %.2f $x] um overlap"
     }
-    set x [expr {$x + $width + $channel}]
+    if {[dict exists $macro_zones_after $column_index]} {
+      set x [expr {$x + $width + [dict get $macro_zones_after $column_index]}]
+    } else {
+      set x [expr {$x + $width + $channel}]
+    }
+    incr column_index
   }
   dict for {group names} $members {
     if {[llength $names] > 0} {
