@@ -7,176 +7,40 @@ them and a status against a programmable tolerance, a constant 10 cycles after t
 accepted. It is built in ASAP7 at the slow corner (SS, 0.63 V, 100 C) in two speed grades,
 900 MHz and 1 GHz, from the same RTL, as three levels: a distributor (`asof_dist`), a lane
 placed four times (`asof_lane`, three ways per set, 22 register-file macros each) and the top
-(`asof_engine`). The specification is [doc/spec.rst](doc/spec.rst), and the ports and
-registers are in [doc/interface.rst](doc/interface.rst).
+(`asof_engine`). Each grade ships in two revisions, the base revision and the exclusive-compare
+revision, a metal-only ECO that shares every mask up to M1 and above M6 with the base. The design
+is explained in the [As-of join probe engine specification](doc/spec.rst), the ports and
+registers are given in [Interface](doc/interface.rst), and what chip integration needs is in the
+[Integration notes](doc/integration.rst).
 
-![The engine routed: distributor column, four lanes, east column and north strip](runs/images/asof_engine_routed.png)
+![The 900 MHz engine routed: distributor column, four lanes, east column and north strip](runs/images/asof_engine_routed.png)
 
-## Release 1.3.1
+The picture is the 900 MHz engine as routed in release 1.1 (run 020). Later releases kept its
+floorplan and outline and added spare cells inside it.
 
-Release 1.3.1 is commit a2ca17f. It is release 1.3 with the 900 MHz exclusive-compare
-revision routed again: the ECO's changed nets now keep twice the spacing on the clock's layers
-(M4 to M6), as the clock's own rule would, so that none runs beside a lane's clock root. That
-brings the 900 MHz exclusive-compare top's hold from +3.5 to +9.0 ps, above its floor of +5 ps,
-and closes the one target that release 1.3 missed (run 032). Every base layout of both grades
-and the 1 GHz exclusive-compare revision are release 1.3's byte for byte, so the two revisions
-still share every layer up to M1 and above M6. From a clean clone of the commit, `make signoff
-SIGNOFF_FLAGS=--release THREADS=7` ran both grades side by side and passed every step, 21
-of 21 for each grade, with SIGNOFF PASS and the release bars for all ten configurations, in
-89 minutes (run 033).
+## Releases
 
-| figure, 900 MHz exclusive-compare revision (ps) | release 1.3 | release 1.3.1 |
-|---|---|---|
-| lane sign-off, setup / hold | +36.7 / +8.3 | +38.1 / +9.4 |
-| top sign-off, setup / hold (floor +5) | +50.0 / +3.5 | +50.0 / +9.0 |
-| flat setup at SS, hold at FF, reset bound | +16.1, +8.8, +61.6 | +16.1, +10.3, +61.6 |
-| ECO: cells added, removed, resized, moved; nets rerouted; cells on changed nets | 0, 0, 0, 0; 28; 82 | 0, 0, 0, 0; 28; 82 |
+Release 1.3.1 (commit a2ca17f, run 033) is the released design. Every release rebuilds from its
+commit with `make signoff SIGNOFF_FLAGS=--release` in a clean clone and an empty build folder.
+What each one changed, its figures and how to rebuild it are given in [Releases](doc/releases.rst).
 
-The rule is a grade setting. At 1 GHz it pushed the read-back and compare nets onto M2 and M3,
-and flat timing of the revision missed setup by 6.8 ps inside a lane, while without it the
-1 GHz top keeps +7.8 ps of hold; that grade therefore routes as in release 1.3 (run 032).
-
-To rebuild release 1.3.1, check out commit a2ca17f in a clean clone and run the same command;
-the build folder must start empty.
-
-## Release 1.3
-
-Release 1.3 is commit b48dd30. It ships both grades in both revisions, as release 1.2 did,
-and makes the exclusive-compare revision a metal-only change: every level of both grades now
-carries spare cells in its base layout (specification, section Spare cells), and the revision
-connects the compare group's spares in each lane and routes only the changed nets, with every
-other wire held (`make eco`). The two revisions of a grade share every layer up to and
-including M1 and the layers above M6; they differ in V1 to M6 only
-([doc/integration.rst](doc/integration.rst), section Two revisions). From a clean clone of the
-commit, `make signoff SIGNOFF_FLAGS=--release THREADS=7` ran both grades side by side and
-passed every step, 21 of 21 for each grade, with SIGNOFF PASS and the release bars for all
-ten configurations, in 96 minutes (run 031).
-
-| figure (ps unless stated) | 900 MHz, release 1.2 | 900 MHz, release 1.3 | 1 GHz, release 1.2 | 1 GHz, release 1.3 |
-|---|---|---|---|---|
-| sign-off, release bars | PASS, 5 configurations | PASS, 5 configurations | PASS, 5 configurations | PASS, 5 configurations |
-| setup, lane / distributor / top | +67.5 / +19.6 / +42.6 | +38.0 / +22.2 / +50.0 | +9.2 / +26.5 / +30.6 | +12.3 / +18.3 / +34.9 |
-| hold, lane / distributor / top | +10.2 / +9.2 / +13.6 | +9.8 / +6.2 / +9.1 | +6.6 / +7.9 / +8.3 | +8.8 / +9.3 / +10.8 |
-| ECO lane setup / hold | +66.9 / +10.2 | +36.7 / +8.3 | +8.7 / +3.6 | +12.1 / +8.7 |
-| ECO top setup / hold | +42.6 / +13.6 | +50.0 / +3.5 | +30.6 / +8.3 | +34.9 / +7.8 |
-| flat setup SS (ECO), flat hold FF | +14.7 (+14.3), +10.1 | +16.1 (+16.1), +10.3 | +1.8 (+1.3), +9.9 | +4.4 (+4.2), +10.0 |
-| reset assertion bound, flat SS (ECO) | +18.35 (+14.3) | +61.6 (+61.6) | +73.3 | +38.8 (+38.8) |
-| cells: lane / distributor / top | 21,549 / 21,339 / 8,963 | 21,809 / 21,465 / 8,368, of them spares and ties 156 / 126 / 60 | 22,435 / 21,314 / 8,100 | 21,751 / 21,564 / 8,122, of them spares and ties 192 / 144 / 70 |
-| engine cells | 116,498 | 117,069 | 119,154 | 116,690 |
-| SLVT share, lane / distributor / top | 11.4% / 11.5% / 10.4% | 11.7% / 12.6% / 1.3% | 18.0% / 9.7% / 1.8% | 16.1% / 9.6% / 2.4% |
-| power at TT, engine (standard cells: lane, distributor, top) | 565.1 mW (7.9, 11.2, 2.3) | 566.0 mW (8.2, 11.2, 2.2) | 627.2 mW (9.1, 12.2, 2.4) | 627.3 mW (9.0, 12.2, 2.6) |
-| standard-cell energy per cycle: lane / distributor / top | 8.80 / 12.44 / 2.55 pJ | 9.06 / 12.42 / 2.49 pJ | 9.05 / 12.16 / 2.42 pJ | 9.04 / 12.22 / 2.56 pJ |
-| static IR drop, lane / distributor / top | 0.61% / 0.84% / 0.87% | 0.68% / 0.92% / 0.87% | 0.84% / 0.97% / 0.97% | 0.98% / 0.89% / 0.97% |
-| ECO: cells added, removed, resized, moved; nets rerouted | 10, 14, 0, 0; all layers | 0, 0, 0, 0; 28 | 10, 14, 0, 0; all layers | 0, 0, 0, 0; 27 |
-| ECO count (cells on changed nets, limit 200); spares used | 24 | 82; 10 of 156 | 24 | 80; 10 of 192 |
-
-The 10 spares of the compare group are the ones in use; every other spare is free. In the
-pictures of the 1 GHz lane, spares are cyan and those that the ECO connected green.
-
-<p>
-<img src="runs/images/asof_lane_1ghz_spares_base.png" alt="1 GHz lane with spare cells, base revision" width="640">
-<img src="runs/images/asof_lane_1ghz_spares_eco.png" alt="1 GHz lane, exclusive-compare revision: the connected spares green" width="640">
-</p>
-
-What it took (runs 026 to 031):
-
-- a spares stage after the first global placement, which places groups of spare gates, hold
-  cells and scan flops on a grid no wider than the reach of a metal-only change (40.8 um at
-  900 MHz, 37.2 um at 1 GHz), shares tie cells between their inputs, stitches the flops into the
-  scan chains and keeps every spare from later repairs; the floorplan check and
-  `make cell-counts` count each kind against the plan (runs 026, 029)
-- the ECO as a script on the routed base database that connects spares and routes the changed
-  nets in a session where every other net is held, then splices them into the base DEF; new
-  checks of its cell count, of the wiring that it left alone and of the GDS layer by layer
-  (`make eco-checks`, run 030)
-- the 1 GHz grade's reset cure for the 900 MHz grade, with its own `rst_n` budgets (lane
-  550/30 ps, distributor 390/30 ps): the flat reset bound rose from +18.35 to +61.6 ps (run 028)
-- the distributor's port budgets read again on the extracted tree before the last repair (run
-  027), and its last repair aims its outputs 10 ps past their budgets, since the register that
-  the budgets count from is picked anew in each session and moved the 900 MHz lane outputs by
-  8.7 ps between routing and the hand-off; the finishing stage now keeps no database that
-  misses its own constraints (run 031)
-
-The margins of run 025 (each at or above the smaller of its release 1.2 figure and +5 ps) hold
-for every figure of the table above but one: the 900 MHz exclusive-compare top keeps +3.5 ps of
-hold against a floor of +5 ps, a missed target that release 1.3.1 closes. The cells other than spares stay within 1% of release
-1.2's at every level, or below them, and within the 1 GHz caps.
-
-To rebuild release 1.3, check out commit b48dd30 in a clean clone and run the same command;
-the build folder must start empty.
-
-## Release 1.2
-
-Release 1.2 adds the 1 GHz grade beside the 900 MHz grade and ships both in both revisions. It
-is commit cd4d1b0. From a clean clone of it, `make signoff SIGNOFF_FLAGS=--release` ran both
-grades side by side and passed 21 of 21 steps for each, with SIGNOFF PASS and the release bars
-for all ten configurations, in 96 minutes (run 025).
-The 1 GHz grade is signed off with SIGNOFF PASS for its five configurations
-(`asof_lane_1ghz`, `asof_dist_1ghz`, `asof_engine_1ghz`, `asof_lane_1ghz_eco`,
-`asof_engine_1ghz_eco`; run 024), and flat timing of the whole hierarchy passes at both corners
-in both modes. The RTL is unchanged, and the 900 MHz grade's netlists, DEF, GDS and SPEF rebuild
-byte for byte as release 1.1's. The grade builds with `GRADE=1ghz` in `build/1ghz`, with its
-own constraints (`constraints/LEVEL_1ghz_MODE.sdc`) and flow settings
-(`flow/LEVEL_1ghz.cfg.tcl`). What it took (runs 021 to 024):
-
-- synthesis at 1.000 ns, which closed the distributor's port logic, the insert loop and the
-  lane's result stage that the released layouts missed by 52 to 96 ps at 1 GHz (runs 021, 022)
-- a reset budget of its own for each partition's `rst_n`, which took 291 ps of delay cells off
-  the lanes' reset, and at the top the reset synchronizer clocked two buffers nearer the root,
-  its removal repaired on extracted wires and its clear timed in the repairs; the reset bound
-  went from -92.7 ps on the released layouts to +73.3 ps (run 023)
-- routing settings of the lane and the distributor, and 40 ps more for the distributor's
-  outputs to the lanes out of the channel's share (runs 022, 024)
-
-Also in this release: the integration notes' tables of clock arrival and of the timing model
-are generated from the hand-off views of each grade and checked against the build
-(`make integration-tables-check`); each layout stage's scan check reads that stage's own chain
-record; placement pictures of each level of the 1 GHz grade; and estimates of the synchronizers'
-MTBF at both grades in the specification.
-
-<p>
-<img src="runs/images/asof_lane_1ghz_placement.png" alt="1 GHz lane: register files blue, standard cells magenta, insert loop yellow" width="640">
-<img src="runs/images/asof_dist_1ghz_placement.png" alt="1 GHz distributor" height="300">
-<img src="runs/images/asof_engine_1ghz_placement.png" alt="1 GHz top: partitions blue, the top's own cells magenta" height="300">
-</p>
-
-## Release 1.1
-
-Release 1.1 recovers area from release 1.0 on the frozen RTL and ships both revisions again. It
-is commit 32d3044. From a clean clone of it, `make signoff SIGNOFF_FLAGS=--release` passed all 21
-steps with SIGNOFF PASS for all five configurations (run 020). The engine places 116,498 cells against 123,821 in
-release 1.0 (the specification's estimate is 112,000, and the target 117,600 at most):
-
-- shared tie cells on the register files' tied pins, 170 a lane instead of 1,236 (run 016)
-- the register files clocked ahead of the registers, which removes most hold cells on their
-  inputs (run 017)
-- the scan chains ordered again on the clock tree, which removes most hold cells on scan links
-  (run 018)
-- a minimum-delay budget of 30 ps on the lanes' `cfg_tolerance`, derived from flat timing and
-  checked by it (run 019)
-- a hand-off SDC that keeps the common-path credit of the project's constraints, so that every
-  level passes alone at every corner (run 015)
-
-Power figures are split into standard cells and register files
-([doc/integration.rst](doc/integration.rst), section Power). Three targets of that job were
-missed and are listed under Open. To rebuild release 1.1, check out commit 32d3044 in a clean
-clone and run the same command; the build folder must start empty.
-
-## Release 1.0
-
-Release 1.0 is commit 1e56451. From a clean clone of it, `make signoff SIGNOFF_FLAGS=--release`
-passed all 21 steps (run 014). To rebuild it, check out that commit in a clean clone and run the
-same command; the build folder must start empty, since stages rerun only on changed inputs.
+| release | commit | release run | change |
+|---|---|---|---|
+| 1.3.1 | a2ca17f | run 033 | 900 MHz exclusive-compare revision routed with the clock's spacing on M4 to M6 |
+| 1.3 | b48dd30 | run 031 | spare cells at every level, the exclusive compare made metal-only |
+| 1.2 | cd4d1b0 | run 025 | the 1 GHz grade added |
+| 1.1 | 32d3044 | run 020 | area recovered on the frozen RTL |
+| 1.0 | 1e56451 | run 014 | first release, 900 MHz |
 
 ## Targets and measured results
 
-Figures are release 1.3.1's (commit a2ca17f) and the base revision's unless a row says ECO.
-Its base layouts of both grades and its 1 GHz exclusive-compare revision are release 1.3's byte
-for byte, so their figures name run 031, which first recorded them, and the release run of
-release 1.3.1 (run 033) gave them again. The sign-off figures are those of the sign-off command's runs recorded in
-`runs/signoff.csv`, which the release run's record check compares within 2%; the flat timing,
-reset bound, cell, Vt and hand-off figures come from the release run's own steps. The runs are
-listed in [runs/](runs/runs.rst).
+The figures are release 1.3.1's (commit a2ca17f) and the base revision's unless a row says ECO.
+The base layouts of both grades and the 1 GHz exclusive-compare revision are release 1.3's
+(commit b48dd30) byte for byte, so their figures name run 031, which first recorded them, and
+the release run of release 1.3.1 (run 033) gave them again. The sign-off figures are those of
+the sign-off command's runs recorded in `runs/signoff.csv`, which the release run's record check
+compares within 2%. The flat timing, reset bound, cell, Vt and hand-off figures come from the
+release run's own steps. Every run is listed in [Runs](runs/runs.rst).
 
 ### 1 GHz grade
 
@@ -227,84 +91,86 @@ listed in [runs/](runs/runs.rst).
 
 ## Status
 
-Release 1.3.1 (commit a2ca17f, run 033) is the released design. Releases 1.3 (b48dd30), 1.2
-(cd4d1b0), 1.1 (32d3044) and 1.0 (1e56451) rebuild from their commits as described above. The
-figures in this README come from the recorded sign-off runs and the release runs of commits
-b48dd30 and a2ca17f, as each row names.
+Release 1.3.1 (commit a2ca17f, run 033) is the released design, and the figures in this README
+come from the recorded sign-off runs and the release runs of commits b48dd30 and a2ca17f, as
+each row names. All ten configurations give SIGNOFF PASS with the release bars, and no check is
+pending (`signoff/pending` holds no row). A check that the sign-off command itself could not
+serve would stay open there, in a row whose reason starts with `tool:`, and be listed below.
 
 Closed:
-- RTL of all three levels (three ways per set), frozen at commit 773c5ee. The reference model and
-  the self-checking testbench, the two Murphi models (`make model`), constraints by mode and
-  grade, the scan shift and four-state reset simulations (`make scan-sim`, `make reset-sim`),
-  flat timing with the partitions' minimum-delay budgets and the path classes
-  (`make flat-timing`).
-- The layout flow from synthesis to GDS and partition views, with its own checks, for both grades
-  (`make layout`, `make views`, `make checks`, `make cell-counts`, `make hold-sources`,
-  `make vt-slack`, with `GRADE=1ghz` for the 1 GHz grade), with spare cells at every level.
-- Sign-off of the base revision at every level and of the metal-only exclusive-compare ECO
-  (`make eco`, `make eco-checks`) in both grades, each configuration recorded in
-  `runs/signoff.csv` and all ten passed again, with the release bars, in the release run.
-- The hand-off views for chip integration of both grades (`make handoff`, `make handoff
-  GRADE=1ghz`), and the integration notes ([doc/integration.rst](doc/integration.rst)), whose
-  tables of clock arrival and of the timing model are generated and checked against the build,
-  and which state the masks that the two revisions share.
+- RTL of all three levels (three ways per set), frozen at commit 773c5ee, with the reference
+  model and the self-checking testbench, the two Murphi models (`make model`), constraints by
+  mode and grade, the scan shift and four-state reset simulations (`make scan-sim`,
+  `make reset-sim`) and flat timing with the partitions' minimum-delay budgets and the path
+  classes (`make flat-timing`).
+- The layout flow from synthesis to GDS and partition views, with its own checks and spare cells
+  at every level, for both grades (`make layout`, `make views`, `make checks`,
+  `make cell-counts`, `make hold-sources`, `make vt-slack`).
+- Sign-off of the base revision and of the metal-only exclusive-compare ECO (`make eco`,
+  `make eco-checks`) at every level of both grades. Each configuration is recorded in
+  `runs/signoff.csv`, and all ten passed again with the release bars in the release run.
+- The hand-off views of both grades (`make handoff`), and the
+  [Integration notes](doc/integration.rst), whose tables of clock arrival and of the timing
+  model are generated and checked against the build, and which give the masks that the two
+  revisions share.
 - The 900 MHz exclusive-compare top's hold, +9.0 ps against its floor of +5 ps (release 1.3:
-  +3.5 ps): the held route keeps the ECO's changed nets at the clock's spacing on M4 to M6 at
-  that grade (run 032).
-- CI (`make ci`): the sign-off function checks with coverage and mutants at every level, the
-  lane's placement with its gates, equivalence of the placed lane with the RTL, early sign-off at
-  every level of both grades, the 1 GHz configurations' lock check and the floorplan checks.
-  It passed 17 of 17 steps on a clean clone of commit 75a62d5 with an empty HOME, in 12
+  +3.5 ps), since the held route keeps the ECO's changed nets at the clock's spacing on M4 to M6
+  at that grade (run 032).
+- CI, which passed 17 of 17 steps on a clean clone of commit 75a62d5 with an empty HOME, in 12
   minutes.
+
+Not run in the release run: DRC beyond the sign-off command's windows, and the scan shift and
+equivalence of the hand-off files themselves (run 033).
 
 Open:
 - The 1 GHz reset assertion bound fell from +95.9 ps on the layouts of run 029 to +38.8 ps in
   the release: the 1 GHz top, built again on the new distributor's views, put a 53 ps delay
   cell on `rst_n` ahead of the core reset synchronizer. It stays above its floor; the cause in
   the top's removal repair was not examined further (run 031).
-- The distributor's port budgets count from one of some 60 registers within 0.1 ps of the mean,
-  so a layout can still move about 10 ps either way on its lane outputs; its last repair now
-  aims 10 ps past the budgets and the finishing stage stops on a miss (runs 027, 031).
-- One hold cell is still on the 900 MHz lane's `rst_n` tree (four in release 1.2), with 53.7 ps
-  of hold on its path, so that target is missed (run 028); nothing gates the count.
-- Design review R60, R62, R64, R71, R72 and R75 are answered in part or left as stated there:
-  no repair-only limit on the top's part of the reset at the partitions' pins, no keep-out for
-  spares near the insert loop, no check that each spare flop's clock is ungated, no hold cell
-  or `ring_clk` flop in the top's group, the compare group kept as release 1.2's ECO placed it.
 - The layout scripts still call some of the router's own commands and options, and parse one
   of its messages, outside `tools/`: 7 commands (among them the wiring check, the repair on
   extracted wires, the extraction rules, the net routing layers and the GDS writer), 5 options
   of OpenROAD commands, 7 calls on timing and database objects that OpenROAD's own binary
   rejects, and the overflow message of global routing. They were found by running each call in
   OpenROAD; moving them behind `tools/` was not done in this release.
+- The distributor's port budgets count from one of some 60 registers within 0.1 ps of the mean,
+  so a layout can still move about 10 ps either way on its lane outputs. Its last repair aims
+  10 ps past the budgets and the finishing stage stops on a miss (runs 027, 031).
+- One hold cell is still on the 900 MHz lane's `rst_n` tree (four in release 1.2), with 53.7 ps
+  of hold on its path, so that target is missed (run 028). Nothing gates the count.
+- Rows R60, R62, R64, R71, R72 and R75 of the [Design review](doc/design_review.rst) are
+  answered in part or left as stated there. There is no repair-only limit on the top's part of
+  the reset at the partitions' pins, no keep-out for spares near the insert loop, no check that
+  each spare flop's clock is ungated and no hold cell or `ring_clk` flop in the top's group, and
+  the compare group is kept as release 1.2's ECO placed it.
+- The top's own sign-off cannot hold its part of the reset bound at the partitions' pins, since
+  a view's setup arc there holds the partition's own path. Flat timing holds it in every
+  `make signoff` (design review R35).
+- The 1 GHz grade's margins are thin in places: flat setup +4.4 ps inside the lanes (+4.2 ps in
+  the ECO revision) and lane hold +8.8 ps.
+- The top's static IR drop at 1 GHz is 0.97% against its 1% share, with the grid unchanged. The
+  remedy, a wider M7 pair over the lanes' middle, was not tried.
 - The synchronizers' MTBF has no required value in the specification. At 1 GHz with the
   resolution constant 20% higher than simulated, the request synchronizer reaches only about
   19 years an engine and 5 years for a chip of four engines (estimates, release 1.2's layouts).
   A third stage would change the ring handshake's RTL, which stays frozen. The estimate rests on
   one temperature (100 C) and a rising input only.
-- The top's static IR drop at 1 GHz is 0.97% against its 1% share, with the grid unchanged. The
-  remedy, a wider M7 pair over the lanes' middle, was not tried.
-- The top's own sign-off cannot hold its part of the reset bound at the partitions' pins, since
-  a view's setup arc there holds the partition's own path; flat timing holds it in every
-  `make signoff` (design review R35).
-- The 1 GHz grade's margins are thin in places: flat setup +4.4 ps inside the lanes (+4.2 ps in the ECO revision), lane
-  hold +8.8 ps.
-- Missed targets of release 1.1, unchanged. Power: the lane's standard cells drew 7.9 mW at
-  900 MHz against 7.6 mW in release 1.0, since the register files' clock buffers draw 0.27 mW a
-  lane (run 017), and 8.2 mW in release 1.3, with the spares; the share of the spares was not
-  measured. The lane keeps 172 tie cells besides the
-  spares' ties, not about 100 (run 016). The distributor's 35 ps budget on its register bus was
-  dropped after two routes that overflowed (run 019).
-- DRC runs on the sign-off command's sample of windows, release runs included, not on the whole
-  of any die.
-- Mutants that survive, each with a written reason in run 013, in both revisions and grades.
+- Missed targets of release 1.1, unchanged. The lane's standard cells drew 7.9 mW at 900 MHz
+  against 7.6 mW in release 1.0, because the register files' clock buffers draw 0.27 mW a lane
+  (run 017), and 8.2 mW in release 1.3 with the spares, whose share was not measured. The lane
+  keeps 172 tie cells besides the spares' ties, not about 100 (run 016). The distributor's 35 ps
+  budget on its register bus was dropped after two routes that overflowed (run 019).
+- DRC runs on the sign-off command's sample of windows, release runs included, and not on the
+  whole of any die.
+- Mutants survive in both revisions and grades, each with a written reason in run 013.
 - The hand-off SDC of the engine still reads some outputs up to 14.7 ps worse than the project's
-  constraints where the registers behind one output differ in common-path credit. No DRC or
-  LVS was run on the hand-off GDS files, which are the signed-off ones.
+  constraints where the registers behind one output differ in common-path credit. No DRC or LVS
+  was run on the hand-off GDS files, which are the signed-off ones.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). Other targets:
+Every level of both grades is built, signed off and handed off by one command, `make signoff`
+(with `SIGNOFF_FLAGS=--release` for the release bars). The other targets run one part of it.
 
 | target | what it does |
 |---|---|
@@ -325,22 +191,29 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make vt-slack LEVEL=asof_lane` | a level's SLVT logic cells by the worst setup slack through them |
 | `make integration-tables [RUN=...]`, `make integration-tables-check` | the integration notes' generated tables for the grade, and their check against the build |
 
-Every target takes `GRADE=1ghz` for the 1 GHz grade, whose build goes to `build/1ghz`. A stage
-reruns only when the content of its inputs changes. The thread count (`THREADS`, 8 by default)
-counts among a stage's settings, so a target run with another count lays the levels out again;
-the 900 MHz lane came out the same byte for byte with 2 and 6 threads, and every level with
-6 and 7 (runs 032, 033). Build output goes to `build/`.
-Each stage from scan stitching on writes its chain record beside its database
-(`build/LEVEL/STAGE_scan_chains.txt`). The clock tree stage orders the chains again, so the scan
-check and the scan shift read the record of the stage that they are given, and the ECO reads the
-final one.
+Every target takes `GRADE=1ghz` for the 1 GHz grade, whose build goes to `build/1ghz`, and the
+900 MHz build goes to `build/`. A stage reruns only when the content of its inputs changes. The
+thread count (`THREADS`, 8 by default) counts among a stage's settings, so a target run with
+another count lays the levels out again. The 900 MHz lane came out the same byte for byte with
+2 and 6 threads, and every level with 6 and 7 (runs 032, 033). Each stage from scan stitching on
+writes its chain record beside its database (`build/LEVEL/STAGE_scan_chains.txt`). The clock
+tree stage orders the chains again, so the scan check and the scan shift read the record of the
+stage that they are given, and the ECO reads the final one.
+
+CI is `bash .ci/run`. It installs make, tclsh, cmp and awk where they are missing and runs
+`make ci THREADS=8`, whose 17 steps are the sign-off command's function checks with coverage and
+mutants at every level, the lane's placement with its gates, equivalence of the placed and
+stitched lane with the RTL, early sign-off at every level of both grades, the floorplan,
+utilization and scan-chain checks of the placed lane, and the 1 GHz configurations' lock check.
+`make ci-STEP` runs one step, and each step's log is kept in `build/ci`.
 
 ## Tools
 
 The project needs the machine's sign-off command, `signoff`, configured in `signoff/` for each
-level; only SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and equivalence run
-through the tools named in [tools/README.rst](tools/README.rst), which is the only place that
-names them. Murphi models need rumur from Debian.
+level. Only SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and the equivalence
+check run through the tools named in [Tools](tools/README.rst), which gives their versions and
+which tool runs each step, and is the only place that names them. The Murphi models need rumur
+from Debian.
 
 ## Layout of the repository
 
@@ -354,7 +227,7 @@ names them. Murphi models need rumur from Debian.
 | `flow/` | layout stages, one Tcl script each, and per-level settings |
 | `checks/` | the project's own checks of the placed design |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, releases |
 | `eco/` | the exclusive-compare revision: RTL and testbench patches, and the ECO scripts |
 | `runs/` | the table of runs, a record of each run that decided something, and pictures |
 | `tools/` | the tools' make include, synthesis script and notes |
