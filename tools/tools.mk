@@ -47,8 +47,13 @@ synth_summary = grep -h "FLOW-040" $(BUILD)/$(1)/1_synth.log; cat $(BUILD)/$(1)/
 SYNTH_TOOL_FILES := tools/synth.tcl tools/tools.mk
 
 # Place and route: laypnr runs one stage script of flow/ for a level
+# The stages reach laypnr's own commands through the procs of ROUTER_PROCS, which flow/setup.tcl sources.
+# LAYOUT_TOOL_FILES are the tool files that every layout stage depends on.
+ROUTER_PROCS := $(CURDIR)/tools/router.tcl
+LAYOUT_TOOL_FILES := tools/tools.mk tools/router.tcl
+
 # $(call flow_stage,LEVEL,STAGE) runs flow/STAGE.tcl with the level's settings in the environment.
-flow_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+flow_environment = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) ROUTER_PROCS=$(ROUTER_PROCS) \
   PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) LEF_DIR=$(LEF_DIR) \
   TECH_LEF=$(TECH_LEF) SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' SETRC_FILE=$(SETRC_FILE) \
   SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
