@@ -109,7 +109,7 @@ LAYOUT_STAGES ?= floorplan:1_synth.v:2_floorplan.odb pdn:2_floorplan.odb:3_pdn.o
   cts:5_detail.odb:5_cts.odb route:5_cts.odb:5_route.odb finish:5_route.odb:6_final.odb
 LAYOUT_FINAL ?= $(lastword $(subst :, ,$(lastword $(LAYOUT_STAGES))))
 layout_inputs = flow/setup.tcl flow/gates.tcl flow/spare_plan.tcl flow/$(1).cfg.tcl $(call grade_settings,$(1)) $(call sdc_files,$(1)) \
-  tools/tools.mk $(BLOCK_VIEWS_$(1))
+  $(LAYOUT_TOOL_FILES) $(BLOCK_VIEWS_$(1))
 
 define layout_stage
 $$(BUILD)/%/$(3).md5: $$(BUILD)/%/$(2) FORCE

@@ -26,7 +26,7 @@ handoff_block_libs = $(foreach block,$(PARTITIONS),$(call handoff_source_$(1),$(
 # The final database writes the GDS, netlist and parasitics beside it
 $(BUILD)/asof_engine/6_final.gds $(ECO_LANE)/6_final.gds: %/6_final.gds: %/6_final.odb
 
-handoff_inputs = flow/setup.tcl flow/handoff_setup.tcl flow/$(1).cfg.tcl $(call sdc_files,$(1)) tools/tools.mk
+handoff_inputs = flow/setup.tcl flow/handoff_setup.tcl flow/$(1).cfg.tcl $(call sdc_files,$(1)) $(LAYOUT_TOOL_FILES)
 
 # $(call handoff_session,REVISION,LEVEL,SCRIPT,LOG,SETTINGS)
 handoff_session = $(call layout_script,$(2),flow/$(3).tcl,$(4),BUILD_DIR=$(call handoff_source_$(1),$(2)) \

@@ -49,7 +49,6 @@ if {[llength $changed] == 0} {
 # dont_touch ones too, and only special wires stay put. This session is
 # thrown away afterwards: eco/splice_routes.tcl takes the changed nets from
 # its DEF.
-set wire_shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 set held 0
 foreach net [$block getNets] {
@@ -63,8 +62,7 @@ foreach net [$block getNets] {
   }
   if {$wire eq "NULL"} continue
   set special_wire [odb::dbSWire_create $net ROUTED]
-  $wire_shapes begin $wire
-  while {[$wire_shapes next $shape]} {
+  foreach_wire_shape $wire $shape {
     if {[$shape isVia]} {
       lassign [$shape getViaXY] x y
       set via [$shape getTechVia]

@@ -65,9 +65,9 @@ foreach net [$block getNets] {
   }
 }
 check_placement
-detailed_route -check_only -output_drc $eco_dir/reports/6_final_drc.rpt
+check_routes $eco_dir/reports/6_final_drc.rpt
 set violations [drt::detailed_route_num_drvs]
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 set antenna_faults [check_antennas -report_file $eco_dir/reports/6_final_antennas.rpt]
 puts "splice: $violations routing violations, $wiring_faults wiring faults, $antenna_faults antenna violations,\
   $open_nets nets without wiring"
@@ -80,7 +80,7 @@ set cell_gds $::env(CELL_GDS)
 foreach block $partition_levels {
   lappend cell_gds [file dirname $build_dir]/$block/6_final.gds
 }
-write_gds -tech $::env(LAYOUT_TECH) -cells $cell_gds -allow_empty {^fakeregfile_.*} $eco_dir/6_final.gds
+write_layout_gds $::env(LAYOUT_TECH) $cell_gds {^fakeregfile_.*} $eco_dir/6_final.gds
 
 # A layout with faults gets no database, so that make runs the step again
 if {$violations > 0 || $wiring_faults > 0 || $antenna_faults > 0 || $open_nets > 0} {
@@ -89,10 +89,10 @@ if {$violations > 0 || $wiring_faults > 0 || $antenna_faults > 0 || $open_nets >
 write_db $eco_dir/6_final.odb
 puts [format "splice: %.1f s to the final database" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+load_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics
 write_spef $eco_dir/6_final.spef
-extract_parasitics -for_timing
+extract_for_timing
 write_report $eco_dir/reports/6_final_timing.txt {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

@@ -13,4 +13,4 @@ foreach block $partition_levels {
     lappend cell_gds [file dirname $build_dir]/$block/6_final.gds
   }
 }
-write_gds -tech $::env(LAYOUT_TECH) -cells $cell_gds -allow_empty {^fakeregfile_.*} $eco_dir/6_final.gds
+write_layout_gds $::env(LAYOUT_TECH) $cell_gds {^fakeregfile_.*} $eco_dir/6_final.gds

@@ -398,8 +398,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The register files stay sinks of the one tree, which balances them with the
 # registers. Hung on the finished tree instead, their buffers loaded its
 # ungated branches and put those registers up to 85 ps late.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew
+build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew
 
 global_connect
 detailed_placement
@@ -521,7 +520,7 @@ if {[info exists block_clock_direct]} {
   foreach location [list $bend $centroid] {
     set buffer [insert_buffer -buffer_cell $block_clock_buffer -load_pins [get_pins $block_clock_spine] \
       -location $location -buffer_name clkbuf_spine -net_name clk_spine]
-    set_net_routing -layers $block_clock_spine_layers [get_nets [[buffer_output $buffer] getName]]
+    route_nets_on_layers $block_clock_spine_layers [get_nets [[buffer_output $buffer] getName]]
   }
   detailed_placement
 

@@ -13,7 +13,7 @@ repair_design
 if {[info exists tie_load_limit]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set wire_capacitance [expr {[rsz::wire_signal_capacitance [sta::cmd_scene]] * 1e9}]
+  set wire_capacitance [expr {[signal_wire_capacitance] * 1e9}]
 
   proc tie_output {inst} {
     foreach iterm [$inst getITerms] {

@@ -20,9 +20,9 @@ global_connect
 check_placement
 
 # Routing, wiring and antenna checks on the filled layout
-detailed_route -check_only -output_drc $build_dir/reports/6_final_drc.rpt
+check_routes $build_dir/reports/6_final_drc.rpt
 set violations [drt::detailed_route_num_drvs]
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 set antenna_faults [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
 puts "finish: $violations routing violations, $wiring_faults wiring faults, $antenna_faults antenna violations"
 
@@ -84,14 +84,14 @@ set cell_gds $::env(CELL_GDS)
 foreach block $partition_levels {
   lappend cell_gds [file dirname $build_dir]/$block/6_final.gds
 }
-write_gds -tech $::env(LAYOUT_TECH) -cells $cell_gds -allow_empty {^fakeregfile_.*} $build_dir/6_final.gds
+write_layout_gds $::env(LAYOUT_TECH) $cell_gds {^fakeregfile_.*} $build_dir/6_final.gds
 
 # A layout with faults gets no database, so that make runs the stage again
 if {$violations > 0 || $wiring_faults > 0 || $antenna_faults > 0 || $spare_faults > 0} {
   error "the final layout has faults: see $build_dir/reports/6_final_drc.rpt and 6_final_spares.txt"
 }
 
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+load_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics
 write_spef $build_dir/6_final.spef
 

@@ -121,8 +121,8 @@ proc output_paths {} {
           set key [list $name [get_full_name $start] $delay]
           set slack [get_property $end slack]
           if {[dict exists $paths $key] && [dict get $paths $key slack] <= $slack} continue
-          dict set paths $key [dict create slack $slack credit [expr {abs([sta::time_sta_ui [$end check_crpr]])}] \
-            bound [$end is_path_delay] required [sta::time_sta_ui [$end required]]]
+          dict set paths $key [dict create slack $slack credit [expr {abs([sta::time_sta_ui [path_crpr_credit $end]])}] \
+            bound [$end is_path_delay] required [sta::time_sta_ui [path_required_time $end]]]
         }
       }
     }

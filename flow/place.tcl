@@ -50,7 +50,7 @@ if {[info exists reset_spine]} {
   $source_net setDoNotTouch 1
   foreach {buffer location} [lrange $spine_buffers 2 end] {
     set net [[[$block findInst $buffer] findITerm Y] getNet]
-    set_net_routing -layers $reset_spine_layers [get_nets [$net getName]]
+    route_nets_on_layers $reset_spine_layers [get_nets [$net getName]]
     $net setDoNotTouch 1
     [$block findInst $buffer] setDoNotTouch 1
     puts "place: reset spine buffer $buffer at $location drives [$net getName]"
@@ -58,11 +58,11 @@ if {[info exists reset_spine]} {
 }
 
 # Cells swell under crowded routes unless the level turns that off
-set routability_option -routability_driven
+set routability 1
 if {[info exists place_routability] && !$place_routability} {
-  set routability_option -skip_routability
+  set routability 0
 }
-global_placement -timing_driven $routability_option -density $place_density -random_seed 1
+place_globally $routability $place_density 1
 
 # A level may name partition pins whose drivers must lie at a given place:
 # every cell that drives the pin, back to ports and registers, is moved there

@@ -32,10 +32,8 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $early_hold_margin
 global_route -start_incremental
 detailed_placement
-tee -variable route_messages [list global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_repaired.rpt]
+set overflow [end_incremental_route $build_dir/reports/5_route_congestion_repaired.rpt]
 check_placement
-set overflow 0
-regexp {exceed the adjusted capacity by ([0-9]+) tracks} $route_messages -> overflow
 
 estimate_parasitics -global_routing
 write_report $build_dir/reports/5_route_global_repaired.txt {
@@ -135,7 +133,7 @@ check_antennas
 detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
 
 # Repair on extracted wires, with rerouting
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+load_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Latest output delays that count from a register, as write_sdc gives them:
 # a list of {value words}, where words are the rest of the command.
@@ -193,7 +191,7 @@ proc restore_output_delays {delays} {
 # tree, where the views, the hand-off and sign-off pick it. The distributor's
 # outputs to lanes 2 and 3 then read 10 to 19 ps better here than there.
 # They are read again on extracted wires, so that the repair counts as those do.
-extract_parasitics -for_timing
+extract_for_timing
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 flow_exceptions
@@ -226,9 +224,8 @@ if {![info exists routed_output_aim]} {
 set aimed_outputs [aim_output_delays $routed_output_aim]
 puts [format "route: %d output delays aimed %.1f ps past their budgets" [llength $aimed_outputs] $routed_output_aim]
 
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -repair_args {-skip_pin_swap} -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin] \
-  -route_args [list -output_drc $build_dir/reports/5_route_drc.rpt]
+repair_routed_design $routed_setup_margin $hold_margin {-skip_pin_swap} \
+  [list -slew_margin $slew_margin -cap_margin $slew_margin] [list -output_drc $build_dir/reports/5_route_drc.rpt]
 restore_output_delays $aimed_outputs
 
 foreach strip $strips {
@@ -239,7 +236,7 @@ foreach strip $strips {
 file copy -force $build_dir/5_cts_scan_chains.txt $build_dir/5_route_scan_chains.txt
 save_checkpoint 5_route
 
-extract_parasitics -for_timing
+extract_for_timing
 write_report $build_dir/reports/5_route_timing.txt {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

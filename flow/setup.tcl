@@ -3,6 +3,7 @@
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
+source $::env(ROUTER_PROCS)
 source [file join [file dirname [info script]] $level.cfg.tcl]
 if {[info exists ::env(GRADE_SETTINGS)]} {
   source $::env(GRADE_SETTINGS)
