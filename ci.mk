@@ -33,7 +33,7 @@ CI_EARLY_INPUT_asof_engine_1ghz := build/1ghz/asof_engine/1_synth.v
 CI_GRADE_LEVELS := $(foreach level,$(LEVELS),$(level)_1ghz)
 
 CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) layout equivalence $(foreach level,$(LEVELS),early-$(level)) \
-  check-floorplan check-utilization check-scan_chains \
+  check-floorplan check-utilization check-scan_chains openroad-calls \
   $(foreach level,$(CI_GRADE_LEVELS),lock-$(level)) $(foreach level,$(CI_GRADE_LEVELS),early-$(level))
 
 # Steps with a pattern can't be phony, since make searches no rule for a phony target
@@ -68,6 +68,16 @@ ci-check-%:
 	$(MAKE) --no-print-directory layout LEVEL=$(CI_LEVEL) LAYOUT_FINAL=$(CI_STAGE).odb
 	@echo "checks/$*.tcl on $(CI_LEVEL) at $(CI_STAGE)"
 	@$(call ci_check,$(CI_LEVEL),$*,$(CI_STAGE))
+
+# Every command, option and object method of the layout scripts and constraints, looked up in OpenROAD.
+# A call that OpenROAD lacks, or a line that the check can't read, fails. The router's own calls stand
+# behind the procs of ROUTER_PROCS.
+ci-openroad-calls:
+	@mkdir -p $(CI_DIR)
+	@ROUTER_PROCS=$(ROUTER_PROCS) openroad -exit -no_init -no_splash checks/openroad_calls.tcl \
+	  > $(CI_DIR)/openroad_calls.txt 2>&1; status=$$?; \
+	  grep -v '^PASS' $(CI_DIR)/openroad_calls.txt; \
+	  grep -q '^openroad calls: .* 0 failed$$' $(CI_DIR)/openroad_calls.txt && exit $$status; exit 1
 
 # Each step runs in its own make and log, so that a failure ends only that step and one landing reports
 # every fault at once. A step that can't run fails.
