@@ -82,3 +82,7 @@ proc path_crpr_credit {path_end} {
 proc path_required_time {path_end} {
   return [$path_end required]
 }
+
+proc path_arrival_time {path_end} {
+  return [get_property $path_end arrival]
+}
