@@ -143,13 +143,13 @@ proc top_figure {port delay} {
   set end [worst_path $port $delay]
   if {[get_property [get_ports $port] direction] eq "input"} {
     set points [get_property $end points]
-    set port_delay [expr {[get_property $end arrival] - [get_property [lindex $points 0] arrival]}]
+    set port_delay [expr {[path_arrival_time $end] - [get_property [lindex $points 0] arrival]}]
     set margin [picoseconds [sta::PathEnd_margin $end]]
     set latency [picoseconds [sta::PathEnd_target_clk_delay $end]]
     set figure [expr {$delay eq "max" ? $port_delay + $margin - $latency : $latency + $margin - $port_delay}]
     return [list [get_name [get_property $end endpoint_clock]] $figure]
   }
-  return [list [get_name [get_property $end startpoint_clock]] [get_property $end arrival]]
+  return [list [get_name [get_property $end startpoint_clock]] [path_arrival_time $end]]
 }
 
 set library [read [set channel [open $library_file]]]
