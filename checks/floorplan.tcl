@@ -24,6 +24,26 @@ set block [open_stage $stage]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# The level's settings
+source $repo_dir/flow/$level.cfg.tcl
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source [file join $repo_dir $::env(GRADE_SETTINGS)]
+}
+
+# A derivative may mirror register files east to west, so that their pins
+# face a zone east of them: its settings name the group
+set mirrored_pattern {}
+set zone_widths {}
+if {[info exists mirrored_macro_pattern]} {
+  set mirrored_pattern $mirrored_macro_pattern
+}
+if {[info exists macro_zones_after]} {
+  set zone_widths [dict values $macro_zones_after]
+}
+proc mirrored_allowed {name} {
+  return [expr {$::mirrored_pattern ne {} && [string match $::mirrored_pattern [string map {\\ {}} $name]]}]
+}
+
 # Macros and partitions: orientation, grid, inside the core, no overlap
 set blocks {}
 foreach inst [$block getInsts] {
@@ -35,7 +55,11 @@ foreach inst $blocks {
   set name [$inst getName]
   set box [$inst getBBox]
   set orient [$inst getOrient]
-  verdict [expr {$orient in {R0 MX}}] orientation "$name is $orient"
+  set allowed {R0 MX}
+  if {[mirrored_allowed $name]} {
+    lappend allowed MY R180
+  }
+  verdict [expr {$orient in $allowed}] orientation "$name is $orient"
   set grid [[ord::get_db_tech] getManufacturingGrid]
   verdict [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}] grid "$name at [microns [$box xMin]] [microns [$box yMin]]"
   set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin]
@@ -51,19 +75,21 @@ foreach inst $blocks {
     }
   }
 
-  # Register files keep their pins on the west face
+  # Register files keep their pins on the west face, mirrored ones on the east face
   set master [$inst getMaster]
   if {[string match fakeregfile* [$master getName]]} {
-    set west 1
+    set east [expr {$orient in {MY R180}}]
+    set facing 1
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ne "SIGNAL"} continue
       foreach geometry [$iterm getGeometries] {
-        if {[[lindex $geometry 1] xMin] != [$box xMin]} {
-          set west 0
+        set pin_box [lindex $geometry 1]
+        if {$east ? [$pin_box xMax] != [$box xMax] : [$pin_box xMin] != [$box xMin]} {
+          set facing 0
         }
       }
     }
-    verdict $west pins_west "$name"
+    verdict $facing [expr {$east ? "pins_east" : "pins_west"}] "$name"
   }
 }
 
@@ -88,6 +114,13 @@ foreach inst $blocks {
       if {$facing && $gap >= 0 && ($nearest eq {} || $gap < $nearest)} {
         set nearest $gap
       }
+    }
+    # The zone that mirrored register files face is the settings' zone, not a channel
+    if {$nearest ne {} && $axis eq "x" && [$inst getOrient] in {MY R180} && [llength $zone_widths] > 0} {
+      set gap [microns $nearest]
+      set zone [lindex $zone_widths 0]
+      verdict [expr {$gap >= $zone - 0.06 && $gap <= $zone + 0.06}] zone [format "%.2f um x of %s, zone %.2f um" $gap [$inst getName] $zone]
+      continue
     }
     if {$nearest ne {}} {
       set gap [microns $nearest]
@@ -250,7 +283,6 @@ if {![regexp -line {^top_layer\s*=\s*"(M[0-9]+)"} $limits -> top_layer]
     || ![regexp -line {^top_supply_layer\s*=\s*"(M[0-9]+)"} $limits -> top_supply_layer]} {
   verdict 0 routing_layers "no routing layers in $limits_file"
 } else {
-  source $repo_dir/flow/$level.cfg.tcl
   verdict [expr {$top_routing_layer eq $top_layer}] routing_layers "flow settings route up to $top_routing_layer, the limit is $top_layer"
   set tech [ord::get_db_tech]
   set top_level [[$tech findLayer $top_layer] getRoutingLevel]
@@ -286,10 +318,6 @@ if {![regexp -line {^top_layer\s*=\s*"(M[0-9]+)"} $limits -> top_layer]
 }
 
 # Spares of each kind against the plan of the level's settings
-source $repo_dir/flow/$level.cfg.tcl
-if {[info exists ::env(GRADE_SETTINGS)]} {
-  source $repo_dir/$::env(GRADE_SETTINGS)
-}
 source $repo_dir/flow/spare_plan.tcl
 foreach item [spare_verdicts $block] {
   lassign $item ok text

@@ -29,3 +29,6 @@ set macro_columns {
 set macro_west_zone 2.0
 set macro_mirrored_columns {0}
 set macro_zones_after {0 27.0}
+
+# The floorplan check lets this group alone turn east to west
+set mirrored_macro_pattern {u_insert_directory.*}
