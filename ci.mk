@@ -69,14 +69,15 @@ ci-check-%:
 	@echo "checks/$*.tcl on $(CI_LEVEL) at $(CI_STAGE)"
 	@$(call ci_check,$(CI_LEVEL),$*,$(CI_STAGE))
 
-# Every command, option and object method of the layout scripts and constraints, looked up in OpenROAD.
+# Every command, option, property and object method of the layout scripts, checks and constraints, looked
+# up in OpenROAD.
 # A call that OpenROAD lacks, or a line that the check can't read, fails. The router's own calls stand
 # behind the procs of ROUTER_PROCS.
 ci-openroad-calls:
 	@mkdir -p $(CI_DIR)
-	@ROUTER_PROCS=$(ROUTER_PROCS) openroad -exit -no_init -no_splash checks/openroad_calls.tcl \
-	  > $(CI_DIR)/openroad_calls.txt 2>&1; status=$$?; \
-	  grep -v '^PASS' $(CI_DIR)/openroad_calls.txt; \
+	@ROUTER_PROCS=$(ROUTER_PROCS) PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -no_splash \
+	  checks/openroad_calls.tcl > $(CI_DIR)/openroad_calls.txt 2>&1; status=$$?; \
+	  grep -v '^PASS\|^\[INFO' $(CI_DIR)/openroad_calls.txt; \
 	  grep -q '^openroad calls: .* 0 failed$$' $(CI_DIR)/openroad_calls.txt && exit $$status; exit 1
 
 # Each step runs in its own make and log, so that a failure ends only that step and one landing reports

@@ -1,4 +1,4 @@
-# Every command, option and object method that the layout scripts call, looked up in OpenROAD.
+# Every command, option, property and object method that the layout scripts call, looked up in OpenROAD.
 # Calls of procs in ROUTER_PROCS count as the router's layer, not as OpenROAD's.
 
 # Scripts read as Tcl reads them, without running them. A command is {line words}, a word is
@@ -276,6 +276,20 @@ proc visit {file commands} {
           record option [list $name [dict get $::option_variables $variable]] $place
         }
       }
+      # Properties: get_property [-object_type TYPE] OBJECT NAME
+      if {$name eq "get_property"} {
+        set arguments [lrange $words 1 end]
+        if {[lindex $arguments 0 1] eq "-object_type"} {
+          set arguments [lrange $arguments 2 end]
+        }
+        lassign $arguments object property
+        if {[llength $arguments] == 2 && [literal $property]} {
+          record property [lindex $property 1] $place
+          if {[regexp {^\$([A-Za-z_]+)$} [lindex $object 1] -> variable]} {
+            dict lappend ::property_receivers [list $::scope $variable] [list [lindex $property 1] $place]
+          }
+        }
+      }
       # An option kept in a variable, such as set mode -routability_driven
       if {$name eq "set" && [llength $words] == 3 && [literal [lindex $words 2]] && [regexp {^-[A-Za-z][A-Za-z0-9_]*$} [lindex $words 2 1]]} {
         dict set ::option_variables [lindex $words 1 1] [lindex $words 2 1]
@@ -326,13 +340,17 @@ proc visit {file commands} {
 }
 
 # Procs a file defines, and names it renames to
-proc defined_names {commands} {
+proc defined_names {commands {namespace ""}} {
   set names {}
   foreach command $commands {
     lassign $command line words
     set name [lindex $words 0 1]
     if {$name in {proc rename} && [llength $words] >= 3} {
-      lappend names [lindex $words [expr {$name eq "proc" ? 1 : 2}] 1]
+      set defined [lindex $words [expr {$name eq "proc" ? 1 : 2}] 1]
+      lappend names $defined
+      if {$namespace ne ""} {
+        lappend names ${namespace}::$defined [string trimleft ${namespace}::$defined :]
+      }
     }
     # A proc's argument named body, script or commands is run as a script
     if {$name eq "proc" && [llength $words] == 4} {
@@ -347,8 +365,12 @@ proc defined_names {commands} {
     foreach word $words {
       lassign $word kind text substitutions
       if {$kind eq "brace" && $name ne "proc"} {
+        set inner $namespace
+        if {$name eq "namespace" && [lindex $words 1 1] eq "eval"} {
+          set inner ::[string trimleft [lindex $words 2 1] :]
+        }
         if {![catch {parse_script $text 0 0 ""} nested]} {
-          lappend names {*}[defined_names [lindex $nested 0]]
+          lappend names {*}[defined_names [lindex $nested 0] $inner]
         }
       }
     }
@@ -376,6 +398,8 @@ if {[info exists ::env(CALL_FILES)]} {
 
 set calls {}
 set receivers {}
+set property_receivers {}
+set property_kinds {}
 set script_arguments {}
 set failures 0
 set project_procs {}
@@ -457,14 +481,76 @@ proc receiver_misses {uses} {
   return $best
 }
 
+# One object of each kind that get_property takes, from two registers of the kit's cells and a buffer,
+# timed against one clock
+proc sample_objects {} {
+  set platform $::env(PLATFORM_DIR)
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+  set channel [file tempfile netlist sample.v]
+  puts $channel "module sample (clk, d, q);
+  input clk, d;
+  output q;
+  wire a, b;
+  DFFHQNx1_ASAP7_75t_R first (.CLK(clk), .D(d), .QN(a));
+  BUFx2_ASAP7_75t_R buffer (.A(a), .Y(b));
+  DFFHQNx1_ASAP7_75t_R second (.CLK(clk), .D(b), .QN(q));
+endmodule"
+  close $channel
+  read_verilog $netlist
+  file delete $netlist
+  link_design sample
+  create_clock -name clk -period 1000 [get_ports clk]
+  set_input_delay 0 -clock clk [get_ports d]
+  set_output_delay 0 -clock clk [get_ports q]
+  sta::worst_slack_cmd max
+
+  # Path ends last only until the next search, which a pin's arrival can start, so each try finds its own
+  return {
+    path_end {lindex [find_timing_paths -path_delay max] 0}
+    path {lindex [get_property [lindex [find_timing_paths -path_delay max] 0] points] 0}
+    pin {get_pins second/D}
+    port {get_ports d}
+    instance {get_cells second}
+    net {get_nets b}
+    clock {get_clocks clk}
+    lib_cell {get_lib_cells */BUFx2_ASAP7_75t_R}
+    lib_pin {get_lib_pins */BUFx2_ASAP7_75t_R/A}
+    library {lindex [get_libs *] 0}
+  }
+}
+
+proc property_kinds {property} {
+  if {![dict exists $::property_kinds $property]} {
+    set kinds {}
+    dict for {kind object} $::samples {
+      if {![catch {get_property [eval $object] $property}]} {
+        lappend kinds $kind
+      }
+    }
+    dict set ::property_kinds $property $kinds
+  }
+  return [dict get $::property_kinds $property]
+}
+
 proc usage {name} {
-  if {[info exists ::sta::cmd_args($name)]} {
-    return $::sta::cmd_args($name)
+  foreach key [list $name [namespace tail $name]] {
+    if {[info exists ::sta::cmd_args($key)]} {
+      return $::sta::cmd_args($key)
+    }
   }
   return ""
 }
 
-set counts {command 0 pattern 0 option 0 method 0 router 0}
+if {[catch {sample_objects} samples]} {
+  puts "FAIL no objects to try the properties on ($samples)"
+  set samples {}
+  incr failures
+}
+
+set counts {command 0 pattern 0 option 0 property 0 method 0 router 0}
 foreach key [lsort [dict keys $calls]] {
   lassign $key kind name
   set places [dict get $calls $key]
@@ -498,6 +584,11 @@ foreach key [lsort [dict keys $calls]] {
         set verdict "no command of OpenROAD matches $name"
       }
     }
+    property {
+      if {![llength [property_kinds $name]]} {
+        set verdict "property $name is on no object of OpenROAD"
+      }
+    }
     method {
       if {![method_exists $name]} {
         set verdict "object method $name is in no class of OpenROAD"
@@ -524,7 +615,26 @@ dict for {key uses} $receivers {
   }
 }
 
-puts [format "openroad calls: %d files, %d commands, %d options, %d object methods checked, %d procs of the router called, %d failed" \
+# The properties read from one variable in one proc belong to one object, so one kind must have them all
+dict for {key uses} $property_receivers {
+  lassign $key scope variable
+  set properties [lsort -unique [lmap use $uses {lindex $use 0}]]
+  set best {}
+  dict for {kind object} $samples {
+    set misses [lmap use $uses {expr {$kind in [property_kinds [lindex $use 0]] ? [continue] : $use}}]
+    if {$best eq "" || [llength $misses] < [llength [lindex $best 1]]} {
+      set best [list $kind $misses]
+    }
+  }
+  foreach miss [lsort -unique -index 0 [lindex $best 1]] {
+    lassign $miss property place
+    if {![llength [property_kinds $property]]} continue
+    puts "FAIL property $property: no object of OpenROAD has it with the others read from \$$variable, $properties ($place)"
+    incr failures
+  }
+}
+
+puts [format "openroad calls: %d files, %d commands, %d options, %d properties, %d object methods checked, %d procs of the router called, %d failed" \
   [llength $files] [expr {[dict get $counts command] + [dict get $counts pattern]}] [dict get $counts option] \
-  [dict get $counts method] [dict get $counts router] $failures]
+  [dict get $counts property] [dict get $counts method] [dict get $counts router] $failures]
 exit [expr {$failures > 0}]
