@@ -8,7 +8,8 @@ carry one result per accepted probe, and a register ring on ``ring_clk`` through
 host reads and writes the registers. This document gives everything that can be observed at
 those ports, and the outcome wherever two requests meet on one series, set, register or
 ring slot. How the design produces it is explained in *As-of join probe engine
-specification*, which we call the specification below.
+specification*, which we call the specification below. A four-way derivative of the
+engine differs from it only in capacity (`Four-way derivative`_).
 
 All ports are single bits or packed vectors. Timestamps, offsets, deltas and the tolerance
 are unsigned.
@@ -519,6 +520,11 @@ Distributor. Where the order is free, the table says so.
        counts, hit or new). For example, new series A, B and C take ways 0, 1 and 2 in
        that order, and then A takes another insert. A new series D then replaces B in way
        1, and B, inserted again, replaces C in way 2.
+
+       In the four-way derivative a full set holds four ways, and a fifth new series
+       replaces the least recently inserted of the four. After A, B, C and D take ways 0
+       to 3 and A takes another insert, a new series E replaces B in way 1, and B, inserted
+       again, replaces C in way 2.
    * - probe of a series that an insert replaces
      - A probe granted before the replacing insert's grant cycle is answered from the old
        series. A probe granted in that cycle or later returns ``NO_SERIES``.
@@ -621,3 +627,22 @@ For example, a series that took inserts at offsets 10, 20 and 20 answers a probe
 the second entry at 20 (delta 0) when inclusive, and with the entry at 10 (delta 10) when
 exclusive. With the offsets 10 to 90 of the specification's worked example, a probe at 90
 returns 90 when inclusive and 80 when exclusive.
+
+
+Four-way derivative
+===================
+
+The four-way derivative has the ports, registers, counters, status codes, result timing,
+throughput and register ring described above. Only its capacity differs. Each lane holds 32
+sets of four ways instead of three, so the engine keeps the eight latest inserts of up to 512
+series (128 a lane) instead of 384 (96 a lane). The key still decides the lane and the set
+as given in the specification, section Key hash. A new series that finds its set full
+replaces the least recently inserted of four ways, as in the example under `Requests that
+meet`_.
+
+No register or counter depends on the number of ways. LANE_CONTROL, the counters and the
+snapshot keep their addresses and fields, and REPLACEMENTS counts the same events. With one
+more way a set, the same inserts cause at most as many replacements as in the three-way
+engine. Nothing that a host
+can read tells the derivative apart from the three-way engine, so software that relies on the
+capacity must know which of the two it drives.

@@ -333,7 +333,8 @@ A lane holds 32 sets of ``W`` ways, and each way holds one series. ``W`` is the 
 parameter ``WAYS``, which accepts 2 to 4. The lane is built with three ways, its default,
 and the top instantiates it without overriding the parameter. A lane therefore keeps up to
 96 series and the engine 384. We chose three because its lane comes nearest the 20,000
-placed cells that the specification sets for a lane (*Run 003: ways per set*).
+placed cells that the specification sets for a lane (*Run 003: ways per set*). The four-way
+derivative builds the same lane at four ways (`Four-way derivative`_).
 
 .. list-table::
    :header-rows: 1
@@ -1946,6 +1947,321 @@ the RTL of the ring handshake, which the 1 GHz grade keeps frozen.
 * The path reports are not remade by the build. When a grade's engine layout is rebuilt, its
   report and the table must be run again. The script checks each report's period against its
   grade, but not that the report is newer than the layout.
+
+
+Four-way derivative
+===================
+
+The four-way derivative is the engine built with four ways per set instead of three. It runs at
+900 MHz and keeps the ports, the function, the latency and the throughput of the 900 MHz grade.
+Only the capacity changes. A lane holds 32 sets of four ways, which is 128 series, and the
+engine holds 512. The RTL of the distributor and the top is unchanged, and the lane is the same
+RTL with ``WAYS`` at 4. What a host sees differently is given in *Interface*, section Four-way
+derivative. Whatever this section leaves out is as in the 900 MHz grade.
+
+The figures here come from the derivative's first synthesis at every level and from the lane's
+first floorplan. The layouts are run 036 for the lane, run 037 for the distributor and run 038
+for the top. No layout, simulation or sign-off result of the derivative is given here yet, and
+those runs will record them.
+
+Memories and replacement
+------------------------
+
+The rules of `Lane structures`_ give the memories at four ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 26
+
+   * - structure
+     - three ways
+     - four ways
+   * - directory, insert copy
+     - 7 ``fakeregfile_32x46``
+     - 9 ``fakeregfile_32x46``
+   * - directory, probe copy
+     - 7 ``fakeregfile_32x46``
+     - 9 ``fakeregfile_32x46``
+   * - run memory
+     - 8 ``fakeregfile_128x64`` in two banks
+     - the same
+   * - macros
+     - 22 a lane, 88 an engine
+     - 26 a lane, 104 an engine
+   * - macro area a lane
+     - 3,677 um2
+     - 18 x 102.144 + 8 x 280.896 = 4,085.8 um2
+   * - head array
+     - 96 entries
+     - 128 entries
+   * - set state
+     - 32 entries of 3 bits
+     - 32 entries of 6 bits
+
+A directory row now carries 384 bits of the 414 that nine macros give, and the last 30 are
+written with zeros. Macro ``m`` holds bits ``46m`` to ``46m + 45`` of the row, so macros 0 to 7
+hold all key bits. Macro 8 holds only bits 368 to 383, the upper half of way 3's newer
+boundary, and the 30 bits of padding. The insert loop uses those bits as write data and not in
+a compare, which is why macro 8 can stand farther from the loop than the others (`Lane
+floorplan at four ways`_). The run memory keeps its eight macros. Its second bank, which held
+only way 2 at three ways, now holds ways 2 and 3 and uses all its rows.
+
+The set state keeps one order bit for each pair of ways, six a set, by the rule of `Lane
+structures`_. After inserts to ways 0, 1, 2 and 3 in that order all six bits are 1, and way 0
+is the least recently inserted. A further insert to way 0 clears bits ``(0, 1)``, ``(0, 2)``
+and ``(0, 3)``. Ways 0, 2 and 3 were then all inserted after way 1, so way 1 is the least
+recently inserted, and a new key in this full set replaces it. A set thus takes a fifth new key
+by replacing the least recently inserted of its four ways.
+
+First synthesis
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 12 20 26
+
+   * - level
+     - cells
+     - registers
+     - cell area with scan flops
+     - clock at synthesis (estimate)
+   * - lane, three ways
+     - 16,824
+     - 6,006
+     - 3,415.4 um2
+     - met with 7 ps
+   * - lane, four ways
+     - 21,627
+     - 7,660
+     - 4,381.8 um2
+     - missed by 20 ps
+   * - distributor
+     - 14,714
+     - 4,732
+     - 2,615.2 um2
+     - met with 2 ps
+   * - top, own cells
+     - 5,284
+     - 1,357
+     -
+     - met with 8 ps
+
+The fourth way adds 4,803 cells and 1,654 registers to the lane, close to the 4,619 cells that
+the third way added in run 003. Before scan insertion the lane's standard cells take
+3,823.4 um2, against 2,977.6 um2 at three ways. The cell area with scan flops is the one that
+the sizes below use.
+
+Synthesis estimates that the four-way lane misses the clock by 20 ps. The latest path runs from
+the run-memory write data of the insert loop to the entry search, which is the forwarding of a
+same-cycle insert's entry into a probe's entry compares. The estimate comes before placement,
+and run 036 has to close the path in layout. As at three ways, no stage may be added, because
+the latency and the back-to-back inserts to one series must not change.
+
+Sizes at four ways
+------------------
+
+The rules of `Sizes and margins`_ apply with the figures of the four-way lane. A lane needs
+4,381.8 / 0.54 + 4,085.8 = 12,200 um2 of core and the distributor 2,615.2 / 0.52 = 5,029 um2.
+The 3:2 condition then gives a lane height of 72.3 um, which lies between two lane pitches,
+69.12 um (a lane of 65.88 um) and 77.76 um (a lane of 74.52 um). Rule 4 rounds down. At
+65.88 um the lane's larger area goes into its width, which grows to 189.4 um, and the north
+strip has to take 70 um to keep the outline at 3:2. The derivative therefore rounds the lane
+height up to the next pitch, which is the one exception to rule 4. The stack then sets the
+top's height, and the width that 3:2 leaves over goes to the east column instead of the north
+strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24
+
+   * - figure
+     - rounded down (rule 4)
+     - rounded up (the derivative)
+   * - lane pitch
+     - 69.12 um (8 x 8.64)
+     - 77.76 um (9 x 8.64)
+   * - lane
+     - 189.378 x 65.88 um
+     - 167.238 x 74.52 um
+   * - distributor
+     - 19.602 x 273.24 um
+     - 17.496 x 307.8 um
+   * - top width from its contents
+     - 233.82 um
+     - 209.57 um
+   * - top
+     - 233.82 x 350.73 um
+     - 221.04 x 331.56 um
+   * - width or height taken up
+     - north strip 16.2 to 69.93 um
+     - east column 10.8 to 22.27 um
+   * - top area
+     - 82,008 um2
+     - 73,288 um2
+
+Rounding up gives a top smaller by 8,720 um2, about 11%. Worked through, the lane's core is
+73.44 um tall, so its width is 12,200 / 73.44 = 166.12 um, 166.158 um in whole sites of
+0.054 um, and the die is 167.238 x 74.52 um (12,462.6 um2) at a starting utilization of 54.0%.
+The stack is 4 x 74.52 + 3 x 3.24 = 307.8 um tall. The distributor's core is 5,029 / 306.72 =
+16.40 um wide, 16.416 um in sites, and its die 17.496 x 307.8 um at 51.9%. Across, the top
+holds 1.08 + 17.496 + 167.238 + 2 x 6.48 + 10.8 = 209.57 um, and down 1.08 + 307.8 + 6.48 +
+16.2 = 331.56 um. At 3:2 the width is 331.56 / 1.5 = 221.04 um, which leaves 11.47 um over.
+
+The 11.47 um go to the east column, which grows from 10.8 to 22.27 um, or 20.86 um once the
+west ports' column (1.404 um) is taken from it as at three ways. The channels stay at 6.48 um,
+so that the channel's share of the partition budgets stays. They could not take all of it in
+any case, since 6.48 + 11.47 / 2 = 12.21 um would break the limit of 12 um.
+
+The outline is frozen at these figures before the first layout: lane 167.238 x 74.52 um,
+distributor 17.496 x 307.8 um and top 221.04 x 331.56 um. The estimates made before synthesis
+(about 167.6 x 74.52, 17.4 x 307.8 and 221 x 331.6 um) agree with them within 0.4 um. The flow
+still derives the partitions' widths from the measured area, so a later synthesis can move them
+by a site or two. The utilization check holds the lane and the distributor to 54% and 52%
+within one point, and the die-area goals join the locked limits after the first full pass.
+
+Lane floorplan at four ways
+---------------------------
+
+The insert loop now reads nine insert-copy macros and a head array a third larger. At 74.52 um
+a column holds four directory macros, so the insert copy faces the loop's zone from both sides.
+The first column is mirrored east to west, which puts its pins on its east face, and the second
+column faces it with its pins on the west. Together they hold macros 0 to 7, which carry every
+key bit. Macro 8 stands behind, at the north end of the third column. The probe copy runs along
+the north edge and the run memory along the south edge, as at three ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 20
+
+   * - column
+     - north
+     - south
+     - pins
+   * - 0
+     - insert copy 0 and 1
+     - insert copy 2 and 3
+     - east (mirrored)
+   * - loop zone
+     - insert loop and head array, 27 um
+     -
+     -
+   * - 1
+     - insert copy 4 and 5
+     - insert copy 6 and 7
+     - west
+   * - 2
+     - insert copy 8, probe copy 0
+     - run memory, bank 0 entry 0
+     - west
+   * - 3 to 9
+     - probe copy 1 to 7, one a column
+     - run memory, banks 1 and 0 in turn, entries 0 to 3
+     - west
+   * - 10
+     - probe copy 8
+     -
+     - west
+
+The zone is sized from the flops that sit in it, the loop's registers and the head array's
+next-head terms. There are about 2,560 of them at four ways (estimate), which needs about 27 um
+of the lane's width, against the 14 um zone at three ways. The lane keeps a 2 um zone on the
+west and a 6 um zone on the east, and the nine channels between the other columns come out at
+5.12 um in the first floorplan.
+
+The mirrored column breaks the rule that every macro keeps its pins on its west face, placed R0
+or MX. The floorplan check therefore changes for the derivative only. It lets the insert-copy
+macros alone be placed MY or R180, with their pins on the east face, and the gap that a
+mirrored column faces is checked against the zone's width in the settings rather than against
+the channel limit. All other macros, and every released level, keep the rule.
+
+Top grid and distributor
+------------------------
+
+The top keeps the arrangement of `Top outline`_ at 221.04 x 331.56 um, with the pins, sides,
+layers and channels of the 900 MHz grade. Its M7 grid is placed from the derivative's outline.
+The strap pairs over the lanes' and the distributor's middles are centred on the middles that a
+query of the placed partitions returns, not on offsets written in the settings, because the
+released offsets (x 105.783 and 11.742 um) belong to the three-way outline. By the outline they
+come near x 109.6 and 10.7 um (estimate). The reset spine runs along the taller stack and the
+wider north strip, and is longer by about 35 um down the east column and 21 um along the north.
+
+The distributor is laid out again from the same RTL, constraints and budgets in its new
+outline, because each lane's group of its east pins must face the taller lanes. It is 2 um
+narrower than at three ways, so the 580 or so wires across its middle take about 68% of its
+vertical tracks at full use, against 61% at 19.5 um (estimate). The congestion map at global
+route decides its hold-back on M3 and M5 again, which is 15% at three ways.
+
+Power, budgets and spares
+-------------------------
+
+The register files are assumed at 18 x 0.6 + 8 x 1.5 = 22.8 mW a lane, against 20.4 mW at three
+ways. The static IR drop keeps its shares of 2% in a partition and 1% at the top.
+
+The partition budgets are those of the 900 MHz grade (`Partition port budgets`_ and `Reset
+budgets at 900 MHz`_) until the derivative's top, run 038, gives its own. The partition
+channels keep 6.48 um, so the channel's share of the distributor's paths to the lanes stays.
+The partitions' ``rst_n`` budgets are derived again from that top, because its reset spine is
+longer. Flat timing of the derivative must show all budgets met at both corners in both modes.
+
+Spare groups follow the rule of `Spare cells`_ at 900 MHz (reach 40.8 um) at every level. The
+counts below follow from the frozen outline and are estimates until the layouts place them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 14 18
+
+   * - level
+     - region
+     - squares
+     - spares with ties
+     - share of the estimated cells
+   * - lane
+     - core, 166.16 x 73.44 um
+     - 5 x 2
+     - 10 x 18 + 12 = 192
+     - 0.7%
+   * - distributor
+     - core, 16.42 x 306.72 um
+     - 1 x 8
+     - 144
+     - 0.7%
+   * - top
+     - east column and north strip
+     - 8 and 6
+     - 70
+     - 0.8%
+
+Cell estimates
+--------------
+
+A four-way lane is estimated at about 26,000 placed cells. That is the step of about 5,900
+placed cells a way of run 003, added once more to its three-way trial placement of 20,228. With
+the distributor and the top as placed at three ways, the engine comes to about 134,000. The
+sign-off limits are twice each level's estimate, 52,000 cells for the lane, and 44,000 and
+20,000 as before for the distributor and the top's own cells. Note that run 003's placements
+had no clock tree and no hold repair. Added to the built three-way lane (21,549 placed cells in
+release 1.1), the same step gives about 27,500 a lane and about 140,000 for the engine, which
+is still well within the limits.
+
+Build and bench
+---------------
+
+``make DERIVATIVE=4way`` builds any target for the derivative in ``build/4way``, at 900 MHz
+only. The RTL is read with the macro ``ASOF_WAYS=4``, which sets the lane's default for
+``WAYS``. A macro is used because the sign-off elaborates each level's top with its default
+parameters and takes only macro definitions, so a macro is the one setting that reaches the
+lane both as a top of its own and inside the engine. The constraints and flow settings of the
+derivative carry the suffix ``_4way`` and are read after the level's own. Its sign-off
+configurations are ``asof_lane_4way``, ``asof_dist_4way`` and ``asof_engine_4way``, with the
+locked limits.
+
+The bench is a patched copy of the locked testbench, made in ``build/4way/src``. The patch sets
+the bench's way count to 4 as a constant, so that a derivative built with the wrong macro fails
+instead of bending the bench to it. It rewrites the replacement case for five series into one
+set, where the fifth replaces the least recently inserted of four and two replaced series come
+back, and it lets the insertion orders reach all 24 orders of four ways. The lane model
+(`Models`_) holds two ways and is unchanged, so the victim choice at four ways is checked by
+the bench alone.
 
 
 Verification
