@@ -72,11 +72,19 @@ set placed [expr {$others + [dict get $counts spare]}]
 # spares. The cells other than spares grow by at most 1% over them, the spares
 # with their ties add at most 1% of the level's cells, and the 1 GHz grade
 # keeps the caps that release 1.2 met.
-set grade [expr {[info exists ::env(GRADE_SETTINGS)] ? "1ghz" : "900mhz"}]
+# The four-way derivative's lane has only the plan's estimate of 26,000
+# placed cells, which is shown but not held; its distributor and top keep the
+# 900 MHz grade's RTL and are held to release 1.2's counts as they are.
+set grade 900mhz
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  regexp {_(1ghz|4way)\.cfg\.tcl$} $::env(GRADE_SETTINGS) -> grade
+}
 set release {
   900mhz {asof_lane {21549 1391 656 170} asof_dist {21339 2840 259 0} asof_engine {8963 849 86 9}}
   1ghz {asof_lane {22435 1370 698 171} asof_dist {21314 2869 246 0} asof_engine {8100 230 102 8}}
+  4way {asof_lane {26000 0 0 0} asof_dist {21339 2840 259 0} asof_engine {8963 849 86 9}}
 }
+set estimated [expr {$grade eq "4way" && $level eq "asof_lane"}]
 set caps {1ghz {asof_lane 22600 asof_dist 22400 asof_engine 9400}}
 lassign [dict get $release $grade $level] release_placed release_hold release_clock release_tie
 set release_logic [expr {$release_placed - $release_hold - $release_clock - $release_tie}]
@@ -89,7 +97,7 @@ proc row {label value {reference {}}} {
     puts [format "%-44s %8d %8d %s" $label $value $reference $change]
   }
 }
-puts "level $level, $stage, $grade grade; columns: count, release 1.2, change"
+puts "level $level, $stage, $grade; columns: count, [expr {$estimated ? "the plan's estimate" : "release 1.2"}], change"
 row "synthesized kit cells" $synthesized
 row "placed kit cells, all but taps and fill" $placed
 row "  spares and their ties" [dict get $counts spare]
@@ -107,7 +115,7 @@ if {[dict get $counts macro] != $synthesized_macros || [dict get $counts partiti
     [dict get $counts macro] and [dict get $counts partition] placed"
   set status 1
 }
-if {$others > 1.01 * $release_placed} {
+if {!$estimated && $others > 1.01 * $release_placed} {
   puts "FAIL cell_counts: $others cells other than spares, more than 1% over release 1.2's $release_placed"
   set status 1
 }
