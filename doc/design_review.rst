@@ -15,7 +15,11 @@ requirements, the grade's targets and the changed specification. Findings R55 to
 the review of the plan for release 1.3 (spare cells in the base layouts, the exclusive compare
 in metal only and the 900 MHz reset budgets), which its targets already answer, and R60 to R77
 from a review of the changed specification for that release, given only the requirements,
-the release's targets and the specification. Tests are the testbench's (``+test=NAME``), and runs are recorded in *Runs*.
+the release's targets and the specification. Findings R78 to R91, whose fixes the
+specification does not carry yet, came from a review of the plan for the four-way derivative,
+given only the requirements, its targets and the changed specification, and R92 to R96 are the
+five findings of the plan's own review, which the plan already answers. Tests are the
+testbench's (``+test=NAME``), and runs are recorded in *Runs*.
 
 .. list-table::
    :header-rows: 1
@@ -592,6 +596,210 @@ the release's targets and the specification. Tests are the testbench's (``+test=
      - Sizes and margins, the Exclusive compare section and the 1 GHz targets now describe the
        metal-only revision.
      - *As-of join probe engine specification*
+   * - R78
+     - The four-way lane's first synthesis misses the clock by 20 ps on the forwarding of a
+       same-cycle insert's run-memory write data into a probe's entry compares, the path that the
+       requirements name next after the insert loop. The floorplan at four ways is designed for the
+       insert loop only, the run memory spreads over columns 2 to 9 (about 103 um), and the
+       specification keeps the lane the released RTL with ``WAYS`` at 4 while ruling out a stage. That
+       leaves placement as the only cure it allows.
+     - major
+     - Allow a restructuring of this path for four ways in a commit of its own, for example a copy of
+       the forwarded entry's register beside each pair of entry columns, built only when ``WAYS`` is 4
+       so that the three-way netlists do not change, with results the same cycle for cycle. The lane's
+       placement judges it from the path and the congestion map.
+     - *Run 036* (four-way lane), the derivative's bench on RTL and netlists
+   * - R79
+     - A four-way lane's register files take 22.8 mW instead of 20.4 mW and its synthesized cells grow
+       by 28% (21,627 against 16,824), so the lane draws about 7.9 x 1.285 + 22.8 = 33.0 mW at
+       900 MHz. The three-way lane at 1 GHz draws at most 9.7 + 22.7 = 32.4 mW, and its top read 0.97%
+       of the 1% share, nearly all of it between the lanes' M6 pins and the M7 pair over their middle.
+       Scaled with the lanes' current, the four-way top comes to about 1.0% (estimate), and the
+       specification keeps the shares without a remedy.
+     - major
+     - Widen the M7 pair over the lanes' middle from the first layout of the derivative's top, which is
+       the remedy that section Clock and power plan names, and give the estimate in section Power,
+       budgets and spares.
+     - *Run 038* (static IR drop of the four-way top)
+   * - R80
+     - The distributor's share of 68% of its vertical tracks counts the 580 wires estimated before
+       layout over its die width. The routed distributor has about 640 nets across its middle, and the
+       four-way distributor's core (16.416 um) gives about 798 M3 and M5 tracks, so the crossing needs
+       80% of them. With 15% held back, about 5% is left for local wiring and the M5 straps. At 19.5 um
+       the 1 GHz distributor already overflowed by 158 tracks with 15% held back.
+     - minor
+     - The share is given from the measured crossing over the core's width, and the distributor's
+       layout starts from the 5% hold-back of the 1 GHz grade. The congestion map at global route
+       still decides it.
+     - *Run 037* (four-way distributor)
+   * - R81
+     - Section Clocks, modes and targets limits cells to twice each level's estimate, and the lane is
+       planned at 20,000 cells, which gives 40,000. Section Cell estimates sets 52,000 for the four-way
+       lane from its own estimate of 26,000, which relaxes a target. The four-way lane, at about
+       28,000 placed cells, meets 40,000.
+     - minor
+     - The lane keeps the limit of twice its planned 20,000 cells, or the locked limits' figure where
+       that differs, and the derived 52,000 is dropped.
+     - *Run 036* (cell counts and sign-off of the four-way lane)
+   * - R82
+     - The four-way lane is checked against about 26,000 placed cells, a step taken from run 003's
+       trial placements, which had no clock tree and no hold repair. The built three-way lane placed
+       1.284 cells for each synthesized cell (21,549 from 16,780), which makes the four-way lane's
+       21,627 synthesized cells about 27,800 placed, 28,000 with its 192 spares, and the engine about
+       142,000.
+     - minor
+     - The estimate is taken from the first synthesis (about 28,000 a lane and 142,000 for the
+       engine), and run 003's step is kept only as the older figure.
+     - *Run 036* and *Run 038* (cell counts)
+   * - R83
+     - Section Budget and protection holds every level's cells other than spares within 1% of release
+       1.2's, and the derivative's section leaves that rule in force. The four-way lane is about 29%
+       above the three-way lane (27,800 against 21,549 placed cells), and the distributor and the top
+       are laid out again in new outlines, so the cell count fails the derivative by design.
+     - minor
+     - The derivative gets a rule of its own. The four-way lane is compared with its estimate, the
+       distributor and the top are reported against the 900 MHz grade's counts, and the spares stay
+       at most 1% of every level's cells.
+     - *Run 036* to *Run 038* (cell counts)
+   * - R84
+     - The outline is frozen at 167.238 x 74.52 um for the lane and 17.496 x 307.8 um for the
+       distributor, but the flow still derives the partitions' widths from the measured cell area.
+       Another synthesis therefore moves them by a site or two, and nothing fails until the die-area
+       goals join the locked limits. One point of utilization allows about 2 um of lane width (1.85% of
+       8,117 um2 over 73.44 um).
+     - minor
+     - The derivative's settings name the frozen die widths, as the 1 GHz grade's do, so that a change
+       of the synthesized area shows only as a change of utilization.
+     - CI's floorplan check of the derivative (utilization within one point). The die area is open
+       until its goals join the locked limits.
+   * - R85
+     - At three ways the loop zone lay on the lane's west edge, where the 255 data inputs enter. At four
+       ways the mirrored column 0 stands 2 um inside that edge and covers 67.2 um of the 73.44 um core,
+       so the inputs cross it on M6 or through the 6.24 um gap, and their input registers and hold
+       cells (566 on the data inputs at three ways) land in the loop zone. They take about 93 + 33 =
+       126 um2. The zone's 27 um (1,983 um2) was sized from the loop's 2,560 flops alone, which take
+       933 um2 as SDFHx1.
+     - minor
+     - The west zone is widened to hold the input registers and their hold cells, about 3.2 um at 54%,
+       taken from the nine 5.12 um channels. Otherwise they must be added to the zone's count.
+     - *Run 036* (cell density and the input paths at placement)
+   * - R86
+     - Columns 0, 1 and 2 are full height (67.2 um of macros in a 73.44 um core), so every wire from
+       the loop zone to the probe copy and the run memory crosses columns 1 and 2 on M6 over the
+       macros or in a 6.24 um band of rows. These are the 384-bit row written to the probe copy, the
+       keys and boundaries of the two forwarded inserts (2 x 96), the 121-bit probe bus and the
+       run-memory write (about 71), some 770 wires against about 1,050 M6 tracks less the straps and
+       130 M4 tracks in the band. At three ways a column of three directory macros left a 14.4 um
+       band.
+     - minor
+     - Insert copy 8 moves to the free south end of column 10. Its 16 bits are write data and
+       tolerate the distance, and column 2 then keeps the 23 um band of columns 3 to 9. The crossing
+       is judged at placement from the congestion map.
+     - *Run 036* (congestion map at placement)
+   * - R87
+     - The relaxed orientation rule lets any of the nine insert-copy macros be placed MY or R180. If
+       a macro of column 1 is turned by mistake, its pins face the back of column 2 across a 5.12 um
+       channel, and a check that the faced gap is no wider than the zone's 27 um passes it.
+     - minor
+     - The derivative's settings name the mirrored macros (insert copy 0 to 3). The check requires
+       exactly those in MY or R180 and every other macro in R0 or MX, and holds the gap they face
+       to the zone's width within a site.
+     - CI's floorplan check of the derivative
+   * - R88
+     - Every reader of the RTL must define ``ASOF_WAYS=4``. The bench's constant way count makes a
+       simulation of a three-way build fail, but a check with no way count of its own, such as the
+       four-state reset simulation or the clock-domain crossing check on RTL, elaborates three ways
+       without the macro and passes. The six order bits and the 128-entry head array then go
+       unchecked.
+     - minor
+     - The define comes from the one make variable for every reader of the RTL, and the derivative's
+       four-state simulation fails unless the lane elaborates 26 register-file macros.
+     - The derivative's sign-off function checks, the four-state reset simulation of *Run 038*
+   * - R89
+     - The rewritten replacement case reaches all 24 orders of four ways, but reaching an order does
+       not replace from it, and the case does not say how close its inserts come. A victim decode with
+       one wrong term, or an order update that lands a cycle late, passes unless a new key arrives in
+       that order with the reordering insert one or two cycles ahead, where the set's keys come from
+       the loop's bypass registers.
+     - minor
+     - From each of the 24 orders a new key is inserted, with the insert that set the order 1, 2 and
+       at least 3 cycles ahead, and the victim and a probe of the replaced series are checked each
+       time.
+     - The derivative's bench, ``+test=directed``
+   * - R90
+     - The derivative's exclusive-compare revision is made in metal, so its spare group must already
+       stand in the four-way base layout. The group and the buffer at the middle of the compare pins
+       were sized from the three-way netlist (12 pins in release 1.3). The derivative's section gives
+       neither the four-way pin count nor their middle, which moves with the run memory. If the block
+       choice compares each way's boundaries beside the key compares, the fourth way adds two pins.
+     - minor
+     - The compare pins and their middle are counted in the four-way synthesized netlist before the
+       lane's spares are placed, and the group's buffer is sized for that load.
+     - Open, because the derivative's exclusive-compare revision is not built yet. *Run 036* only
+       places the group.
+   * - R91
+     - ``clk`` enters at x 85 to 95 um, where the wires to the distributor's clock pin and to the
+       lanes' buffer balanced at three ways. At four ways the lanes' buffer, at the middle of the east
+       column, moves about 15 um east and 17 um south while the distributor's pin moves 1 um west, so
+       the lanes' branch is about 32 um longer. The distributor's own tree spans a column 34.6 um
+       taller, yet the top's tree offsets (180 ps at SS, 140 ps at FF) and the 90 ps window between
+       the lanes' and the distributor's pins are kept from three ways. ``rst_n`` enters at x 22 to
+       27.5 um to sit above the west channel, which now spans x 19.5 to 26.0 um.
+     - minor
+     - The pins stay as in the 900 MHz grade and the top's tree balances the longer branch. The
+       register tree's offsets are derived from the four-way distributor's views before the top's
+       tree is built, and the distributor's reset drivers are placed by query at the north end of the
+       channel.
+     - *Run 038* (flat timing at both corners in both modes, with the reset bound)
+   * - R92
+     - The 3:2 condition puts the four-way lane at 72.3 um, between the 69.12 and 77.76 um pitches.
+       Rounded down as rule 4 says, the lane is 189.4 x 65.88 um, the north strip grows to 69.93 um
+       and the top is 233.82 x 350.73 um (82,008 um2). Rounded up, the outline leaves 11.47 um of
+       width over, and shared by the two channels it would make them 12.21 um, over the 12 um limit.
+     - major
+     - The derivative rounds the lane up to 74.52 um (pitch 77.76 um), the one exception to rule 4,
+       for a top of 221.04 x 331.56 um (73,288 um2, 11% smaller). The channels stay at 6.48 um and the
+       east column takes the 11.47 um (*As-of join probe engine specification*, section Sizes at four
+       ways).
+     - CI's floorplan check of the derivative, *Run 038* (four-way top)
+   * - R93
+     - The insert loop reads nine insert-copy macros, but at 74.52 um a column holds four, so two
+       columns facing the loop hold only eight. The 14 um zone of three ways is too narrow for the
+       loop's flops at four ways (about 2,560).
+     - major
+     - Column 0 is mirrored (MY or R180) and faces column 1 across the zone. The two hold macros 0 to
+       7, which carry every key bit, and macro 8 (bits 368 to 383, write data only) stands behind in
+       column 2. The zone is 27 um wide (section Lane floorplan at four ways).
+     - *Run 036* (four-way lane), CI's floorplan check of the derivative
+   * - R94
+     - ``asof_engine`` had no ways parameter, so its lanes elaborated at three ways, and the sign-off
+       elaborates each level's top with default parameters while the bench may not override them.
+       The locked replacement case was written for three ways. At four ways its fourth key takes a
+       free way, so its expected misses become hits, and its insertion orders reach 8 of the 24 orders
+       of four ways.
+     - major
+     - The RTL reads the ways per set from the macro ``ASOF_WAYS``, which is set when the RTL is read
+       and reaches the lane both alone and inside the engine. The derivative's bench is the locked
+       bench patched for four ways, with five series into one set and all 24 insertion orders
+       (section Build and bench).
+     - The derivative's bench (``+test=directed``) and its sign-off function checks
+   * - R95
+     - The top's M7 strap pairs stand at the released offsets, x 105.783 um over the lanes and
+       11.742 um over the distributor. At the four-way outline the middles lie near x 109.6 and
+       10.7 um, so the lanes' pair would stand about 3.8 um off its middle, and 5 um of M6 to the
+       nearest strap has cost 8.6% of a supply.
+     - major
+     - The pairs are centred on the middles that a query of the placed partitions returns (section Top
+       grid and distributor).
+     - *Run 038* (static IR drop of the four-way top)
+   * - R96
+     - The derivative's die-area goals are not among the locked limits yet, so sign-off does not hold
+       the frozen outline.
+     - minor
+     - The goals join the locked limits after the first full pass. Until then the utilization check
+       holds the lane and the distributor to 54% and 52% within one point.
+     - CI's floorplan check of the derivative. The die area is open until the goals join the locked
+       limits.
 
 Checked and found to hold
 =========================
@@ -610,3 +818,11 @@ and the IR-drop shares of 2% and 1% add up to the 3% limit. The specification, s
 Sizes and margins, repeats the pin and wire checks for the resized floorplan. The insert
 loop was estimated at 800 to 1,060 ps of the 1,111 ps cycle at the slow corner, which is
 within budget but leaves it as the first timing risk.
+
+For the four-way derivative, the six order bits were worked through allocation after a flush,
+hits that reorder a partly filled set, and replacement. They always hold one of the 24 orders,
+the cleared state included. Macros 0 to 7 hold every key bit and macro 8 only the upper half of
+way 3's boundary and the padding, and the run memory's second bank fills all 128 of its rows
+with ways 2 and 3. The macro area (4,085.8 um2), the register-file power (22.8 mW a lane), the
+outline's arithmetic, the lane's column widths (166.2 um against a 166.158 um core) and the spare
+counts (192, 144 and 70) all recompute as the specification gives them.
