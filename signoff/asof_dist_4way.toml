@@ -25,10 +25,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = ["lane*"]                   # to the lanes' input registers across a channel
+name = ["lane*"]                   # to the lanes' input registers across a channel: 100 ps channel and tree offset, 681 ps in the lane
 modes = ["func"]
 input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.831]
+output_ns = [0.0, 0.781]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
