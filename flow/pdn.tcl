@@ -26,6 +26,42 @@ proc add_connects {grid connects} {
   }
 }
 
+# Strap pairs centred on placed partitions
+# A level may centre a pair of straps, VSS then VDD, on the middle of the
+# instances of a master: a pitch repeats the pair across the core from there,
+# and 0 draws that pair alone. The offset is the VSS strap's centre line
+# from the core's edge.
+if {[info exists pdn_centred_straps]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_lx [expr {double([$core xMin]) / $dbu}]
+  foreach strap $pdn_centred_straps {
+    lassign $strap layer width spacing pitch master_name
+    set lows {}
+    set highs {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $master_name} {
+        lappend lows [[$inst getBBox] xMin]
+        lappend highs [[$inst getBBox] xMax]
+      }
+    }
+    if {![llength $lows]} {
+      error "pdn: no instance of $master_name to centre $layer straps on"
+    }
+    set middle [expr {([tcl::mathfunc::min {*}$lows] + [tcl::mathfunc::max {*}$highs]) / 2.0 / $dbu}]
+    set offset [expr {$middle - $core_lx - ($width + $spacing) / 2.0}]
+    if {$pitch > 0} {
+      set offset [expr {fmod($offset, $pitch)}]
+    } else {
+      set pitch [expr {double([$core dx]) / $dbu}]
+    }
+    set offset [expr {round($offset * $dbu) / double($dbu)}]
+    lappend pdn_straps [list $layer $width $spacing $pitch $offset]
+    puts [format "pdn: %s pair centred on %s at x %.3f um, offset %.3f um" $layer $master_name $middle $offset]
+  }
+}
+
 # Rails and straps
 define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
