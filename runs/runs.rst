@@ -483,3 +483,14 @@ give that figure.
      - 0
      - engine 117,069 (900 MHz), 116,690 (1 GHz)
      - 199.96 x 299.97
+   * - 034
+     - b4e8476
+     - every level of both grades and revisions, with the router's own calls behind tools/
+     - GDS: all ten layouts equal release 1.3.1's byte for byte; the OpenROAD call check passes (0 of 183 commands, 163 options, 15 properties and 94 methods missing)
+     - as run 033 (the same layouts)
+     - 0
+     - as run 033
+     - 0
+     - 0
+     - as run 033
+     - 199.96 x 299.97
