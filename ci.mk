@@ -32,8 +32,14 @@ CI_EARLY_BUILD_asof_engine_1ghz := synth LEVEL=asof_engine GRADE=1ghz
 CI_EARLY_INPUT_asof_engine_1ghz := build/1ghz/asof_engine/1_synth.v
 CI_GRADE_LEVELS := $(foreach level,$(LEVELS),$(level)_1ghz)
 
-CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) layout equivalence $(foreach level,$(LEVELS),early-$(level)) \
-  check-floorplan check-utilization check-scan_chains openroad-calls \
+# The four-way derivative's function checks read the patched testbench, which a clean clone has yet to make.
+# Its mutants take five minutes more and are left to the sign-off runs, so that CI stays under 20 minutes.
+CI_FUNCTION_CHECKS_asof_engine_4way := lock,design,bench,coverage
+
+ci-function-asof_engine_4way: derivative-source
+
+CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) function-asof_engine_4way layout equivalence \
+  $(foreach level,$(LEVELS),early-$(level)) check-floorplan check-utilization check-scan_chains openroad-calls \
   $(foreach level,$(CI_GRADE_LEVELS),lock-$(level)) $(foreach level,$(CI_GRADE_LEVELS),early-$(level))
 
 # Steps with a pattern can't be phony, since make searches no rule for a phony target
@@ -43,7 +49,8 @@ ci-lock-%:
 	signoff run signoff/$*.toml --only lock -j $(THREADS) --out $(CI_DIR)/lock_$*
 
 ci-function-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function_$*
+	signoff run signoff/$*.toml --only $(or $(CI_FUNCTION_CHECKS_$*),$(SIGNOFF_FUNCTION_CHECKS)) -j $(THREADS) \
+	  --out $(CI_DIR)/function_$*
 
 # The flow's own gates stop the placement stage. The constraint reports that they leave are read here,
 # also after a failed layout, so that one run shows every gate that fails.
