@@ -69,7 +69,7 @@ RESET_DIR := $(SIM_DIR)/reset
 RESET_NETLISTS ?= $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 reset_files_rtl = $(SIM_CELL_FILES) $(RTL_FILES_asof_engine) $(MACRO_MODELS)
 reset_files_netlist = $(SIM_CELL_FILES) $(RESET_NETLISTS) $(MACRO_MODELS)
-reset_arguments_rtl :=
+reset_arguments_rtl := $(call sim_defines,$(RTL_DEFINES))
 reset_arguments_netlist := $(SIM_GATE_ARGUMENTS)
 
 reset-sim: $(CELL_COPIES)
