@@ -32,6 +32,19 @@ CI_EARLY_BUILD_asof_engine_1ghz := synth LEVEL=asof_engine GRADE=1ghz
 CI_EARLY_INPUT_asof_engine_1ghz := build/1ghz/asof_engine/1_synth.v
 CI_GRADE_LEVELS := $(foreach level,$(LEVELS),$(level)_1ghz)
 
+# The four-way derivative: early sign-off as for the 900 MHz grade, and the floorplan and scan targets on its
+# placed lane
+CI_EARLY_BUILD_asof_lane_4way := layout LEVEL=asof_lane LAYOUT_FINAL=$(CI_STAGE).odb DERIVATIVE=4way
+CI_EARLY_INPUT_asof_lane_4way := build/4way/asof_lane/$(CI_STAGE).def
+CI_EARLY_BUILD_asof_dist_4way := synth LEVEL=asof_dist DERIVATIVE=4way
+CI_EARLY_INPUT_asof_dist_4way := build/4way/asof_dist/1_synth.v
+CI_EARLY_BUILD_asof_engine_4way := synth LEVEL=asof_engine DERIVATIVE=4way
+CI_EARLY_INPUT_asof_engine_4way := build/4way/asof_engine/1_synth.v
+CI_DERIVATIVE_LEVELS := $(foreach level,$(LEVELS),$(level)_4way)
+
+ci-4way-check-%:
+	$(MAKE) --no-print-directory ci-check-$* DERIVATIVE=4way
+
 # The four-way derivative's function checks read the patched testbench, which a clean clone has yet to make.
 # Its mutants take five minutes more and are left to the sign-off runs, so that CI stays under 20 minutes.
 CI_FUNCTION_CHECKS_asof_engine_4way := lock,design,bench,coverage
@@ -40,7 +53,9 @@ ci-function-asof_engine_4way: derivative-source
 
 CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) function-asof_engine_4way layout equivalence \
   $(foreach level,$(LEVELS),early-$(level)) check-floorplan check-utilization check-scan_chains openroad-calls \
-  $(foreach level,$(CI_GRADE_LEVELS),lock-$(level)) $(foreach level,$(CI_GRADE_LEVELS),early-$(level))
+  $(foreach level,$(CI_GRADE_LEVELS),lock-$(level)) $(foreach level,$(CI_GRADE_LEVELS),early-$(level)) \
+  $(foreach level,$(CI_DERIVATIVE_LEVELS),early-$(level)) 4way-check-floorplan 4way-check-utilization \
+  4way-check-scan_chains
 
 # Steps with a pattern can't be phony, since make searches no rule for a phony target
 .PHONY: ci ci-layout ci-equivalence
