@@ -47,7 +47,7 @@ RTL_DEFINES := $(RTL_DEFINES_$(DERIVATIVE))
 grade_settings = $(if $(GRADE_SUFFIX),flow/$(1)$(GRADE_SUFFIX).cfg.tcl)
 
 .DEFAULT_GOAL := synth
-.PHONY: synth synth-all layout views images placement-image checks equivalence FORCE
+.PHONY: synth synth-all layout views images placement-image checks equivalence equivalence-final FORCE
 
 include tools/tools.mk
 -include model/model.mk
@@ -213,6 +213,11 @@ equivalence: $(NETLIST)
 	@echo "equivalence of $(NETLIST) with the RTL of $(LEVEL)"
 	@($(call equivalence_check,$(LEVEL),$(EQUIVALENCE_DIR))) > $(abspath $(EQUIVALENCE_DIR))/check.log 2>&1; \
 	  status=$$?; tail -n 2 $(EQUIVALENCE_DIR)/check.log; exit $$status
+
+# Equivalence of the final layout, from a netlist written from its database
+equivalence-final:
+	@$(call ci_netlist,$(LEVEL),6_final,$(BUILD)/$(LEVEL)/equivalence_final/$(LEVEL).v)
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(BUILD)/$(LEVEL)/equivalence_final/$(LEVEL).v
 
 .PRECIOUS: $(BUILD)/%/1_synth.md5
 
