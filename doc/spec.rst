@@ -2114,9 +2114,9 @@ any case, since 6.48 + 11.47 / 2 = 12.21 um would break the limit of 12 um.
 
 The outline is frozen at these figures before the first layout: lane 167.238 x 74.52 um,
 distributor 17.496 x 307.8 um and top 221.04 x 331.56 um. The estimates made before synthesis
-(about 167.6 x 74.52, 17.4 x 307.8 and 221 x 331.6 um) agree with them within 0.4 um. The flow
-still derives the partitions' widths from the measured area, so a later synthesis can move them
-by a site or two. The utilization check holds the lane and the distributor to 54% and 52%
+(about 167.6 x 74.52, 17.4 x 307.8 and 221 x 331.6 um) agree with them within 0.4 um. The
+lane's settings name its width, as the released grades do, so that a later synthesis cannot move
+it by a site. The distributor's width still follows its measured area. The utilization check holds the lane and the distributor to 54% and 52%
 within one point, and the die-area goals join the locked limits after the first full pass.
 
 Lane floorplan at four ways
@@ -2126,8 +2126,11 @@ The insert loop now reads nine insert-copy macros and a head array a third large
 a column holds four directory macros, so the insert copy faces the loop's zone from both sides.
 The first column is mirrored east to west, which puts its pins on its east face, and the second
 column faces it with its pins on the west. Together they hold macros 0 to 7, which carry every
-key bit. Macro 8 stands behind, at the north end of the third column. The probe copy runs along
-the north edge and the run memory along the south edge, as at three ways.
+key bit. Macro 8 stands behind, at the south end of the last column. The probe copy runs along
+the north edge and the run memory along the south edge, as at three ways. With macro 8 north in
+the third column, as first planned, the first three columns east of the zone's west side were all
+full height, and detailed routing could not take the wires from the zone east over the second
+and third (run 036).
 
 .. list-table::
    :header-rows: 1
@@ -2149,17 +2152,13 @@ the north edge and the run memory along the south edge, as at three ways.
      - insert copy 4 and 5
      - insert copy 6 and 7
      - west
-   * - 2
-     - insert copy 8, probe copy 0
-     - run memory, bank 0 entry 0
-     - west
-   * - 3 to 9
-     - probe copy 1 to 7, one a column
-     - run memory, banks 1 and 0 in turn, entries 0 to 3
+   * - 2 to 9
+     - probe copy 0 to 7, one a column
+     - run memory, banks 0 and 1 in turn, entries 0 to 3
      - west
    * - 10
      - probe copy 8
-     -
+     - insert copy 8
      - west
 
 The zone is sized from the flops that sit in it, the loop's registers and the head array's
@@ -2172,7 +2171,9 @@ The mirrored column breaks the rule that every macro keeps its pins on its west 
 or MX. The floorplan check therefore changes for the derivative only. It lets the insert-copy
 macros alone be placed MY or R180, with their pins on the east face, and the gap that a
 mirrored column faces is checked against the zone's width in the settings rather than against
-the channel limit. All other macros, and every released level, keep the rule.
+the channel limit. All other macros, and every released level, keep the rule. The check lets
+only insert-copy macros 0 to 3 turn, and it fails on them when the derivative's settings leave
+the group out (run 036).
 
 Top grid and distributor
 ------------------------
@@ -2259,7 +2260,10 @@ The bench is a patched copy of the locked testbench, made in ``build/4way/src``.
 the bench's way count to 4 as a constant, so that a derivative built with the wrong macro fails
 instead of bending the bench to it. It rewrites the replacement case for five series into one
 set, where the fifth replaces the least recently inserted of four and two replaced series come
-back, and it lets the insertion orders reach all 24 orders of four ways. The lane model
+back, and it lets the insertion orders reach all 24 orders of four ways. The random runs draw
+their keys into six sets, 16 keys at three ways. At four ways no set then overflowed and seed 3
+made no replacement (592 at three ways), so the patch draws 16 x 4 / 3 = 21 keys, and seed 3
+makes 224. The lane model
 (`Models`_) holds two ways and is unchanged, so the victim choice at four ways is checked by
 the bench alone.
 
