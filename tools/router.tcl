@@ -34,9 +34,14 @@ proc end_incremental_route {congestion_report} {
   return $overflow
 }
 
-proc repair_routed_design {setup_margin hold_margin repair_args design_args route_args} {
+# Without hold padding, ends that meet the hold margin are left as they are
+proc repair_routed_design {setup_margin hold_margin repair_args design_args route_args {hold_padding 1}} {
+  set hold_args {}
+  if {!$hold_padding} {
+    set hold_args [list -hold_args {-hold_missed_only}]
+  }
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -repair_args $repair_args -design_args $design_args -route_args $route_args
+    -repair_args $repair_args -design_args $design_args -route_args $route_args {*}$hold_args
 }
 
 # Checks of the finished routes, which change no wire
