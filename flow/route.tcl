@@ -224,8 +224,12 @@ if {![info exists routed_output_aim]} {
 set aimed_outputs [aim_output_delays $routed_output_aim]
 puts [format "route: %d output delays aimed %.1f ps past their budgets" [llength $aimed_outputs] $routed_output_aim]
 
+if {![info exists routed_hold_padding]} {
+  set routed_hold_padding 1
+}
 repair_routed_design $routed_setup_margin $hold_margin {-skip_pin_swap} \
-  [list -slew_margin $slew_margin -cap_margin $slew_margin] [list -output_drc $build_dir/reports/5_route_drc.rpt]
+  [list -slew_margin $slew_margin -cap_margin $slew_margin] [list -output_drc $build_dir/reports/5_route_drc.rpt] \
+  $routed_hold_padding
 restore_output_delays $aimed_outputs
 
 foreach strip $strips {
