@@ -172,7 +172,8 @@ set early_hold_margin 5
 # The repair on extracted wires keeps nothing in hand beyond the hold margin.
 # Its padding of ends that met the margin narrowly put a second delay cell
 # ahead of the core reset synchronizer's clear, on the reset bound's path
-# (run 035), and the margin alone keeps the top's sign-off hold as before.
+# (run 035). The margin alone keeps the top's sign-off hold within 0.5 ps
+# of what it was with the padding.
 set routed_hold_padding 0
 # Hold repair alone may take the delay cells, which the platform bars with its *xp* cells
 set hold_delay_cells {*/HB*xp67_ASAP7_75t_R}
