@@ -1621,6 +1621,14 @@ repaired on estimates, it cost 233 ps ahead of the clear at SS in release 1.1. T
 is repaired on extracted wires only. And the top's repairs time the assertion through the
 synchronizer's clear, as sign-off does, with the bound counted from the clock's edge.
 
+One delay cell ahead of the second flop's clear stays. That flop stands at the port beside
+the output gate, so ``rst_n`` reaches its clear within about 12 ps at FF. Its clock cannot lead
+further, because at SS it is already 46 ps ahead of the registers' mean, against the
+specification's limit of 5% of the period for a register on a port path. Its removal therefore
+takes one ``HB2xp67`` (55 ps at SS). The repair on extracted wires keeps nothing in hand beyond
+its margin at the top, since its padding had put a second cell there and cost the bound 40 ps
+at 1 GHz (run 035).
+
 Reset budgets at 900 MHz
 ------------------------
 

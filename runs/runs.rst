@@ -494,3 +494,14 @@ give that figure.
      - 0
      - as run 033
      - 199.96 x 299.97
+   * - 035
+     - cb322e6
+     - engine top of both grades, built again on release 1.3.1's partitions without the hold padding of the repair on extracted wires
+     - timing sign-off groups of the four top configurations passed; flat timing passed; reset bound +78.6 (1 GHz, release +38.8), +98.4 (900 MHz, release +61.6)
+     - 1 GHz top +34.9 (+4.4 flat); 900 MHz top +50.0 (+16.1 flat)
+     - 0
+     - 1 GHz: top +10.3, ECO top +7.8 (+10.0 flat); 900 MHz: +9.1, +9.0 (+10.3 flat)
+     - 0
+     - 0
+     - top's own 8,089 (1 GHz), 8,111 (900 MHz)
+     - 199.96 x 299.97
