@@ -159,9 +159,16 @@ Both released tops change (900 MHz and 1 GHz), and so does the GDS of each exclu
 top, which is the base top's database with the ECO lane. They are not signed off again. The
 next release run signs them off under release 1.3.1's margin floors.
 
+The four-way top's first layout, made before this change, has the same cause. Its repair began
+at -15.0 ps at the second flop's clear and put an ``HB3xp67`` and a padded ``HB1xp67`` there,
+among 1,109 hold cells. Its route stage, run again in a scratch folder from that layout's
+clock-tree database with the padding off, put the ``HB3xp67`` alone (+13.3 ps at FF) among 319
+hold cells. The derivative's next ``make layout`` takes the change, since the route stage's
+inputs changed.
+
 Not run: the rest of the sign-off command on the new tops (function, logic, layout, decks and
 the project's checks, among them DRC, LVS, IR drop and equivalence), the exclusive-compare tops'
-GDS, the scan shift and reset simulations, and the hand-off views with the integration tables.
-The four-way top was not built. The second flop keeps only 4.3 ps of its port-skew limit at SS
-at 1 GHz, so a later draw of the tree may fail it, and its removal then needs more delay cells
-ahead of the clear, since its clock cannot lead more.
+GDS, the scan shift and reset simulations, the hand-off views with the integration tables, and
+the four-way top as a whole. A weakness remains: the second flop keeps only 4.3 ps of its
+port-skew limit at SS at 1 GHz, so a later draw of the tree may fail that limit, and a smaller
+lead would then ask for more delay ahead of the clear.
