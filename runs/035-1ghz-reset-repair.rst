@@ -43,7 +43,8 @@ The second flop stands at the port beside the synchronizer's output gate, where 
 cone is placed, so ``rst_n`` reaches its clear 12 ps after the port. Its clock cannot lead
 further. At SS it is already 45.7 ps ahead of the registers' mean, and the specification's
 limit for a register on a port path is 5% of the period, 50 ps. Two attempts to lead it more
-raised the bound but failed sign-off's clocks check on that limit:
+raised the bound, in scratch builds of the top, but failed sign-off's clocks check on that
+limit:
 
 .. list-table:: Attempts on the second flop's clock, 1 GHz
    :header-rows: 1
@@ -61,11 +62,11 @@ raised the bound but failed sign-off's clocks check on that limit:
      - +132.0
      - 86.0
 
-So one delay cell ahead of the clear is needed at this grade. The second cell is not. The
-repair pads ends that meet its margin narrowly, and after ``hold3014`` the check stood just
-above 10 ps. Run again on the same session with the padding off, the repair put in 37 hold
+So one delay cell ahead of the clear is needed at this grade. The second cell is not.
+``hold3014`` alone adds 22.7 ps at FF, enough for the margin, and the repair then padded the
+clear with ``hold3076``, as it pads every end that meets its margin narrowly. Run again on the same session with the padding off, the repair put in 37 hold
 cells instead of 70, one ``HB2xp67`` at the second flop's clear, and left the check at
-+12.7 ps. The 900 MHz top has the same cause: its repair began at -6.9 ps at the same pin,
++12.7 ps. The 900 MHz top has the same cause. Its repair began at -6.9 ps at the same pin,
 put ``hold3046`` (``HB2xp67``) between the port and its input buffer and padded the clear with
 ``hold3152`` (``HB1xp67``, 39.6 ps at SS), among 299 hold cells.
 
