@@ -505,3 +505,14 @@ give that figure.
      - 0
      - top's own 8,089 (1 GHz), 8,111 (900 MHz)
      - 199.96 x 299.97
+   * - 036
+     - 1e85031
+     - asof_lane, four ways (derivative), macro 8 north in column 2 (2fb284a), then south in column 10
+     - first layout: detailed route stopped after 1,400 s at 22 to 572 markers over two full-height columns; second: GDS, SIGNOFF PASS
+     - placement +44.8 (insert loop +114.0); global route +24.8, then -14.6; sign-off +26.6
+     - 0
+     - +9.2
+     - 3, then 1
+     - first stopped; second 0
+     - 28,484 without taps and fill
+     - 167.24 x 74.52

@@ -129,6 +129,20 @@ asof_lane_1ghz_eco,setup_slack_ns,0.012078
 asof_lane_1ghz_eco,synth_cells,16628
 asof_lane_1ghz_eco,timed_endpoints,27100
 asof_lane_1ghz_eco,wire_length_um,294537
+asof_lane_4way,bench_latency_cycles,10
+asof_lane_4way,bench_ops_per_kcycle,8000
+asof_lane_4way,cell_area_um2,5004.53
+asof_lane_4way,core_area_um2,12202.6
+asof_lane_4way,die_area_um2,12462.6
+asof_lane_4way,excepted_endpoints,0
+asof_lane_4way,exceptions,1
+asof_lane_4way,hold_slack_ns,0.009218
+asof_lane_4way,period_ns,1.111
+asof_lane_4way,power_mw,162.073
+asof_lane_4way,setup_slack_ns,0.026616
+asof_lane_4way,synth_cells,21601
+asof_lane_4way,timed_endpoints,34192
+asof_lane_4way,wire_length_um,357462
 asof_lane_eco,bench_latency_cycles,10
 asof_lane_eco,bench_ops_per_kcycle,8000
 asof_lane_eco,cell_area_um2,3877.97
