@@ -14,11 +14,12 @@ FLAT_LIBS_SS = $(SLOW_LIBS) $(MACRO_LIBS)
 FLAT_LIBS_FF = $(FAST_LIBS) $(MACRO_LIBS)
 flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(BUILD)/$(1)/6_final.v)
 
-# The partitions' minimum input delays above 0 (LEVEL:PINS:PS) by grade, each checked against the earliest
+# The partitions' minimum input delays above 0 (LEVEL:PINS:PS) by grade or derivative, each checked against the earliest
 # change at those pins in every mode and corner
 FLAT_BUDGETS_900mhz := asof_lane:cfg_tolerance*:30 asof_lane:rst_n:30 asof_dist:rst_n:30
 FLAT_BUDGETS_1ghz := asof_lane:cfg_tolerance*:30 asof_lane:rst_n:45 asof_dist:rst_n:30
-export FLAT_BUDGETS := $(FLAT_BUDGETS_$(GRADE))
+FLAT_BUDGETS_4way := asof_lane:cfg_tolerance*:30 asof_lane:rst_n:30 asof_dist:rst_n:20
+export FLAT_BUDGETS := $(or $(FLAT_BUDGETS_$(DERIVATIVE)),$(FLAT_BUDGETS_$(GRADE)))
 # Classes of paths for the summary (NAME:FROM:TO, as in checks/flat_timing.tcl)
 export FLAT_CLASSES := insert_loop::u_lane*/u_insert_loop.* \
   run_memory_to_entry_search:master/fakeregfile_128x64:u_lane*/u_entry_search.* \

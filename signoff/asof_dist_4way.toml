@@ -35,7 +35,7 @@ load_ff = 10
 [[timing.port]]
 name = ["rst_n"]                   # from the top's reset synchronizer, its share of the one-cycle bound
 modes = ["func"]
-input_ns = [0.030, 0.390]
+input_ns = [0.020, 0.410]
 output_ns = [0.0, 0.831]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -51,7 +51,7 @@ load_ff = 10
 [[timing.port]]
 name = ["rst_n"]                   # the functional minimum, which flat timing checks in both modes
 modes = ["shift"]
-input_pct = [0.3, 30.0]
+input_pct = [0.2, 30.0]
 output_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
