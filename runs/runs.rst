@@ -516,3 +516,47 @@ give that figure.
      - first stopped; second 0
      - 28,484 without taps and fill
      - 167.24 x 74.52
+   * - 037
+     - 74b8424
+     - asof_dist, four ways (derivative), the grade's budgets (D1), then 300 ps to the lane pins (D2)
+     - D1: the finishing stage missed and kept no layout; D2: GDS and views, sign-off failed only on record
+     - D1: global route -40.9, finish -27.4; D2: global route -8.6, sign-off +22.7
+     - 0 (D2)
+     - D2: +8.7
+     - 0
+     - 0
+     - 21,835 without taps and fill (D2)
+     - 17.50 x 307.80
+   * - 037
+     - 2258297
+     - asof_dist, four ways, with the derivative's reset budgets (D3 to D6)
+     - D3 and D4 stopped at global route; D5 and D6 GDS; D6 SIGNOFF OPEN (record)
+     - global route -47.9, -30.5, -21.2, -30.4; D6 sign-off +11.7
+     - 0 (D6)
+     - D6: +8.6
+     - 0
+     - 0
+     - 22,190 without taps and fill (D6)
+     - 17.50 x 307.80
+   * - 038
+     - 06fd10a
+     - asof_engine, four ways, on the D2 distributor (P1)
+     - GDS; sign-off failed on levels and record; flat timing failed on the lanes' cfg_tolerance minimum
+     - finish +58.2; sign-off +53.6 (+16.7 flat)
+     - 0
+     - +15.9 (+10.0 flat)
+     - 0
+     - 0
+     - -
+     - 221.02 x 331.56
+   * - 038
+     - 2258297
+     - asof_engine, four ways, on the D6 distributor (P3), without the repair's hold padding
+     - GDS; sign-off failed on levels and record; flat timing failed on the lanes' cfg_tolerance minimum; scan shift passed
+     - finish +33.5; sign-off +38.4 (+7.0 flat)
+     - 0
+     - +8.4 (+10.0 flat)
+     - 0
+     - 0
+     - top's own 9,025 without taps and fill
+     - 221.02 x 331.56
