@@ -196,29 +196,30 @@ SCAN_STAGE=6_final``; chains 0 and 1 hold 6,214 and 6,215 flops, chains 2 to 7 a
 gives 8,955 cells other than spares (-0.1% against release 1.2), 1,099 of them hold cells, and 70
 spares with their ties, 0.78% of the level's cells.
 
-The whole sign-off run of P3 (``signoff run signoff/asof_engine_4way.toml -j 6``) failed on
-levels and record::
+The first whole sign-off run of P3 (``signoff run signoff/asof_engine_4way.toml -j 6``) failed
+on levels and record. The distributor's whole run of run 037 had judged this GDS, but another
+run of the same configuration had just started in ``build/signoff`` when the check read it::
 
-    SIGNOFF FAIL asof_engine_4way (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
     fail asof_dist: no run of its own has judged this GDS; see 'signoff help levels'
 
-The lane's level passed on its run of run 036. The distributor's whole run of run 037 had judged
-this GDS and left only its record open, but another run of the same configuration had started
-in ``build/signoff`` when the check read it. Setup is +38.4 ps at SS and hold +8.4 ps at FF
-against the partitions' views, clock latency 279.1 ps at SS with 51.5 ps of skew, 650.6 mW with
-each lane at the 162.1 mW of its own run, and IR drop 0.86% against 1% on the M7 pairs centred
-by query. The distributor's power came from its views alone in that run, so the drop is an
-estimate. DRC had no marker outside the stock rules on its 157 windows. P1's run, on D2, failed
-on the same two checks (setup +53.6 ps, hold +15.9 ps), then with neither partition's run
-passed.
+Once that run had passed, and the lane's of run 036 too, levels passed, and a second whole run
+failed only on its record, since ``runs/signoff.csv`` has no row for the derivative's top::
+
+    SIGNOFF FAIL asof_engine_4way (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Setup is +38.4 ps at SS and hold +8.4 ps at FF against the partitions' views, clock latency
+279.1 ps at SS with 51.5 ps of skew, and 662.3 mW with each partition at the figure of its own
+run (162.1 mW a lane, 11.7 mW for the distributor). IR drop is 0.86% against 1% on the M7 pairs
+centred by query. DRC had no marker outside the stock rules on its 157 windows. P1's run, on D2,
+failed on levels and record as well (setup +53.6 ps, hold +15.9 ps), when neither partition's
+run had passed and the lanes counted only as their views state.
 
 Open
 ----
 
-* The top's levels and record checks, in ``signoff/pending``.
+* The top's record check (no figures recorded for the derivative's top).
 * The lanes' ``cfg_tolerance`` minimum (above).
 * The top's part of the reset bound to the distributor's pin moves by some 12 ps from one pass to
   the next (389.5 to 401.9 ps), against 410 ps. The delay cell ahead of the synchronizer's clear
   that removal needs is 80 to 107 ps of it.
-* Power and IR drop of P1's sign-off run counted the lanes only as their views state, since the
-  lane's own run had not judged their GDS yet.
+* DRC ran on the sign-off command's sample of windows, not on the whole die.
