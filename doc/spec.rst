@@ -1969,8 +1969,8 @@ derivative. Whatever this section leaves out is as in the 900 MHz grade.
 
 The figures here come from the derivative's first synthesis at every level and from the lane's
 first floorplan. The layouts are run 036 for the lane, run 037 for the distributor and run 038
-for the top. No layout, simulation or sign-off result of the derivative is given here yet, and
-those runs will record them.
+for the top. Their first full pass gave SIGNOFF PASS at every level, and the figures that the
+layouts measured are given below where they differ from the plan.
 
 Memories and replacement
 ------------------------
@@ -2099,29 +2099,30 @@ strip.
      - 209.57 um
    * - top
      - 233.82 x 350.73 um
-     - 221.04 x 331.56 um
+     - 221.022 x 331.56 um
    * - width or height taken up
      - north strip 16.2 to 69.93 um
-     - east column 10.8 to 22.27 um
+     - east column 10.8 to 22.25 um
    * - top area
      - 82,008 um2
-     - 73,288 um2
+     - 73,282 um2
 
-Rounding up gives a top smaller by 8,720 um2, about 11%. Worked through, the lane's core is
+Rounding up gives a top smaller by 8,726 um2, about 11%. Worked through, the lane's core is
 73.44 um tall, so its width is 12,200 / 73.44 = 166.12 um, 166.158 um in whole sites of
 0.054 um, and the die is 167.238 x 74.52 um (12,462.6 um2) at a starting utilization of 54.0%.
 The stack is 4 x 74.52 + 3 x 3.24 = 307.8 um tall. The distributor's core is 5,029 / 306.72 =
 16.40 um wide, 16.416 um in sites, and its die 17.496 x 307.8 um at 51.9%. Across, the top
 holds 1.08 + 17.496 + 167.238 + 2 x 6.48 + 10.8 = 209.57 um, and down 1.08 + 307.8 + 6.48 +
-16.2 = 331.56 um. At 3:2 the width is 331.56 / 1.5 = 221.04 um, which leaves 11.47 um over.
+16.2 = 331.56 um. At 3:2 the width is 331.56 / 1.5 = 221.04 um, 221.022 um in whole sites,
+which leaves 11.45 um over.
 
-The 11.47 um go to the east column, which grows from 10.8 to 22.27 um, or 20.86 um once the
+The 11.45 um go to the east column, which grows from 10.8 to 22.25 um, or 20.84 um once the
 west ports' column (1.404 um) is taken from it as at three ways. The channels stay at 6.48 um,
 so that the channel's share of the partition budgets stays. They could not take all of it in
-any case, since 6.48 + 11.47 / 2 = 12.21 um would break the limit of 12 um.
+any case, since 6.48 + 11.45 / 2 = 12.20 um would break the limit of 12 um.
 
 The outline is frozen at these figures before the first layout: lane 167.238 x 74.52 um,
-distributor 17.496 x 307.8 um and top 221.04 x 331.56 um. The estimates made before synthesis
+distributor 17.496 x 307.8 um and top 221.022 x 331.56 um. The estimates made before synthesis
 (about 167.6 x 74.52, 17.4 x 307.8 and 221 x 331.6 um) agree with them within 0.4 um. The
 lane's settings name its width, as the released grades do, so that a later synthesis cannot move
 it by a site. The distributor's width still follows its measured area. The utilization check holds the lane and the distributor to 54% and 52%
@@ -2186,12 +2187,12 @@ the group out (run 036).
 Top grid and distributor
 ------------------------
 
-The top keeps the arrangement of `Top outline`_ at 221.04 x 331.56 um, with the pins, sides,
+The top keeps the arrangement of `Top outline`_ at 221.022 x 331.56 um, with the pins, sides,
 layers and channels of the 900 MHz grade. Its M7 grid is placed from the derivative's outline.
 The strap pairs over the lanes' and the distributor's middles are centred on the middles that a
 query of the placed partitions returns, not on offsets written in the settings, because the
 released offsets (x 105.783 and 11.742 um) belong to the three-way outline. By the outline they
-come near x 109.6 and 10.7 um (estimate). The reset spine runs along the taller stack and the
+come to x 109.563 and 10.716 um in the built top (run 038). The reset spine runs along the taller stack and the
 wider north strip, and is longer by about 35 um down the east column and 21 um along the north.
 
 The distributor is laid out again from the same RTL, constraints and budgets in its new
@@ -2207,10 +2208,17 @@ The register files are assumed at 18 x 0.6 + 8 x 1.5 = 22.8 mW a lane, against 2
 ways. The static IR drop keeps its shares of 2% in a partition and 1% at the top.
 
 The partition budgets are those of the 900 MHz grade (`Partition port budgets`_ and `Reset
-budgets at 900 MHz`_) until the derivative's top, run 038, gives its own. The partition
-channels keep 6.48 um, so the channel's share of the distributor's paths to the lanes stays.
-The partitions' ``rst_n`` budgets are derived again from that top, because its reset spine is
-longer. Flat timing of the derivative must show all budgets met at both corners in both modes.
+budgets at 900 MHz`_) with two changes from the derivative's own top. The distributor takes
+300 ps of each path to a lane and the channel 100 ps, since the buses to the far lanes of the
+taller column took up to 287 ps from the mean clock arrival, while in the built top the lanes'
+clocks follow the distributor's by 63 to 75 ps at SS and the channel needs none of its share.
+The lane keeps its input delay of 400 ps. The distributor's ``rst_n`` takes 410 ps at most
+(the tops took 389.5 to 401.9 ps to its pin) and 20 ps at least, and the lanes' ``rst_n`` keeps
+550 and 30 ps (runs 037, 038). Flat timing of the derivative must show all budgets met at both
+corners in both modes. In the first full pass it meets every one but the lanes'
+``cfg_tolerance`` minimum of 30 ps, whose earliest change at FF comes 0.1 ps after lane 0's mean
+clock arrival, because the four-way lanes' trees end later. By the budget rule that minimum
+would be 0, a change of the lane's constraints and layout that is left open.
 
 Spare groups follow the rule of `Spare cells`_ at 900 MHz (reach 40.8 um) at every level. The
 counts below follow from the frozen outline and are estimates until the layouts place them.
@@ -2250,7 +2258,9 @@ sign-off limits are twice each level's estimate, 52,000 cells for the lane, and 
 20,000 as before for the distributor and the top's own cells. Note that run 003's placements
 had no clock tree and no hold repair. Added to the built three-way lane (21,549 placed cells in
 release 1.1), the same step gives about 27,500 a lane and about 140,000 for the engine, which
-is still well within the limits.
+is still well within the limits. As built in the first full pass, the lane places 28,484 cells
+(9.6% over the estimate, 1,616 of them hold cells), the distributor 22,190 and the top 9,025 of
+its own, spares included, which makes 145,151 for the engine (runs 036 to 038).
 
 Build and bench
 ---------------

@@ -163,10 +163,19 @@ with their ties are 144 cells in 8 groups, 0.65% of the level's cells. ``make ce
 fails: 22,046 cells other than spares are 3.3% over release 1.2's. Of the hold cells 3,028 sit on
 the west data inputs (``make hold-sources``), where a taller tree spreads the registers' clock.
 
+Record
+------
+
+The first whole run of D6 with ``--record`` wrote the distributor's figures into
+``runs/signoff.csv`` and failed only because the pending row for its record then matched
+nothing. With the row taken out, ``signoff run signoff/asof_dist_4way.toml -j 6`` gave SIGNOFF
+PASS (27 passed; setup +11.7 ps, hold +8.6 ps, 11.7 mW), in ``build/signoff``, where the top's
+levels check reads it.
+
 Open
 ----
 
-* The record check and the cell count are in ``signoff/pending``.
+* The cell count is in ``signoff/pending``.
 * The far lane outputs depend on the draw by some 40 ps at global route. Crossbar registers
   placed nearer their lanes' pins would spend the long wires in register-to-register time
   instead. That was not tried: some inputs of lane 3's probe crossbar keep under 8 ps.

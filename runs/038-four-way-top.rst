@@ -214,10 +214,19 @@ centred by query. DRC had no marker outside the stock rules on its 157 windows. 
 failed on levels and record as well (setup +53.6 ps, hold +15.9 ps), when neither partition's
 run had passed and the lanes counted only as their views state.
 
+Record
+------
+
+Once the lane's and the distributor's whole runs in ``build/signoff`` had passed on the final
+GDS, ``signoff run signoff/asof_engine_4way.toml -j 6 --record`` on P3 gave SIGNOFF PASS (29
+passed, levels and goals included) and wrote the top's figures into ``runs/signoff.csv``: setup
++38.4 ps, hold +8.4 ps, 662.3 mW, 11,225 timed endpoints. The top's final netlist is proved
+equal to the RTL (``make equivalence-final LEVEL=asof_engine DERIVATIVE=4way``), as are the
+lane's and the distributor's at four ways.
+
 Open
 ----
 
-* The top's record check (no figures recorded for the derivative's top).
 * The lanes' ``cfg_tolerance`` minimum (above).
 * The top's part of the reset bound to the distributor's pin moves by some 12 ps from one pass to
   the next (389.5 to 401.9 ps), against 410 ps. The delay cell ahead of the synchronizer's clear

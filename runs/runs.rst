@@ -530,7 +530,7 @@ give that figure.
    * - 037
      - 2258297
      - asof_dist, four ways, with the derivative's reset budgets (D3 to D6)
-     - D3 and D4 stopped at global route; D5 and D6 GDS; D6 SIGNOFF OPEN (record)
+     - D3 and D4 stopped at global route; D5 and D6 GDS; D6 SIGNOFF OPEN (record), then SIGNOFF PASS once recorded
      - global route -47.9, -30.5, -21.2, -30.4; D6 sign-off +11.7
      - 0 (D6)
      - D6: +8.6
@@ -552,7 +552,7 @@ give that figure.
    * - 038
      - 2258297
      - asof_engine, four ways, on the D6 distributor (P3), without the repair's hold padding
-     - GDS; sign-off failed on levels and record; flat timing failed on the lanes' cfg_tolerance minimum; scan shift passed
+     - GDS; sign-off failed on levels and record; flat timing failed on the lanes' cfg_tolerance minimum; scan shift passed; with both partitions' runs passed, SIGNOFF PASS with --record
      - finish +33.5; sign-off +38.4 (+7.0 flat)
      - 0
      - +8.4 (+10.0 flat)

@@ -27,6 +27,20 @@ asof_dist_1ghz,setup_slack_ns,0.018339
 asof_dist_1ghz,synth_cells,14635
 asof_dist_1ghz,timed_endpoints,21112
 asof_dist_1ghz,wire_length_um,178959
+asof_dist_4way,bench_latency_cycles,10
+asof_dist_4way,bench_ops_per_kcycle,8000
+asof_dist_4way,cell_area_um2,3243.13
+asof_dist_4way,core_area_um2,5035.12
+asof_dist_4way,die_area_um2,5385.27
+asof_dist_4way,excepted_endpoints,0
+asof_dist_4way,exceptions,1
+asof_dist_4way,hold_slack_ns,0.008636
+asof_dist_4way,period_ns,1.111
+asof_dist_4way,power_mw,11.6949
+asof_dist_4way,setup_slack_ns,0.011651
+asof_dist_4way,synth_cells,14723
+asof_dist_4way,timed_endpoints,21112
+asof_dist_4way,wire_length_um,194098
 asof_engine,bench_latency_cycles,10
 asof_engine,bench_ops_per_kcycle,8000
 asof_engine,cell_area_um2,1147.08
@@ -72,6 +86,21 @@ asof_engine_1ghz_eco,setup_slack_ns,0.034872
 asof_engine_1ghz_eco,synth_cells,5272
 asof_engine_1ghz_eco,timed_endpoints,11241
 asof_engine_1ghz_eco,wire_length_um,117734
+asof_engine_4way,bench_latency_cycles,10
+asof_engine_4way,bench_ops_per_kcycle,8000
+asof_engine_4way,cell_area_um2,1193.56
+asof_engine_4way,core_area_um2,72686.4
+asof_engine_4way,die_area_um2,73282.1
+asof_engine_4way,excepted_endpoints,2738
+asof_engine_4way,exceptions,10
+asof_engine_4way,hold_slack_ns,0.008436
+asof_engine_4way,max_delays_ns,16.111
+asof_engine_4way,period_ns,1.111
+asof_engine_4way,power_mw,662.319
+asof_engine_4way,setup_slack_ns,0.038412
+asof_engine_4way,synth_cells,5279
+asof_engine_4way,timed_endpoints,11225
+asof_engine_4way,wire_length_um,138326
 asof_engine_eco,bench_latency_cycles,10
 asof_engine_eco,bench_ops_per_kcycle,8000
 asof_engine_eco,cell_area_um2,1147.08
