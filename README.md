@@ -11,7 +11,8 @@ placed four times (`asof_lane`, three ways per set, 22 register-file macros each
 revision, a metal-only ECO that shares every mask up to M1 and above M6 with the base. The design
 is explained in the [As-of join probe engine specification](doc/spec.rst), the ports and
 registers are given in [Interface](doc/interface.rst), and what chip integration needs is in the
-[Integration notes](doc/integration.rst).
+[Integration notes](doc/integration.rst). A four-way derivative, the same engine with four ways per
+set, is in its first full pass (see [Four-way derivative](#four-way-derivative)).
 
 ![The 900 MHz engine routed: distributor column, four lanes, east column and north strip](runs/images/asof_engine_routed.png)
 
@@ -89,13 +90,59 @@ release run's own steps. Every run is listed in [Runs](runs/runs.rst).
 | sign-off | SIGNOFF PASS at every level, base and ECO | SIGNOFF PASS for all five configurations with the release bars | runs 031, 033 |
 | ECO size | at most 200 cells on changed nets a lane | 82 cells on 29 nets; none added, removed, resized or moved; 28 nets rerouted | runs 030 to 032 |
 
+## Four-way derivative
+
+The derivative is the engine at four ways per set, 128 series a lane and 512 an engine, at
+900 MHz, with the ports, function, latency and throughput of the 900 MHz grade. Only the lane's
+RTL changes, by the macro `ASOF_WAYS=4` given when the RTL is read, and each lane holds 26
+register-file macros. Its sizes, floorplan, memories and bench are given in the specification,
+section Four-way derivative, and what a host sees differently in *Interface*, section Four-way
+derivative. Every make target builds it with `DERIVATIVE=4way`, in `build/4way`. Its sign-off
+configurations are `asof_lane_4way`, `asof_dist_4way` and `asof_engine_4way`.
+
+The first full pass (runs 036 to 038, figures from commit 68848a4, whose `runs/signoff.csv` holds
+the three sign-off records) took every level to GDS and to SIGNOFF PASS:
+
+| level | outline (um) | sign-off | setup / hold (ps) | placed cells | run |
+|---|---|---|---|---|---|
+| lane | 167.238 x 74.52 | SIGNOFF PASS | +26.6 / +9.2 | 28,484 (plan 26,000), 1,616 hold | 036 |
+| distributor | 17.496 x 307.8 | SIGNOFF PASS | +11.7 / +8.6 | 22,046 without spares, 3,264 hold | 037 |
+| top | 221.022 x 331.56 (3:2) | SIGNOFF PASS | +38.4 / +8.4 against the views | 8,955 own without spares, 1,099 hold | 038 |
+| engine, flat | | | +7.0 at SS (in the distributor) / +10.0 at FF; reset bound +103.6 | | 038 |
+
+The engine places 145,151 cells, spares included. The bench at four ways passes on RTL and
+netlists (latency 10 cycles, 8,000 of 8,000 operations per 1,000 cycles, five series into one set
+and all 24 insertion orders), with coverage and mutants equal to the released figures. The scan
+shift passes through every chain of each level, the four-state reset simulation passes on RTL and
+synthesized netlists, and each level's final netlist is proved equal to the RTL at four ways
+(`make equivalence-final`). CI runs the derivative's function checks, its early sign-off at every
+level and the floorplan, utilization and scan-chain checks of its placed lane.
+
+Open for the derivative, each in `signoff/pending` where a script measures it:
+- The lanes' `cfg_tolerance` minimum-delay budget of 30 ps is missed at FF in flat timing: the
+  earliest change comes 0.1 ps after lane 0's mean clock arrival, since the four-way lanes'
+  trees end later (run 038). By the budget rule the lanes' minimum would be 0, a change of the
+  lane's constraints and layout.
+- The distributor places 22,046 cells other than spares, 3.3% over release 1.2's count against
+  1%, with 3,264 hold cells on the taller column's west inputs (run 037).
+- The top's part of the reset bound to the distributor's pin moved by some 12 ps between layouts
+  (389.5 to 401.9 ps against its 410 ps budget), and the distributor's lane outputs by some
+  40 ps at global route from one layout to the next (runs 037, 038).
+- The die-area goals of the three levels are not yet in the locked limits, and the exclusive-
+  compare revision, the hand-off views and the release of the derivative are not built yet.
+  Design review rows R78 to R91 give what the derivative's first pass covers and what stays
+  open.
+
 ## Status
 
-Release 1.3.1 (commit a2ca17f, run 033) is the released design, and the figures in this README
-come from the recorded sign-off runs and the release runs of commits b48dd30 and a2ca17f, as
-each row names. All ten configurations give SIGNOFF PASS with the release bars, and no check is
-pending (`signoff/pending` holds no row). A check that the sign-off command itself could not
-serve would stay open there, in a row whose reason starts with `tool:`, and be listed below.
+Release 1.3.1 (commit a2ca17f, run 033) is the released design, and the figures of the two
+grades in this README come from the recorded sign-off runs and the release runs of commits
+b48dd30 and a2ca17f, as each row names. All ten released configurations gave SIGNOFF PASS with
+the release bars. Since then the engine top of both grades has been built again without the hold
+padding of its last repair (run 035, below), and those tops are not yet signed off again, so the
+signed-off layouts are still release 1.3.1's. `signoff/pending` holds only the derivative's
+misses. A check that the sign-off command itself could not serve would stay open there, in a
+row whose reason starts with `tool:`, and be listed below; there is none.
 
 Closed:
 - RTL of all three levels (three ways per set), frozen at commit 773c5ee, with the reference
@@ -116,23 +163,31 @@ Closed:
 - The 900 MHz exclusive-compare top's hold, +9.0 ps against its floor of +5 ps (release 1.3:
   +3.5 ps), since the held route keeps the ECO's changed nets at the clock's spacing on M4 to M6
   at that grade (run 032).
-- CI, which passed 17 of 17 steps on a clean clone of commit 75a62d5 with an empty HOME, in 12
-  minutes.
+- The layout scripts keep to OpenROAD's commands. The router's own commands, options, calls on
+  timing and database objects and the reading of its overflow message go through the procs of
+  its file in `tools/`, and the CI step `openroad-calls` looks up every command, option,
+  property and object method of `flow/`, `checks/`, `eco/` and `constraints/` in OpenROAD, with
+  none missing. Every level of both grades and both revisions, built again after the move,
+  equals release 1.3.1's GDS byte for byte, and so do both grades' hand-off files (run 034). The
+  check found six calls on timing and database objects where seven had been counted before.
+- The cause of the 1 GHz reset bound's fall (+38.8 ps in release 1.3.1): the top's hold repair
+  on extracted wires put one delay cell ahead of the core reset synchronizer for the removal of
+  its second flop, which sits at the port and needs it at both grades, and padded the path with
+  a second. The top's repair now runs without that padding, and flat timing at SS reads +78.6 ps
+  at 1 GHz and +98.4 ps at 900 MHz (run 035).
+- CI, which passed 25 of 25 steps on a clean clone of commit 4284233 with an empty HOME, in 18
+  minutes on a loaded machine.
 
 Not run in the release run: DRC beyond the sign-off command's windows, and the scan shift and
 equivalence of the hand-off files themselves (run 033).
 
 Open:
-- The 1 GHz reset assertion bound fell from +95.9 ps on the layouts of run 029 to +38.8 ps in
-  the release: the 1 GHz top, built again on the new distributor's views, put a 53 ps delay
-  cell on `rst_n` ahead of the core reset synchronizer. It stays above its floor; the cause in
-  the top's removal repair was not examined further (run 031).
-- The layout scripts still call some of the router's own commands and options, and parse one
-  of its messages, outside `tools/`: 7 commands (among them the wiring check, the repair on
-  extracted wires, the extraction rules, the net routing layers and the GDS writer), 5 options
-  of OpenROAD commands, 7 calls on timing and database objects that OpenROAD's own binary
-  rejects, and the overflow message of global routing. They were found by running each call in
-  OpenROAD; moving them behind `tools/` was not done in this release.
+- The engine tops of both grades built without the hold padding (run 035) change both tops and
+  the GDS of both exclusive-compare tops. Only flat timing and the sign-off command's timing
+  groups were run on them; DRC, LVS, IR drop, equivalence, the scan shift and reset simulation,
+  the hand-off views and the integration tables were not. The next release run signs them off
+  under the margin floors of release 1.3.1. At 1 GHz the synchronizer's second flop keeps only
+  4.3 ps of port-skew margin at SS.
 - The distributor's port budgets count from one of some 60 registers within 0.1 ps of the mean,
   so a layout can still move about 10 ps either way on its lane outputs. Its last repair aims
   10 ps past the budgets and the finishing stage stops on a miss (runs 027, 031).
@@ -177,6 +232,7 @@ Every level of both grades is built, signed off and handed off by one command, `
 | `make synth LEVEL=asof_lane` | synthesis of one level (`asof_lane`, `asof_dist`, `asof_engine`) |
 | `make layout LEVEL=asof_lane` | the layout stages of `flow/`, from the floorplan to the final database and GDS |
 | `make equivalence LEVEL=asof_lane NETLIST=...` | a netlist against the RTL |
+| `make equivalence-final LEVEL=asof_lane` | the final layout's netlist against the RTL |
 | `make views LEVEL=asof_lane` | a partition's abstract LEF and Liberty at each corner, from the routed block |
 | `make checks LEVEL=asof_lane [CHECK_STAGE=6_final]` | the project's floorplan, utilization, scan, Vt and hold-cell checks |
 | `make cell-counts LEVEL=asof_lane` | synthesized and placed cells, spares apart, and hold, clock and tie cells against release 1.2 |
@@ -191,8 +247,9 @@ Every level of both grades is built, signed off and handed off by one command, `
 | `make vt-slack LEVEL=asof_lane` | a level's SLVT logic cells by the worst setup slack through them |
 | `make integration-tables [RUN=...]`, `make integration-tables-check` | the integration notes' generated tables for the grade, and their check against the build |
 
-Every target takes `GRADE=1ghz` for the 1 GHz grade, whose build goes to `build/1ghz`, and the
-900 MHz build goes to `build/`. A stage reruns only when the content of its inputs changes. The
+Every target takes `GRADE=1ghz` for the 1 GHz grade, whose build goes to `build/1ghz`, or
+`DERIVATIVE=4way` for the four-way derivative, in `build/4way`, and the 900 MHz build goes to
+`build/`. A stage reruns only when the content of its inputs changes. The
 thread count (`THREADS`, 8 by default) counts among a stage's settings, so a target run with
 another count lays the levels out again. The 900 MHz lane came out the same byte for byte with
 2 and 6 threads, and every level with 6 and 7 (runs 032, 033). Each stage from scan stitching on
@@ -201,11 +258,12 @@ tree stage orders the chains again, so the scan check and the scan shift read th
 stage that they are given, and the ECO reads the final one.
 
 CI is `bash .ci/run`. It installs make, tclsh, cmp and awk where they are missing and runs
-`make ci THREADS=8`, whose 17 steps are the sign-off command's function checks with coverage and
-mutants at every level, the lane's placement with its gates, equivalence of the placed and
-stitched lane with the RTL, early sign-off at every level of both grades, the floorplan,
-utilization and scan-chain checks of the placed lane, and the 1 GHz configurations' lock check.
-`make ci-STEP` runs one step, and each step's log is kept in `build/ci`.
+`make ci THREADS=8`, whose 25 steps are the sign-off command's function checks with coverage and
+mutants at every level and the derivative's function checks with coverage, the lane's placement
+with its gates, equivalence of the placed and stitched lane with the RTL, early sign-off at every
+level of both grades and of the derivative, the floorplan, utilization and scan-chain checks of
+the placed lane and of the derivative's, the OpenROAD call check, and the 1 GHz configurations'
+lock check. `make ci-STEP` runs one step, and each step's log is kept in `build/ci`.
 
 ## Tools
 
@@ -229,5 +287,6 @@ from Debian.
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
 | `doc/` | specification, interface, design review, integration notes, releases |
 | `eco/` | the exclusive-compare revision: RTL and testbench patches, and the ECO scripts |
+| `derivatives/` | the four-way derivative's testbench patch, applied by `make derivative-source` |
 | `runs/` | the table of runs, a record of each run that decided something, and pictures |
 | `tools/` | the tools' make include, synthesis script and notes |
