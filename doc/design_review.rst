@@ -15,10 +15,10 @@ requirements, the grade's targets and the changed specification. Findings R55 to
 the review of the plan for release 1.3 (spare cells in the base layouts, the exclusive compare
 in metal only and the 900 MHz reset budgets), which its targets already answer, and R60 to R77
 from a review of the changed specification for that release, given only the requirements,
-the release's targets and the specification. Findings R78 to R91, whose fixes the
-specification does not carry yet, came from a review of the plan for the four-way derivative,
+the release's targets and the specification. Findings R78 to R91 came from a review of the plan for the four-way derivative,
 given only the requirements, its targets and the changed specification, and R92 to R96 are the
-five findings of the plan's own review, which the plan already answers. Tests are the
+five findings of the plan's own review, which the plan already answers. Their fix column ends
+with what the derivative's first full pass (runs 036 to 038) did about each. Tests are the
 testbench's (``+test=NAME``), and runs are recorded in *Runs*.
 
 .. list-table::
@@ -608,6 +608,8 @@ testbench's (``+test=NAME``), and runs are recorded in *Runs*.
        the forwarded entry's register beside each pair of entry columns, built only when ``WAYS`` is 4
        so that the three-way netlists do not change, with results the same cycle for cycle. The lane's
        placement judges it from the path and the congestion map.
+       After the first full pass: no restructuring was needed. The lane met timing by 44.8 ps at
+       placement and signs off at +26.6 ps (run 036), so the RTL stays as released.
      - *Run 036* (four-way lane), the derivative's bench on RTL and netlists
    * - R79
      - A four-way lane's register files take 22.8 mW instead of 20.4 mW and its synthesized cells grow
@@ -620,6 +622,8 @@ testbench's (``+test=NAME``), and runs are recorded in *Runs*.
      - Widen the M7 pair over the lanes' middle from the first layout of the derivative's top, which is
        the remedy that section Clock and power plan names, and give the estimate in section Power,
        budgets and spares.
+       After the first full pass: the M7 pairs are centred on the lanes' middle by query and not
+       widened, and the four-way top reads 0.86% (run 038).
      - *Run 038* (static IR drop of the four-way top)
    * - R80
      - The distributor's share of 68% of its vertical tracks counts the 580 wires estimated before
@@ -631,6 +635,8 @@ testbench's (``+test=NAME``), and runs are recorded in *Runs*.
      - The share is given from the measured crossing over the core's width, and the distributor's
        layout starts from the 5% hold-back of the 1 GHz grade. The congestion map at global route
        still decides it.
+       After the first full pass: 5% is kept, with no gcell over capacity, and 86% to 96% of M3's
+       raw tracks used across the column's middle (run 037).
      - *Run 037* (four-way distributor)
    * - R81
      - Section Clocks, modes and targets limits cells to twice each level's estimate, and the lane is
@@ -640,6 +646,8 @@ testbench's (``+test=NAME``), and runs are recorded in *Runs*.
      - minor
      - The lane keeps the limit of twice its planned 20,000 cells, or the locked limits' figure where
        that differs, and the derived 52,000 is dropped.
+       Not changed here: the cell limit stands in the locked limits. The four-way lane places
+       28,484 cells, which meets 40,000 as well (run 036).
      - *Run 036* (cell counts and sign-off of the four-way lane)
    * - R82
      - The four-way lane is checked against about 26,000 placed cells, a step taken from run 003's
@@ -650,6 +658,8 @@ testbench's (``+test=NAME``), and runs are recorded in *Runs*.
      - minor
      - The estimate is taken from the first synthesis (about 28,000 a lane and 142,000 for the
        engine), and run 003's step is kept only as the older figure.
+       Done: the specification gives the built count, 28,484 a lane and 145,151 for the engine
+       (runs 036 to 038).
      - *Run 036* and *Run 038* (cell counts)
    * - R83
      - Section Budget and protection holds every level's cells other than spares within 1% of release
@@ -660,6 +670,9 @@ testbench's (``+test=NAME``), and runs are recorded in *Runs*.
      - The derivative gets a rule of its own. The four-way lane is compared with its estimate, the
        distributor and the top are reported against the 900 MHz grade's counts, and the spares stay
        at most 1% of every level's cells.
+       Done: ``make cell-counts`` shows the four-way lane against the plan's estimate and holds
+       the distributor and the top to the 900 MHz grade's counts. The distributor misses that by
+       3.3%, listed in ``signoff/pending``.
      - *Run 036* to *Run 038* (cell counts)
    * - R84
      - The outline is frozen at 167.238 x 74.52 um for the lane and 17.496 x 307.8 um for the
@@ -670,6 +683,8 @@ testbench's (``+test=NAME``), and runs are recorded in *Runs*.
      - minor
      - The derivative's settings name the frozen die widths, as the 1 GHz grade's do, so that a change
        of the synthesized area shows only as a change of utilization.
+       Done for the lane, whose settings name 167.238 um. The distributor's width still follows
+       its area.
      - CI's floorplan check of the derivative (utilization within one point). The die area is open
        until its goals join the locked limits.
    * - R85
@@ -682,6 +697,8 @@ testbench's (``+test=NAME``), and runs are recorded in *Runs*.
      - minor
      - The west zone is widened to hold the input registers and their hold cells, about 3.2 um at 54%,
        taken from the nine 5.12 um channels. Otherwise they must be added to the zone's count.
+       Not changed: the lane routed clean and signs off with the insert loop at +114 ps at
+       placement (run 036).
      - *Run 036* (cell density and the input paths at placement)
    * - R86
      - Columns 0, 1 and 2 are full height (67.2 um of macros in a 73.44 um core), so every wire from
@@ -695,6 +712,7 @@ testbench's (``+test=NAME``), and runs are recorded in *Runs*.
      - Insert copy 8 moves to the free south end of column 10. Its 16 bits are write data and
        tolerate the distance, and column 2 then keeps the 23 um band of columns 3 to 9. The crossing
        is judged at placement from the congestion map.
+       Done after the first layout did not route with macro 8 in column 2 (run 036).
      - *Run 036* (congestion map at placement)
    * - R87
      - The relaxed orientation rule lets any of the nine insert-copy macros be placed MY or R180. If
@@ -704,6 +722,9 @@ testbench's (``+test=NAME``), and runs are recorded in *Runs*.
      - The derivative's settings name the mirrored macros (insert copy 0 to 3). The check requires
        exactly those in MY or R180 and every other macro in R0 or MX, and holds the gap they face
        to the zone's width within a site.
+       Done in part: the settings name insert copies 0 to 3, and only those may turn, so a
+       column 1 macro turned by mistake fails the orientation rule. The check does not require
+       copies 0 to 3 to be turned. With the group left out it fails on them (run 036).
      - CI's floorplan check of the derivative
    * - R88
      - Every reader of the RTL must define ``ASOF_WAYS=4``. The bench's constant way count makes a
@@ -714,6 +735,9 @@ testbench's (``+test=NAME``), and runs are recorded in *Runs*.
      - minor
      - The define comes from the one make variable for every reader of the RTL, and the derivative's
        four-state simulation fails unless the lane elaborates 26 register-file macros.
+       Done: the define comes from ``DERIVATIVE=4way`` for synthesis, the equivalence reference
+       and the simulator. The final equivalence compares 26 register files, and fails against a
+       three-way netlist (run 036).
      - The derivative's sign-off function checks, the four-state reset simulation of *Run 038*
    * - R89
      - The rewritten replacement case reaches all 24 orders of four ways, but reaching an order does
@@ -725,6 +749,8 @@ testbench's (``+test=NAME``), and runs are recorded in *Runs*.
      - From each of the 24 orders a new key is inserted, with the insert that set the order 1, 2 and
        at least 3 cycles ahead, and the victim and a probe of the replaced series are checked each
        time.
+       Open: the bench reaches all 24 orders and replaces from a full set, but not from every
+       order with the insert 1, 2 and 3 cycles ahead.
      - The derivative's bench, ``+test=directed``
    * - R90
      - The derivative's exclusive-compare revision is made in metal, so its spare group must already
@@ -750,6 +776,9 @@ testbench's (``+test=NAME``), and runs are recorded in *Runs*.
        register tree's offsets are derived from the four-way distributor's views before the top's
        tree is built, and the distributor's reset drivers are placed by query at the north end of the
        channel.
+       After the first full pass: the ``clk`` span, the reset cones and the spine source are
+       derived from the four-way outline, and flat timing passes except the lanes'
+       ``cfg_tolerance`` minimum (run 038).
      - *Run 038* (flat timing at both corners in both modes, with the reset bound)
    * - R92
      - The 3:2 condition puts the four-way lane at 72.3 um, between the 69.12 and 77.76 um pitches.
