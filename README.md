@@ -175,8 +175,11 @@ Closed:
   its second flop, which sits at the port and needs it at both grades, and padded the path with
   a second. The top's repair now runs without that padding, and flat timing at SS reads +78.6 ps
   at 1 GHz and +98.4 ps at 900 MHz (run 035).
-- CI, which passed 25 of 25 steps on a clean clone of commit 4284233 with an empty HOME, in 18
-  minutes on a loaded machine.
+- CI, which passed 25 of 25 steps on a clean clone of commit 54cfade with an empty HOME, in 17
+  minutes.
+- The 900 MHz lane and distributor, built from commit 54cfade with the flow as it now stands
+  (the router's procs, the top's repair setting, the floorplan and power-grid options of the
+  derivative), equal release 1.3.1's GDS byte for byte.
 
 Not run in the release run: DRC beyond the sign-off command's windows, and the scan shift and
 equivalence of the hand-off files themselves (run 033).
