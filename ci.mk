@@ -53,12 +53,13 @@ ci-function-asof_engine_4way: derivative-source
 
 CI_STEPS := $(foreach level,$(LEVELS),function-$(level)) function-asof_engine_4way layout equivalence \
   $(foreach level,$(LEVELS),early-$(level)) check-floorplan check-utilization check-scan_chains openroad-calls \
+  eco-layers-cases \
   $(foreach level,$(CI_GRADE_LEVELS),lock-$(level)) $(foreach level,$(CI_GRADE_LEVELS),early-$(level)) \
   $(foreach level,$(CI_DERIVATIVE_LEVELS),early-$(level)) 4way-check-floorplan 4way-check-utilization \
   4way-check-scan_chains
 
 # Steps with a pattern can't be phony, since make searches no rule for a phony target
-.PHONY: ci ci-layout ci-equivalence
+.PHONY: ci ci-layout ci-equivalence ci-eco-layers-cases
 
 ci-lock-%:
 	signoff run signoff/$*.toml --only lock -j $(THREADS) --out $(CI_DIR)/lock_$*
@@ -101,6 +102,10 @@ ci-openroad-calls:
 	  checks/openroad_calls.tcl > $(CI_DIR)/openroad_calls.txt 2>&1; status=$$?; \
 	  grep -v '^PASS\|^\[INFO' $(CI_DIR)/openroad_calls.txt; \
 	  grep -q '^openroad calls: .* 0 failed$$' $(CI_DIR)/openroad_calls.txt && exit $$status; exit 1
+
+# The ECO layer check on its cases, which pass only with each verdict as expected
+ci-eco-layers-cases:
+	$(MAKE) --no-print-directory eco-layers-cases
 
 # Each step runs in its own make and log, so that a failure ends only that step and one landing reports
 # every fault at once. A step that can't run fails.

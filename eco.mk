@@ -6,7 +6,8 @@
 #   make eco-views       the ECO lane's views for the top
 #   make eco-top         the top's final database with the ECO lane inside, to build/eco/asof_engine
 #   make eco             all of the above
-#   make eco-checks      the ECO against the base: its cell count, the wiring it left alone and the layers below M1
+#   make eco-checks      the ECO against the base: its cell count, the wiring it left alone and the layers it may not change
+#   make eco-layers-cases  the layer check on pairs of small GDS files, each with the verdict that it must give
 #
 # The base RTL, constraints and flow stay as they are, so that make still rebuilds the base databases.
 
@@ -16,7 +17,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_BENCH_FILES := $(sort $(wildcard tb/*.sv tb/models/*.v))
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter-out rtl/asof_tie_low.sv,$(RTL_FILES)))
 
-.PHONY: eco eco-source eco-synth eco-layout eco-views eco-top eco-cells eco-wiring eco-layers eco-checks
+.PHONY: eco eco-source eco-synth eco-layout eco-views eco-top eco-cells eco-wiring eco-layers eco-checks eco-layers-cases
 
 # Patched copy of the sources
 $(ECO_SRC)/source.md5: FORCE
@@ -120,7 +121,8 @@ eco-wiring: eco-layout
 	@tclsh checks/eco_cells.tcl $(BUILD)/asof_lane/6_final.def $(ECO_LANE)/6_final.def $(ECO_CELL_LIMIT) \
 	  $(ECO_LANE)/eco_wiring.txt wiring
 
-# The lane's and the top's GDS, layer by layer: only M1 to M9 and V1 to V9 may differ
+# The lane's and the top's GDS, layer by layer: only the ten ECO masks, V1, M2, V2, M3, V3, M4, V4, M5, V5 and
+# M6, may differ; M1 and every layer below it, V6 and every layer above it, and every marker must be the same
 PYTHON_EXE ?= python3
 ECO_LAYER_LEVELS := asof_lane asof_engine
 eco-layers: eco-top
@@ -132,3 +134,8 @@ eco-layers: eco-top
 	done; exit $$status
 
 eco-checks: eco-cells eco-wiring eco-layers
+
+# The layer check's cases: a base GDS of one cell and ECO files that change it on the ECO masks only, which
+# must pass, or on M1, M1's pins, V6, M7 or the fins, which must fail naming those layers
+eco-layers-cases:
+	@$(PYTHON_EXE) tests/cases/eco_layers_cases.py $(BUILD)/eco_layers_cases --tech $(LAYOUT_TECH) --python $(PYTHON_EXE)

@@ -1,6 +1,7 @@
 """Layer-by-layer XOR of the base and ECO GDS of a level.
 
-Only M1 to M9 and V1 to V9 may differ after a metal-only ECO.
+Only the ten ECO masks may differ: V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6, every datatype.
+Every other layer must be the same: M1 and below, V6, M7 and above, and every marker.
 """
 
 import argparse
@@ -12,6 +13,7 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
+ECO_MASKS = ("V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6")
 METAL_STACK = re.compile(r"^(M[1-9]|V[1-9])$")
 FRONT_END = {"well", "fin", "P_SUB", "Gate", "Dummy", "GCut", "Active", "Nselect", "Pselect",
              "LIG", "LISD", "V0", "SDT", "LVT", "SLVT", "SRAMVT"}
@@ -40,12 +42,26 @@ def layer_names(tech_file):
 
 
 def layer_class(name):
+    """The class of a layer by the first word of its name: an ECO mask, held metal, front-end or marker."""
     base = name.split()[0] if name else ""
+    if base in ECO_MASKS:
+        return "eco mask"
     if METAL_STACK.match(base):
-        return "metal"
+        return "held metal"
     if base in FRONT_END:
         return "front-end"
     return "marker"
+
+
+def layer_name(names, layer):
+    """A layer's name; a datatype that the technology leaves unnamed takes the name of its layer's
+    drawing datatype, so that every datatype of a mask is classed with it."""
+    if layer in names:
+        return names[layer]
+    drawing = names.get((layer[0], 0))
+    if drawing:
+        return f"{drawing.split()[0]} datatype{layer[1]}"
+    return "unnamed"
 
 
 def read(file):
@@ -97,8 +113,8 @@ def main():
         rows = []
         for layer in layers:
             layer_started = time.time()
-            name = names.get(layer, "unnamed")
-            kind = layer_class(names.get(layer))
+            name = layer_name(names, layer)
+            kind = layer_class(name)
             difference = shapes(base, base_top, layer) ^ shapes(eco, eco_top, layer)
             area = difference.area() * base.dbu ** 2
             polygons = difference.count()
@@ -113,28 +129,29 @@ def main():
             print(f"  {layer[0]}/{layer[1]} {name}: {'differs' if differs else 'same'}"
                   f" ({time.time() - layer_started:.1f} s)", flush=True)
 
-        changed_base = [row for row in rows if row[3] and row[2] != "metal"]
-        changed_metal = [row for row in rows if row[3] and row[2] == "metal"]
+        changed_base = [row for row in rows if row[3] and row[2] != "eco mask"]
+        changed_metal = [row for row in rows if row[3] and row[2] == "eco mask"]
         failed = bool(changed_base)
         seconds = time.time() - started
         lines.append(f"# ECO layers: {options.base} to {options.eco}, top cell {base_top.name}")
         lines.append(f"layer names from {properties_file} and {options.tech}")
         lines.append(f"deep XOR, {options.threads} threads, {len(layers)} layers, read {read_seconds:.1f} s,"
                      f" total {seconds:.1f} s")
-        lines.append("metal stack (may differ): M1 to M9, V1 to V9, every datatype")
-        lines.append("held layers (must not differ): every other layer, front-end and markers")
+        lines.append(f"ECO masks (may differ): {' '.join(ECO_MASKS)}, every datatype")
+        lines.append("held layers (must not differ): every other layer, M1 and below, V6 and above, markers")
         lines.append(f"{'layer':>8} {'name':<18} {'class':<10} {'result':<8} {'xor um2':>12}"
                      f" {'polygons':>9} {'labels':>17} {'moved':>7} {'seconds':>8}")
         for layer, name, kind, differs, area, polygons, labels, moved, layer_seconds in rows:
             lines.append(f"{layer[0]:>5}/{layer[1]:<3} {name:<18} {kind:<10} {'differs' if differs else 'same':<8}"
                          f" {area:>12.6f} {polygons:>9} {labels[0]:>8}/{labels[1]:<8} {moved:>7}"
                          f" {layer_seconds:>8.1f}")
-        lines.append(f"metal layers differing {len(changed_metal)}:"
+        lines.append(f"ECO masks differing {len(changed_metal)}:"
                      f" {' '.join(row[1].replace(' ', '.') for row in changed_metal) or 'none'}")
         lines.append(f"held layers differing {len(changed_base)}:"
                      f" {' '.join(row[1].replace(' ', '.') for row in changed_base) or 'none'}")
         if failed:
-            lines.append(f"ECO layers: FAIL, {len(changed_base)} layers below M1 or markers differ")
+            lines.append(f"ECO layers: FAIL, {len(changed_base)} held layers differ:"
+                         f" {' '.join(row[1].replace(' ', '.') for row in changed_base)}")
         else:
             lines.append("ECO layers: PASS")
     except Exception as error:
