@@ -560,3 +560,14 @@ give that figure.
      - 0
      - top's own 9,025 without taps and fill
      - 221.02 x 331.56
+   * - 039
+     - beef63d
+     - lane and engine of both grades, base and exclusive compare (layouts from 0e7b760), with the ECO layer check held to the ten ECO masks
+     - ``make eco-checks`` passed at both grades: only V1 to M6 differ, no held layer; the check's eight cases pass, and fail on the check before it
+     - as run 035 (the same flow)
+     - 0
+     - as run 035
+     - 0
+     - 0
+     - as run 035
+     - 199.96 x 299.97
