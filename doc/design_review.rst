@@ -541,9 +541,9 @@ testbench's (``+test=NAME``), and runs are recorded in *Runs*.
    * - R69
      - Which masks the revisions share was not stated.
      - minor
-     - The layer comparison lists the layers that differ, and the integration notes name the shared
-       masks.
-     - ``checks/eco_layers.py`` (*Run 030*); *Integration notes*
+     - The layer comparison lists the layers that differ and fails on any layer outside the ten
+       ECO masks V1 to M6, and the integration notes name the shared masks.
+     - ``checks/eco_layers.py`` (*Run 030*, *Run 039*); *Integration notes*
    * - R70
      - Antenna repair and floating inputs were not covered for a change that adds no cell.
      - minor

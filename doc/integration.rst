@@ -472,9 +472,9 @@ the engine, in each grade, finds differences in V1, M2, V2, M3, V3, M4, V4, M5, 
 Every layer up to and including M1 (well, fin, gate, gate cut, active, the select and Vt
 layers, the local interconnect LIG and LISD, V0 and M1) and the layers above M6 (V6 and M7, the
 top of the engine's grid) are the same, so the two revisions of a grade share those masks and
-differ in the ten masks from V1 to M6. The chip
-can release the shared masks before the choice of revision (``make eco-checks``, runs 030 and
-031).
+differ in the ten masks from V1 to M6. The chip can release the shared masks before the choice
+of revision. ``make eco-checks`` holds this: its layer check fails on any difference outside
+the ten masks (runs 030, 031 and 039).
 
 Nothing else differs at the ports. In the base revision the bit reads 0 and every lane compares
 inclusively. In the exclusive-compare revision it resets to 0, and a lane with the bit set

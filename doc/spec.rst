@@ -795,7 +795,8 @@ bridges, since a diode would be a new cell. If a changed net cannot be routed cl
 stops, and the revision needs another spare or a base-layer change. Both DEFs are also compared
 net by net (``checks/eco_cells.tcl``), which fails on any clock or supply net whose wiring
 changed, and the two GDS are compared layer by layer (``checks/eco_layers.py``), which fails on
-any difference below M1.
+any difference outside the ten masks V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6: M1 and the
+layers below it, V6 and the layers above it, and the markers must be the same.
 
 As special wiring the clock nets keep their place but not the double spacing of their routing
 rule, so a changed net may run beside a clock wire at the minimum spacing. In release 1.3 the

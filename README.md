@@ -160,6 +160,11 @@ Closed:
   [Integration notes](doc/integration.rst), whose tables of clock arrival and of the timing
   model are generated and checked against the build, and which give the masks that the two
   revisions share.
+- The shared masks are held by `make eco-checks`: its layer check fails on any layer other
+  than V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6, M1 and V6 upward included, and its eight
+  cases (`make eco-layers-cases`, a CI step) pass, and fail on the looser check that it
+  replaced. At both grades, on layouts built from commit 0e7b760, the lane and engine revisions
+  differ on the ten masks only (run 039, commit beef63d).
 - The 900 MHz exclusive-compare top's hold, +9.0 ps against its floor of +5 ps (release 1.3:
   +3.5 ps), since the held route keeps the ECO's changed nets at the clock's spacing on M4 to M6
   at that grade (run 032).
@@ -243,7 +248,8 @@ Every level of both grades is built, signed off and handed off by one command, `
 | `make reset-sim` | the four-state reset simulation of the top, RTL and synthesized netlists |
 | `make model` | the ring and lane models (outside CI; needs the rumur package) |
 | `make eco` | the exclusive-compare ECO on the base databases, in metal only: patched sources, the lane's ECO (the compare group's spares connected, the changed nets routed with every other wire held), its views and the top's GDS |
-| `make eco-checks` | the ECO against the base: cells on changed nets against the limit of 200 (`make eco-cells`), wiring of the clock and supply nets (`make eco-wiring`), and the lane's and engine's GDS layer by layer (`make eco-layers`) |
+| `make eco-checks` | the ECO against the base: cells on changed nets against the limit of 200 (`make eco-cells`), wiring of the clock and supply nets (`make eco-wiring`), and the lane's and engine's GDS layer by layer, failing on any layer other than the ten ECO masks V1 to M6 (`make eco-layers`) |
+| `make eco-layers-cases` | the layer check on small GDS pairs that must pass (the ten masks moved) or fail naming the layer (M1, M1 pins, V6, M7, fin) |
 | `make handoff` | the views for chip integration, base and ECO: GDS, LEF, Liberty, routed netlist, SPEF and standalone SDC of every level, in `build/handoff/REVISION` with a `README.txt` |
 | `make signoff [SIGNOFF_FLAGS=--release]` | both grades side by side, each: every level to GDS, the sign-off command at each level, the scripts above, then the ECO and its runs, and the hand-off views; with the flag, the release bars (`SIGNOFF_GRADES=1ghz` runs one grade) |
 | `make placement-image LEVEL=asof_lane` | a picture of the placed cells without wiring: macros and blocks blue, standard cells magenta, the lane's insert loop yellow |
@@ -261,11 +267,12 @@ tree stage orders the chains again, so the scan check and the scan shift read th
 stage that they are given, and the ECO reads the final one.
 
 CI is `bash .ci/run`. It installs make, tclsh, cmp and awk where they are missing and runs
-`make ci THREADS=8`, whose 25 steps are the sign-off command's function checks with coverage and
+`make ci THREADS=8`, whose 26 steps are the sign-off command's function checks with coverage and
 mutants at every level and the derivative's function checks with coverage, the lane's placement
 with its gates, equivalence of the placed and stitched lane with the RTL, early sign-off at every
 level of both grades and of the derivative, the floorplan, utilization and scan-chain checks of
-the placed lane and of the derivative's, the OpenROAD call check, and the 1 GHz configurations'
+the placed lane and of the derivative's, the OpenROAD call check, the ECO layer check's cases,
+and the 1 GHz configurations'
 lock check. `make ci-STEP` runs one step, and each step's log is kept in `build/ci`.
 
 ## Tools
