@@ -239,8 +239,8 @@ section Resets. For the chip:
      - release
    * - ``rst_n``
      - 80 ns (16 ``ring_clk`` cycles), alone or with ``ring_rst_n``
-     - readies and results low within 666 ps of the port, every core register reset at the
-       next ``clk`` edge after 1.111 ns (1 GHz grade: 550 ps and 1.000 ns)
+     - readies low within 611 ps and results low within 666 ps of the port, every core register
+       reset at the next ``clk`` edge after 1.111 ns (1 GHz grade: 550 and 599 ps, and 1.000 ns)
      - readies rise after the third ``clk`` edge after ``rst_n`` rises (the fourth within the
        synchronizer's window)
    * - ``ring_rst_n``
@@ -305,8 +305,13 @@ Register ring across four engines
 
 The four engines of the chip and the host form one loop. The host's output drives engine
 0's ``ring_in_*``, each engine's ``ring_out_*`` drives the next engine's ``ring_in_*``, and
-engine 3's ``ring_out_*`` returns to the host. Each engine's ``ring_clk`` and
-``ring_rst_n`` come from the chip.
+engine 3's ``ring_out_*`` returns to the host. Each engine's ``ring_clk`` comes from the chip.
+``ring_out_*`` comes from a register gated by the ring reset, so it falls as soon as
+``ring_rst_n`` asserts, without a ``ring_clk`` edge. An engine whose neighbour upstream is
+reset alone can take part of a flit that falls between its edges, such as a WRITE whose hop
+count and address have lost bits, and write a register that nobody addressed. The four engines
+of a ring therefore take one ``ring_rst_n``, asserted together with the reset of the host's
+ring logic.
 
 A request with hop count ``k`` is carried out by engine ``k`` (0 to 3). Each engine it passes
 decrements the hop count, and each node adds one ``ring_clk`` cycle. A request with a hop
@@ -326,15 +331,18 @@ ring:
   its engine, so a host that sends a flit in each cycle delays all responses.
 * Time out. A ring reset loses whatever is on the ring, and a write taken by an engine just
   before its ring reset takes effect without a response. Read the register back after a
-  time-out.
+  time-out. A flush, and a base write that keeps the base, leave nothing to read back, so
+  after a time-out the host repeats it before the next window's inserts start.
 * A response carries hop count 0 and the request's address, but no engine number. With
-  requests outstanding at several engines, the host tells responses apart by address and
-  order, or keeps one request outstanding on the ring at a time.
+  requests outstanding at several engines, responses return in any order: each leaves its
+  engine in the first empty slot after an access whose length is not fixed. The host
+  therefore gives each of them its own address, or keeps one request outstanding on the ring
+  at a time.
 
 The ring port budgets above are set for each engine alone. Two engines wired directly to each
 other are timed with the actual arcs of their Liberty views plus the wire and the
 ``ring_clk`` skew between them, because the two 2.25 ns budgets alone add up to more than the
-cycle leaves. ``ring_out_*`` comes straight from a register.
+cycle leaves. ``ring_out_*`` comes from a register through the ring reset's gate.
 
 
 Power

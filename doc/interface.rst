@@ -177,9 +177,10 @@ Probes, inserts and results
 ===========================
 
 A probe or insert transfers at a rising edge of ``clk`` at which its valid and ready are
-both high. Ready does not depend on valid in the same cycle. The rule for ready, and the
-rules that decide in which cycle each request is granted to its lane (the grant cycle), are
-in the specification, section Distributor. The key decides the lane as given in the
+both high. Before it transfers, a sender may drop valid or change the request. Ready does not
+depend on valid in the same cycle. The rule for ready, and the rules that decide in which
+cycle each request is granted to its lane (the grant cycle), are in the specification,
+section Distributor. The key decides the lane as given in the
 specification, section Key hash.
 
 **Result timing.** Counting the acceptance edge as edge 0, the result of a probe that is
@@ -403,9 +404,13 @@ of its kind in each ``clk`` cycle.
      - STALL_CYCLES
      - ``0x0022``
      - ``0x0023``
-     - cycles in which some eligible probe or insert was not granted (0 or 1)
+     - cycles in which some eligible probe or insert was not granted (0 or 1); an insert
+       outside the window is not eligible
 
-Each result is counted once. A counter lags its events by two ``clk`` edges. A read
+Each result is counted once. A counter lags its events by two ``clk`` edges. The event of a
+transfer is its acceptance edge, of a result edge 9 of its probe, of a stall or a dropped
+insert the edge that ends its cycle in stage B, and of a replacement edge 5 of its insert,
+with edges numbered as in the specification, section Pipeline. A read
 captures it on one edge while the request is on the core side and returns the exact count
 held at that edge. Which edge that is, and so which of the latest events the count
 includes, is free. A counter read under traffic therefore lies between the counts before the
@@ -444,8 +449,8 @@ empty slot, and ``ring_in_data`` is then ignored.
      - register word address
    * - [31:0]
      - data
-     - write data in a WRITE, read data in a READ's OK response, the write data echoed in a
-       WRITE's OK response
+     - write data in a WRITE, any value in a READ request, echoed in a BUSY or RESET answer;
+       read data in a READ's OK response, the write data echoed in a WRITE's OK response
 
 A response built by the engine is the request flit with opcode RESPONSE and its status
 filled in. It keeps the request's hop count, which is 0, and bits [55:32]. Its data field is
@@ -471,11 +476,11 @@ flit it replaces arrived. In each cycle the node acts on the arriving flit as fo
 5. With no flit arriving and no response waiting, the slot leaves empty.
 
 The engine is busy from the cycle in which it takes a request until its response has left
-and the handshake between the clocks has closed. The handshake closes up to four
-``ring_clk`` cycles after the response leaves, so a request that follows a response very
-closely can still be answered BUSY. After a ring reset the engine is also busy until a core
-access left over from before the reset has closed its handshake. A host retries a request
-that was answered BUSY.
+and the handshake between the clocks has closed. The handshake closes by the fourth rising
+edge of ``ring_clk`` after the response leaves, so a request that arrives at that edge can
+still be answered BUSY, and one that arrives later is not. After a ring reset the engine is
+also busy until a core access left over from before the reset has closed its handshake. A
+host retries a request that was answered BUSY.
 
 Each engine has at most one request outstanding. Register accesses take a time that is not
 fixed, because they cross between clocks and a write waits for the engine to drain.

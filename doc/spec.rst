@@ -579,7 +579,7 @@ section Counters.
 **Register block.** The ring controller's core side drives a register bus in ``clk``. A
 read spends one extra ``clk`` cycle on the core side, in which the counter halves are
 captured, and never stops traffic. A write to an unmapped or read-only address is answered
-ADDRESS_ERROR at once and stops nothing. Every other write, whatever the register, goes
+ADDRESS_ERROR without stop and drain. Every other write, whatever the register, goes
 through stop and drain:
 
 1. The block raises ``cfg_hold``, and all probe and insert readies fall at the next edge.
@@ -621,7 +621,8 @@ The flit format and the node's rules are given in *Interface*, section Register 
 
 We keep one request outstanding per engine. The core side then needs one request register
 and one response register, and a second request can be answered BUSY on the spot. Flits that
-pass the node, and answers that the node can give at once (BUSY, RESET, ADDRESS_ERROR),
+pass the node, and answers that the node can give at once (BUSY, RESET, and ADDRESS_ERROR to a
+reserved opcode),
 always take the slot of the flit that arrived. A response that needs the core side is held
 until a cycle in which nothing arrives, and goes out in that empty slot. Holding it is what
 keeps a passing flit and a finished response from needing the same output slot.
@@ -1591,8 +1592,9 @@ Reset assertion bound
 
 ``rst_n`` falling at the engine's port, counted from the edge of ``clk`` with no clock
 latency, must reach the D or clear pin of every register and the ready outputs within one core
-cycle. At the ready outputs the 450 ps outside the engine come off, so they have 550 ps. The
-result valids are registers in the lanes and fall with them. The path runs from ``rst_n``
+cycle. At the ready outputs the 450 ps outside the engine come off, so they have 550 ps, and at
+the result outputs the 401 ps outside it, so they have 599 ps. The result valids are registers
+in the lanes and fall with them. The path runs from ``rst_n``
 through the core reset synchronizer's asynchronous clear and its output gate, down the west
 channel to the distributor and along the spine to the lanes.
 
@@ -1639,7 +1641,7 @@ keeps its part of the reset path short with the same settings as the 1 GHz grade
 tree, their removal repaired on extracted wires only, and the repairs timing the assertion
 through the synchronizer's clear. Only the bound differs. It is one cycle of ``clk`` from the
 port's edge, 1,111 ps, and the ready outputs have 611 ps of it after the 500 ps outside the
-engine.
+engine, the result outputs 666 ps after 445 ps.
 
 The maximum is the top's part of the bound up to the partition's pin, counted to the top's last
 buffer ahead of it. In release 1.2's 900 MHz layouts, timed flat at SS, that part took 443.9 ps

@@ -165,6 +165,11 @@ Closed:
   cases (`make eco-layers-cases`, a CI step) pass, and fail on the looser check that it
   replaced. At both grades, on layouts built from commit 0e7b760, the lane and engine revisions
   differ on the ten masks only (run 039, commit beef63d).
+- The documents give the reset assertion bound of each output group at each grade, one
+  `ring_rst_n` for the four engines of a ring, the order of responses from several engines, the
+  ADDRESS_ERROR answers by where they are given, and the rules for a sender before transfer,
+  the stall count, the counters' event edges, the close of the ring handshake, a READ
+  request's data field and repeating a flush or an unchanged base write after a time-out.
 - The 900 MHz exclusive-compare top's hold, +9.0 ps against its floor of +5 ps (release 1.3:
   +3.5 ps), since the held route keeps the ECO's changed nets at the clock's spacing on M4 to M6
   at that grade (run 032).
@@ -272,8 +277,7 @@ mutants at every level and the derivative's function checks with coverage, the l
 with its gates, equivalence of the placed and stitched lane with the RTL, early sign-off at every
 level of both grades and of the derivative, the floorplan, utilization and scan-chain checks of
 the placed lane and of the derivative's, the OpenROAD call check, the ECO layer check's cases,
-and the 1 GHz configurations'
-lock check. `make ci-STEP` runs one step, and each step's log is kept in `build/ci`.
+and the 1 GHz configurations' lock check. `make ci-STEP` runs one step, and each step's log is kept in `build/ci`.
 
 ## Tools
 
