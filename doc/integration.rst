@@ -342,7 +342,7 @@ ring:
 The ring port budgets above are set for each engine alone. Two engines wired directly to each
 other are timed with the actual arcs of their Liberty views plus the wire and the
 ``ring_clk`` skew between them, because the two 2.25 ns budgets alone add up to more than the
-cycle leaves. ``ring_out_*`` comes from a register through the ring reset's gate.
+cycle leaves.
 
 
 Power
