@@ -185,7 +185,7 @@ Closed:
   its second flop, which sits at the port and needs it at both grades, and padded the path with
   a second. The top's repair now runs without that padding, and flat timing at SS reads +78.6 ps
   at 1 GHz and +98.4 ps at 900 MHz (run 035).
-- CI, which passed 25 of 25 steps on a clean clone of commit 54cfade with an empty HOME, in 17
+- CI, which passed 26 of 26 steps on a clean clone of commit 3cebce3 with an empty HOME, in 17
   minutes.
 - The 900 MHz lane and distributor, built from commit 54cfade with the flow as it now stands
   (the router's procs, the top's repair setting, the floorplan and power-grid options of the
